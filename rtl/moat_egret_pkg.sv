@@ -10,6 +10,7 @@ package moat_egret_pkg;
   localparam int SLICES        = 4;
   localparam int QUEUES        = 32;
   localparam int MATCH_CREDITS = 8;
+  localparam int HIT_LOOKAHEAD = 4;
   localparam int FIELD_BITS    = 32;
   localparam int EVENT_BITS    = 256;
 

@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile: Moat-Egret implementation flow by level and stage
+# ============================================================================
+
+LEVELS     := match_slice delivery moat_egret
+PARTITIONS := match_slice delivery
+BUILD      := build
+SCRIPTS    := flow/scripts
+STAMP      := python3 $(SCRIPTS)/stamp.py
+
+export FLOW_HOME       ?= /opt/orfs/flow
+export TERM            := xterm
+export TMPDIR          := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS    := yosys
+OPENROAD := openroad -exit -no_init -threads 6
+PYTHON   := python3
+
+# Inputs shared by every stage of a level
+common = $(SCRIPTS)/settings.tcl flow/$(1)/config.tcl
+loaded = $(call common,$(1)) $(SCRIPTS)/load.tcl constraints/$(1).sdc flow/$(1)/pins.tcl
+
+# The top is built on the partitions' placed abstracts
+views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_slow.lib)
+blocks_match_slice :=
+blocks_delivery    :=
+blocks_moat_egret  := $(views)
+
+# Early sign-off reads the placed partitions and the top's netlist
+early_match_slice := $(BUILD)/match_slice/3_place.odb
+early_delivery    := $(BUILD)/delivery/3_place.odb
+early_moat_egret  := $(BUILD)/moat_egret/1_synth.v
+
+# Run a tool into a stage log, printing its tail on failure
+run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+
+.PHONY: all synth floorplan place report ci ci-place ci-early early FORCE
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-early)
+.PHONY: $(foreach level,$(PARTITIONS),$(level)-abstract)
+
+all: synth place
+
+synth:     $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(PARTITIONS),$(level)-floorplan)
+place:     $(foreach level,$(PARTITIONS),$(level)-report)
+early:     $(foreach level,$(LEVELS),$(level)-early)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# Each stage waits on a stamp that changes only with its inputs' content.
+# The inputs are brought up to date first, as order-only prerequisites, so
+# a rewrite with equal content starts nothing.
+define level_stages
+$(1)-synth:     $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/3_place.odb
+$(1)-report:    $(BUILD)/$(1)/3_place_report/summary.txt
+
+$(BUILD)/$(1)/synth.stamp: FORCE
+	@$(STAMP) $$@ $(SCRIPTS)/synth.tcl $(call common,$(1)) --design designs/$(1).json
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
+	$(call run,LEVEL=$(1) $(YOSYS) -c $(SCRIPTS)/synth.tcl,$(BUILD)/$(1)/1_synth.log)
+	cp $(BUILD)/$(1)/synth.v $$@
+	cat $(BUILD)/$(1)/synth_cells.txt
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE | $(BUILD)/$(1)/1_synth.v $(blocks_$(1))
+	@$(STAMP) $$@ $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/pdn.tcl \
+	  $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/pdn_top.tcl \
+	  $(call loaded,$(1)) $(BUILD)/$(1)/1_synth.v $(blocks_$(1))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log)
+
+$(BUILD)/$(1)/place.stamp: FORCE | $(BUILD)/$(1)/2_floorplan.odb
+	@$(STAMP) $$@ $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/spares.tcl \
+	  $(call loaded,$(1)) $(BUILD)/$(1)/2_floorplan.odb
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
+	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/place.tcl,$(BUILD)/$(1)/3_place.log)
+
+$(BUILD)/$(1)/report.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
+	@$(STAMP) $$@ $(SCRIPTS)/report.tcl $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
+
+$(BUILD)/$(1)/3_place_report/summary.txt: $(BUILD)/$(1)/report.stamp
+	$(call run,LEVEL=$(1) STAGE=3_place $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/3_place_report.log)
+	cat $$@
+
+$(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/abstract.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
+	@$(STAMP) $$@ $(SCRIPTS)/abstract.tcl $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/abstract.stamp
+	$(call run,LEVEL=$(1) STAGE=3_place CORNER=SS $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_slow.log)
+	$(call run,LEVEL=$(1) STAGE=3_place CORNER=TT $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_typical.log)
+	$(call run,LEVEL=$(1) STAGE=3_place CORNER=FF $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_fast.log)
+
+$(1)-early: $(early_$(1))
+	signoff run signoff/$(1).toml --early $(early_$(1)) --out $(BUILD)/signoff_early_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The main partition through global placement, held to its constraints,
+# floorplan and scan targets
+ci-place: match_slice-report
+	$(PYTHON) scripts/check_constraints.py match_slice
+	$(PYTHON) scripts/check_floorplan.py match_slice
+
+# Early sign-off of every level: the placed main partition, the others
+# from their netlists
+ci-early: match_slice-report delivery-synth moat_egret-synth
+	signoff run signoff/match_slice.toml --early $(BUILD)/match_slice/3_place.odb --out $(BUILD)/signoff_early_match_slice
+	signoff run signoff/delivery.toml --early $(BUILD)/delivery/1_synth.v --out $(BUILD)/signoff_early_delivery
+	signoff run signoff/moat_egret.toml --early $(BUILD)/moat_egret/1_synth.v --out $(BUILD)/signoff_early_moat_egret
+
+# Continuous integration: lock, design and bench of every level, the main
+# partition through placement with its checks, and early sign-off
+ci: ci-place ci-early
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+
+FORCE:

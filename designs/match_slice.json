@@ -1,0 +1,28 @@
+{
+  "top": "match_slice",
+  "files": [
+    "rtl/moat_egret_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/predicate_ram.sv",
+    "rtl/common/counter_regfile.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "match_slice_tb",
+    "files": ["tb/match_slice_tb*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=latency"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/moat_egret_model.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/match_slice/config.tcl", "sdc": ["constraints/match_slice.sdc"]},
+  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,33 @@
+{
+  "top": "moat_egret",
+  "files": [
+    "rtl/moat_egret_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/delivery/*.sv",
+    "rtl/host/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "moat_egret_tb",
+    "files": ["tb/moat_egret_model.sv", "tb/moat_egret_tb*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/moat_egret_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x128", "match_slice", "delivery"],
+  "platform": "asap7",
+  "flow": {"config": "flow/moat_egret/config.tcl", "sdc": ["constraints/moat_egret.sdc"]},
+  "goal": {"figure": "bench_event_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

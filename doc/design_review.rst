@@ -1,0 +1,141 @@
+.. ============================================================================
+.. design_review.rst: review findings of the plan and their coverage
+.. ============================================================================
+
+==========================
+Design review findings
+==========================
+
+The plan was reviewed before design work by readers who were given only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan against the requirements gave findings R17 to R22. Each
+finding below is a case that failed on the plan. The table gives its severity,
+the change made to the specification, and the bench run or flow step that
+covers it. Bench runs are named by their plusargs, with ``tb`` for the top-level
+bench (``tb/moat_egret_tb.sv``) and ``slice`` for the slice bench
+(``tb/match_slice_tb.sv``).
+
+1 Findings
+==========
+
+The findings, their fixes and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A scrubber pass in each 64-cycle event made 64.5 cycles per event, and an 80/48 bank split needs 80 bank cycles.
+     - high
+     - No scrubber. Each hit's write-back zeroes stale counts of its word, and a per-word age register makes a word unwritten for 128 to 256 events read as zero. The rate is specified for at most 64 hits per bank per event.
+     - tb ``test=workload`` (``FIGURE event_cycles``), tb ``test=limits`` (skewed split, epoch wrap)
+   * - R2
+     - 64 hits of one bank in words 0 to 7 stall the sweep of a 16-entry hit queue until about cycle 106.
+     - high
+     - One hit queue per bank, written by up to 2 x LANES hits per cycle, sized for the case of R19.
+     - slice ``test=burst``
+   * - R3
+     - A reset of one domain during a commit writes a cleared or half-old entry, or returns mixed read data with OKAY.
+     - high
+     - Staging and read-hold registers have no reset. A request seen by the core completes with its data. Each side waits for the other's handshake to be idle after its reset.
+     - tb ``test=resets``
+   * - R4
+     - ``evt_ready`` stays high on the edge where a raw reset clears the FIFO, so a beat is counted and lost.
+     - medium
+     - Resets are asserted and released through synchronizers, and handshake outputs are inactive while the synchronized reset is active.
+     - tb ``test=resets``
+   * - R5
+     - A target write applied at the head of the slice overtakes the last hits of the event before it, and its match is lost.
+     - medium
+     - Target writes travel through the bank's hit queue behind earlier hits. Hits never write a target.
+     - slice ``test=target``, tb ``test=ordering``
+   * - R6
+     - A registered ``scan_en`` at a partition pin sits in a chain and ends shift early.
+     - medium
+     - ``scan_en`` and ``test_mode`` are not registered in any partition.
+     - scan shift simulation, ``signoff run`` in ``shift`` (not run yet)
+   * - R7
+     - A table write waiting in a slice holds back every slice's next event by about 12 cycles.
+     - medium
+     - Separate event and write credits, with a one-entry write slot per slice.
+     - tb ``test=writes`` (``FIGURE event_cycles_with_writes``)
+   * - R8
+     - ``cfg_addr[9:0]`` cannot address 2,048 bitmaps, and a 32-bit bitmap write needs a read and a write.
+     - medium
+     - ``cfg_addr`` is 12 bits, and a bitmap write carries a whole 128-bit word.
+     - tb ``test=host``
+   * - R9
+     - A bitmap change lands before the lookups of events broadcast earlier, which go to the new queue.
+     - medium
+     - A bitmap write carries the broadcast count at its commit and is applied after that event is merged.
+     - tb ``test=backpressure``
+   * - R10
+     - A single match queue in arrival order sends an early match of N+1 before N's end marker.
+     - medium
+     - Matches leave the slice in event order, with the end marker between events.
+     - slice ``test=order``, tb ``test=ordering``
+   * - R11
+     - The shift-mode setup uncertainty was stated at the functional value.
+     - medium
+     - 300 ps setup uncertainty in ``shift`` for both clocks, in the SDC and the locked limits.
+     - ``signoff run --early`` at every level (sdc check)
+   * - R12
+     - Per-lane FIFOs with an arbiter let a hit of N+1 overtake a hit of N on one counter, losing N's match.
+     - high
+     - One hit queue per bank written in sweep order.
+     - slice ``test=order``, tb ``test=ordering``
+   * - R13
+     - An acknowledge on broadcast credits makes an AHB commit wait without limit behind a full FIFO or a stopped DMA.
+     - high
+     - The core acknowledges when its holding register takes the entry, and a commit while it is full gets ERROR.
+     - tb ``test=host``
+   * - R14
+     - A table write during the clear after reset is overwritten without an error.
+     - medium
+     - Table commits get ERROR until the clear has finished (STATUS.READY).
+     - tb ``test=host``
+   * - R15
+     - The shipped SRAM models are a stub and an OR-write model.
+     - medium
+     - Own models in which a write replaces the word.
+     - tb ``test=rewrite``
+   * - R16
+     - A 4-bit count wraps after 15 hits, giving a second match, and target 0 matches on the 16th hit.
+     - medium
+     - The count saturates at 15, and target 0 never matches.
+     - slice ``test=counts``, tb ``test=limits``
+   * - R17
+     - A bitmap write needs about 20 cycles on ``cfg_``, and the next event's first match can be looked up in the old bitmap before it arrives.
+     - high
+     - The top stops event broadcast before it sends a bitmap write and takes the stamp only once delivery holds the write, so no later event can overtake it.
+     - tb ``test=backpressure``
+   * - R18
+     - A counter-target write restarts a word's age, so a count left 200 events earlier is read again when its epoch comes back and gives a false match.
+     - high
+     - A target write also zeroes the counts of all four counters of its word.
+     - slice ``test=counts``, tb ``test=limits``
+   * - R19
+     - With 64-entry hit queues, 64 bank hits at the end of one event followed by 64 at the start of the next stall the sweep for about 49 cycles, or 88 cycles per event.
+     - high
+     - Each bank's hit queue is sized for two events' hits plus those in flight.
+     - slice ``test=alternate``, tb ``test=ordering`` (``FIGURE alternating_event_cycles``)
+   * - R20
+     - A count read waits on ``cfg_`` behind a second bitmap write that delivery cannot take while ``desc_ready`` is low.
+     - high
+     - The top sends a bitmap write only after delivery reports its buffer free, so ``cfg_`` stays open for reads.
+     - tb ``test=host``
+   * - R21
+     - An AHB write in the first cycle after ``fabric_rst_n`` rises is ignored with an OKAY response.
+     - medium
+     - Accesses made while the synchronized fabric reset is active get the two-cycle ERROR from a response state that the reset does not clear.
+     - tb ``test=resets``
+   * - R22
+     - Masked equality was stated as ``(field AND upper) == (lower AND upper)``, so a value with bits outside the mask could hit.
+     - medium
+     - Op 3 is specified as ``(field AND upper) == lower``, with ``lower`` unmasked. Before the change op 3 never hits.
+     - tb ``test=rewrite`` (op 3 never hits); the masked-equality test joins the change

@@ -1,0 +1,340 @@
+.. ============================================================================
+.. specification.rst: design specification, floorplan and clocking
+.. ============================================================================
+
+==================================
+Moat-Egret design specification
+==================================
+
+Moat-Egret is the content-based subscription filter of one engine of a
+market-data distribution NIC. It receives normalized events of eight 32-bit
+fields on the west edge, tests each event against up to 512 predicates in each
+of four match slices, counts the clauses of every subscription, maps the
+matching subscriptions to host queues in the delivery partition, and sends one
+64-bit descriptor per event east to the host DMA. An AHB-Lite slave on the
+fabric clock loads the tables and reads the delivery counts. The engine is
+built in ASAP7 at 1.0625 GHz, as a top level with two hardened partitions:
+``match_slice`` (placed four times) and ``delivery``.
+
+What is seen at the ports and registers is specified in doc/interface.rst. This
+document gives the structure, the partition interfaces, the derived sizes and
+margins, the floorplan, the clocking and the test structure.
+
+1 Data flow
+===========
+
+An event moves from west to east through six steps.
+
+1. The event FIFO in the west strip (four 64x64 register files side by side, 64
+   entries of 256 bits) accepts one beat per cycle while ``evt_ready`` is high.
+2. The broadcast source reads the FIFO head and sends the event to all four
+   slices at once, through a register in the west strip and a tap register next
+   to each slice. Table writes from the host bridge are sent on the same bus to
+   one slice. Flow control is by credits, kept apart for events and writes.
+3. In each slice, the sweep controller reads words 0 to 63 of every lane's
+   predicate SRAM in 64 consecutive cycles. Each lane tests both predicates of
+   the word against the event held for the sweep.
+4. Hits go to two counter banks, selected by bit 0 of the subscription. Each
+   bank has one hit queue, written in sweep order, and a read-modify-write
+   pipeline on a 64x64 register file of four 16-bit counters per word.
+5. Matches leave the slice in event order, with an end marker after the last
+   match of each event.
+6. Delivery looks up the queue bitmap of each match (slices 0 and 1 in bitmap
+   SRAM 0, slices 2 and 3 in SRAM 1), merges the bitmaps of one event, sends a
+   descriptor when the result is not zero, and counts descriptors per queue.
+
+The SRAMs of the design are listed below. All are reached through wrappers in
+``rtl/common`` and simulated with the project's own models in ``models/``.
+
+=====================  ======  ===========  ============================================
+Macro                  Count   Partition    Use
+=====================  ======  ===========  ============================================
+fakeregfile_64x64      4       top          event FIFO, 64 bits of each entry each
+fakeram7_64x256        16      match_slice  predicate tables, one per lane (LANES = 4)
+fakeregfile_64x64      8       match_slice  counter banks, two per slice
+fakeram_256x128        2       delivery     queue bitmap tables
+=====================  ======  ===========  ============================================
+
+2 Units
+=======
+
+2.1 Event FIFO and broadcast
+----------------------------
+
+``evt_data`` is registered at the west pins and written into the FIFO in the
+next cycle. ``evt_ready`` is a register. It is high while the FIFO, counting the
+beats already registered at the pins, has room for two more beats, so a beat sent
+in the cycle in which ``evt_ready`` falls is still taken.
+
+The broadcast source sends an event when the FIFO is not empty, it holds an
+event credit from every slice, and the host bridge does not hold the broadcast
+for a bitmap write. It sends a table write to one slice when that slice's write
+credit is free, in a cycle without an event, so a waiting write never holds
+back an event. The broadcast count (16 bits) counts the events sent since core
+reset and is the event sequence number in delivery as well.
+
+2.2 Match slice
+---------------
+
+The slice registers every functional input and output at its pins. It holds two
+events (the one being swept and the next) and one table write, and returns an
+event or write credit when an entry frees. The slice's position in the event
+stream orders the write: the write applies to every event that arrived after it
+and to none before.
+
+The sweep controller reads one word of every lane per cycle. The read data is
+registered, and both predicates of each lane are compared in the next cycle.
+The comparator has three parts that are kept apart: the field select, the
+equality path (``field == lower``), and the range path
+(``lower <= field <= upper``), and a small op decode chooses the result. The
+hits of one cycle (up to 2 x LANES) are registered and presented to the banks
+in the order lane 0 predicate 0, lane 0 predicate 1, lane 1 predicate 0, and so
+on.
+
+Each bank's hit queue takes every hit of its bank in one cycle, in that order,
+and gives one entry per cycle to the counter pipeline. Its entries are hits,
+end-of-event markers and counter-target writes. The sweep controller starts a
+word only while both queues have room for every hit that can still be in
+flight, so nothing is ever dropped.
+
+The counter pipeline reads the counter word in the first cycle and writes it
+back in the second. The word written at the end of one cycle is forwarded to a
+read of the same word in the next, so a hit always sees the newest count. A hit
+writes the epoch and count fields of all four counters of its word through the
+write mask and never a target. The hit counter gets the current epoch and its
+count plus one (saturating at 15), and every other counter with a stale epoch
+gets count 0. A target write sets one target and the four counts to 0. A 2-bit
+age register per word counts the 128-event halves of the epoch range since the
+word was last written, and a word whose age has reached 2 reads as all counts 0.
+A stale count therefore never meets a reused epoch, and no bank cycle is spent
+on scrubbing.
+
+The match order unit sends every match of event N from both banks, then N's end
+marker, then anything of N+1. It sends a beat only while it holds a match credit
+from delivery.
+
+2.3 Delivery
+------------
+
+Delivery registers every functional input and output at its pins. Each slice's
+matches go into a queue of eight entries, and one credit returns per freed
+entry. Slices 0 and 1 share bitmap SRAM 0 and slices 2 and 3 share SRAM 1, and
+each SRAM does one lookup per cycle. The merge unit ORs the bitmaps of all
+matches of one event and counts them. When the end markers of all four slices
+have arrived, it sends a descriptor if the bitmap is not zero and adds one to the
+count of every queue whose bit is set.
+
+A bitmap write arrives over the register bus as four data words and a commit
+with the word address and the stamp, the sequence number of the first event it
+applies to. Delivery holds one pending write and applies it in the SRAM cycle
+after it has merged event stamp - 1 and before the first lookup of event stamp.
+
+2.4 Host bridge
+---------------
+
+The AHB-Lite slave on ``fabric_clk`` holds the staging registers (TABLE_ADDR and
+DATA0 to DATA7). A commit or a read of a core register crosses into the core
+domain by a four-phase request and acknowledge handshake, with the staged data
+held stable in the fabric domain until the acknowledge. The core side takes the
+entry into a holding register and acknowledges at once, and a read's data is
+held in the core domain until the request falls. Predicate and target writes go
+from the holding register to the broadcast source. For a bitmap write, the core
+side first reads delivery's status until its bitmap buffer is free, then holds
+event broadcast, takes the broadcast count as the stamp, sends the write over the
+register bus and releases the broadcast. Count reads are never queued behind a
+bitmap write, because a write is sent only when delivery can take it at once.
+
+3 Partition interfaces
+======================
+
+Both partitions register every functional input and output at the pin, and the
+top drives and captures them from registers placed next to the pins. One set of
+slice constraints therefore holds in all four placements. ``scan_en`` and
+``test_mode`` are not registered and reach every partition from the south pins.
+
+``desc_ready`` is the one functional input that is used without a pin register.
+The descriptor port is delivery's own, wired straight to the top's east pins,
+and a registered ready would let ``desc_valid`` stay high for one cycle after a
+transfer and send the descriptor twice. ``desc_ready`` drives about three gate
+levels to the descriptor register's enable, within the 471 ps that the 470 ps
+output budget of the DMA leaves.
+
+3.1 Broadcast bus
+-----------------
+
+The broadcast bus runs from the top to each slice. Its signals are listed
+below.
+
+========================  =====  ======  ==================================================
+Port                      Dir    Width   Meaning
+========================  =====  ======  ==================================================
+``bcast_valid``           in     1       a beat is present
+``bcast_kind``            in     1       0 event, 1 table write
+``bcast_addr``            in     10      write: [9] 0 predicate, 1 target; predicate: lane [8:6], word [5:0]; target: local subscription [8:0]
+``bcast_data``            in     256     event fields, predicate word, or target in [3:0]
+``bcast_event_credit``    out    1       one pulse per freed event entry
+``bcast_write_credit``    out    1       one pulse per applied table write
+========================  =====  ======  ==================================================
+
+After a core reset the top holds no credit. Each slice clears its tables and then
+gives two event credits and one write credit.
+
+3.2 Match port
+--------------
+
+Each slice sends matches to delivery on the port below. The slice starts with
+eight credits.
+
+========================  =====  ======  ==================================================
+Port                      Dir    Width   Meaning
+========================  =====  ======  ==================================================
+``match_valid``           out    1       a beat is present
+``match_end``             out    1       the beat is the end marker of the slice's current event
+``match_sub``             out    9       local subscription of a match, 0 with an end marker
+``match_credit``          in     1       one pulse per freed entry of delivery's queue
+========================  =====  ======  ==================================================
+
+Delivery takes the four slices' ports as ``match_valid[3:0]``,
+``match_end[3:0]``, ``match_sub[35:0]`` (slice s in bits [9s+8:9s]) and
+``match_credit[3:0]``.
+
+3.3 Register bus
+----------------
+
+The host bridge reaches delivery's bitmap table and counters over the core-clock
+register bus ``cfg_``. A request (``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``,
+``cfg_wdata[31:0]``) is held until ``cfg_ready`` pulses. A read is answered
+later by ``cfg_rvalid`` with ``cfg_rdata[31:0]``. The bridge sends one request
+at a time. Delivery's registers are listed below by word address.
+
+===============  ================  ======  =====================================================
+Address          Name              Access  Meaning
+===============  ================  ======  =====================================================
+0x000 - 0x01F    QUEUE_COUNT[q]    R       descriptors sent with queue bit q set
+0x020            STATUS            R       bit 0 BITMAP_BUSY, bit 1 CLEAR_DONE, [31:16] next event sequence number
+0x021            DESC_COUNT        R       descriptors sent
+0x030 - 0x033    BITMAP_DATA0 - 3  W       staged 128-bit word, DATA0 = bits [31:0]
+0x034            BITMAP_COMMIT     W       [8:0] word address, [8] selects the SRAM, [31:16] stamp
+===============  ================  ======  =====================================================
+
+Other addresses read as 0 and ignore writes.
+
+4 Sizes and margins
+===================
+
+4.1 Latency
+-----------
+
+The slice latency is counted from the cycle in which the slice's input register
+holds the event to the cycle in which the end marker leaves its output register.
+The allocation below leaves two cycles in reserve.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Input register to sweep start                   1
+Sweep of 64 words                               64
+SRAM read data registered                       1
+Compare and hit register                        1
+Hit queue                                       1
+Counter read                                    1
+Increment, write-back and match decision        1
+Match output register                           1
+Reserve                                         2
+Total                                           73
+==============================================  ======
+
+4.2 Hit queue depth
+-------------------
+
+Each bank drains one entry per cycle, so a bank that receives 64 hits in an
+event is busy for 64 cycles of the next 64. The worst case for the queue is an
+event A whose 64 bank hits all fall in words 56 to 63, followed by an event B
+whose 64 hits fall in words 0 to 7. When A's sweep ends, about 56 of A's hits
+are still queued, and B adds 64 more within its first eight words while only
+eight drain. The queue therefore needs 56 + 64 - 8 = 112 entries, plus the hits
+that can be in flight between a word's SRAM read and the queue (HIT_LOOKAHEAD =
+4 word cycles of up to 2 x LANES = 8 hits), plus one end marker and one target
+write per event.
+
+4.3 Credits
+-----------
+
+Each slice holds two events, so the next event is always in place when a sweep
+ends and sweeps run back to back. The event credit of the first event returns
+when its sweep ends, long before the second event's sweep ends 64 cycles later,
+so the top can always refill the slice in time.
+
+4.4 Cell counts and LANES
+-------------------------
+
+The number of comparator lanes per slice sets most of the slice's size.
+
+5 Clocking
+==========
+
+The two clocks, ``core_clk`` at 941 ps and ``fabric_clk`` at 2.5 ns, are
+asynchronous. In the scan shift mode both are 10 ns.
+
+The flat insertion delay to any sink must be at most 595 ps and the skew at most
+100 ps. Inside a partition the insertion delay from its clock pin must be at
+most 350 ps and the skew at most 80 ps. The plan is about 300 ps inside each
+partition, about 220 ps from the ``core_clk`` pin to each partition's clock pin
+through a balanced top tree, and the top's own flops delayed to the same total of
+about 520 ps, so that the broadcast taps and the partitions' input registers see
+the same edge. SRAM clock pins are taken off the macro tree and hung on the
+register tree. ``fabric_clk`` has its own tree in the west strip.
+
+6 Floorplan
+===========
+
+The die is a 2:1 rectangle along the west-to-east flow.
+
+- West strip. Event pins along the west edge, the four FIFO register files
+  stacked with their pins facing the event pins, the broadcast source, and the
+  host bridge at the north-west corner under the AHB pins.
+- Slices in two rows and two columns. The south row is placed R0 and the north
+  row MX, so every slice's pin edge faces the die edge next to it and its SRAMs
+  face the middle. Channels between partitions are at most 12 um wide and carry
+  no wide bus.
+- North and south broadcast rails. A band of top logic between each slice row
+  and the die edge carries the broadcast bus east from the west strip, with the
+  tap registers of its two slices, and carries their matches east to delivery.
+- Delivery at the east, full height, with bitmap SRAM 0 at its north end next to
+  the north rail and SRAM 1 at its south end. Descriptor pins are on the east
+  edge at mid height.
+- Inside a slice, the four predicate SRAMs sit in a row along the inner edge in
+  two facing pairs (MY and R0), each pair sharing a logic column for its two
+  lanes. The event registers, hit queues, counter banks and match order unit sit
+  in the band between the SRAM row and the pin edge.
+
+Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the top's
+power. Each partition's grid ends on M6 and is joined from the top by M7 straps.
+The static IR-drop limit of 3% per rail is shared out as 1% inside each
+partition and 2% in the top's grid.
+
+7 Test
+======
+
+Full scan uses the ASAP7 scan flop SDFH, which has only an inverted output, so
+chains invert. Chains are stitched by location after placement, with each chain
+on one clock and no chain ending on a synchronizer's first stage. There are 24
+chains: four in each slice, four in delivery, and three on ``core_clk`` and one
+on ``fabric_clk`` at the top. Top chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Slice s has chains 4s to 4s+3, delivery has chains 16 to 19,
+and the top's own chains are 20 to 23 (23 on ``fabric_clk``). ``scan_out`` is
+held at 0 by ``test_mode`` in the functional mode.
+
+Register groups with a common enable are gated by the ASAP7 integrated clock gate
+ICGx1 behind the wrapper ``clock_gate``, with its test enable on ``scan_en``.
+
+8 The masked-equality change
+============================
+
+After sign-off, op code 3 becomes masked equality: the selected field AND the
+upper bound equals the lower bound. The lower bound is not masked, so a
+predicate whose value has a bit set outside its mask never hits. The change is
+made as an ECO on the closed slice, with outline, pins and macro placement
+unchanged, touching under 5% of the slice's instances. The equality path and the
+op decode are a separate structure in the comparator, and spare cells are placed
+beside each logic column from the first placement.

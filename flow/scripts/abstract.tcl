@@ -1,0 +1,39 @@
+# ============================================================================
+# abstract.tcl: partition LEF and timing model of one corner
+# ============================================================================
+
+# One corner a session: with several loaded, a model takes the slow
+# corner's clock-to-output at the fast corner too.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+set views build/$::env(LEVEL)/views
+set tree_db $views/${stage}_tree.odb
+
+# Functional case analysis, so the model holds functional arcs only
+set ::free_test_pins 0
+
+# A placed partition has no clock tree, and its bare clock net would give
+# the model well over a nanosecond of insertion delay. The slow session
+# builds a provisional tree for the views only; the others read it.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {$corner eq "SS"} {
+  set stage_input_db build/$::env(LEVEL)/$stage.odb
+} else {
+  set stage_input_db $tree_db
+}
+source flow/scripts/load.tcl
+file mkdir $views
+if {$corner eq "SS"} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable
+  detailed_placement
+  write_db $tree_db
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set corner_name [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name ${level}_$corner_name $views/${level}_$corner_name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

@@ -1,0 +1,147 @@
+# ============================================================================
+# floorplan_top.tcl: top outline, partitions, rails and power to M9
+# ============================================================================
+
+# Sourced by floorplan.tcl after the netlist is read and scan flops swapped
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+set top_area   0.0
+set fifo_area  0.0
+set slices     {}
+set fifos      {}
+set delivery   ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  switch -glob [$master getName] {
+    match_slice       { lappend slices $inst }
+    delivery          { set delivery $inst }
+    fakeregfile_64x64 { lappend fifos $inst; set fifo_area [expr {$fifo_area + $area}] }
+    default           { set top_area [expr {$top_area + $area}] }
+  }
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set slices [lsort -command $by_name $slices]
+set fifos  [lsort -command $by_name $fifos]
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+lassign [size_of [lindex $slices 0]] slice_width slice_height
+lassign [size_of $delivery] delivery_width delivery_height
+lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Delivery spans the core's height. The two slice rows and the channel
+# between them leave two broadcast rails, north and south. The west strip
+# takes what the top's own logic needs beyond the rails at its utilization.
+set grid_x   0.432
+set grid_y   2.16
+set margin_x [expr {3 * $grid_x}]
+set margin_y $grid_y
+
+set core_height $delivery_height
+set rail_height [expr {($core_height - 2 * $slice_height - $channel) / 2}]
+set rails_area  [expr {2 * $rail_height * (2 * $slice_width + $channel)}]
+set needed_area [expr {$top_area / $utilization + $fifo_area}]
+set strip_width [expr {max($fifo_width + 2 * $channel, ($needed_area - $rails_area) / $core_height)}]
+set strip_width [expr {ceil($strip_width / $grid_x) * $grid_x}]
+set core_width  [expr {$strip_width + 3 * $channel + 2 * $slice_width + $delivery_width}]
+set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: top logic %.1f um2, rails %.2f um high, west strip %.2f um wide" \
+  $top_area $rail_height $strip_width]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+  -site $site_name
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions and FIFO
+# ----------------------------------------------------------------------------
+
+proc place_block {inst x y orient} {
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+}
+proc on_grid {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Slices 0 and 1 in the north row (MX, pins facing the north rail),
+# slices 2 and 3 in the south row (R0, pins facing the south rail)
+set core_left   $margin_x
+set core_bottom $margin_y
+set core_top    [expr {$margin_y + $core_height}]
+set column_x [list \
+  [on_grid [expr {$core_left + $strip_width + $channel}] $grid_x] \
+  [on_grid [expr {$core_left + $strip_width + 2 * $channel + $slice_width}] $grid_x]]
+set south_y [on_grid [expr {$core_bottom + $rail_height}] $grid_y]
+set north_y [on_grid [expr {$core_top - $rail_height - $slice_height}] $grid_y]
+place_block [lindex $slices 0] [lindex $column_x 0] $north_y MX
+place_block [lindex $slices 1] [lindex $column_x 1] $north_y MX
+place_block [lindex $slices 2] [lindex $column_x 0] $south_y R0
+place_block [lindex $slices 3] [lindex $column_x 1] $south_y R0
+
+# Delivery at the east edge, full height
+place_block $delivery [on_grid [expr {$margin_x + $core_width - $delivery_width}] $grid_x] $core_bottom R0
+
+# Event FIFO stacked mid-height in the west strip, pins facing the event pins
+set fifo_x [on_grid [expr {$core_left + $channel}] $grid_x]
+set fifo_y [on_grid [expr {$core_bottom + ($core_height - [llength $fifos] * $fifo_height) / 2}] $grid_y]
+foreach inst $fifos {
+  place_block $inst $fifo_x $fifo_y R0
+  set fifo_y [expr {$fifo_y + [on_grid $fifo_height $grid_y]}]
+}
+
+# ----------------------------------------------------------------------------
+# Rows, taps and keep-outs
+# ----------------------------------------------------------------------------
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+foreach inst [concat $slices [list $delivery] $fifos] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source flow/$level/pins.tcl
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.192
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+source flow/scripts/pdn_top.tcl
+
+write_db build/$level/2_floorplan.odb

@@ -1,0 +1,38 @@
+# ============================================================================
+# pdn_top.tcl: top power grid to M9, joining the partitions on M7
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top cells: M1 and M2 rails, joined straight to M7 straps, which cross
+# everything and meet the partitions' M6 straps. M8 and M9 carry power.
+# The top has no M5 straps, since the partitions block M5 across most of
+# the core. The via pitches keep V6 and V8 cuts at the deck's spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 straps meet the top's M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {match_slice delivery} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# FIFO register files: M5 straps over their M4 rails, up to M7
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M7}
+
+pdngen

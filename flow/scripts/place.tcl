@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl: global placement, scan stitching, repair and legalization
+# ============================================================================
+
+set stage_input_db build/$::env(LEVEL)/2_floorplan.odb
+source flow/scripts/load.tcl
+
+# Global placement, then pins to their placed loads
+global_placement -skip_io -density $place_density
+source flow/$level/pins.tcl
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.192
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains by location
+source flow/scripts/scan_stitch.tcl
+
+# Spares
+if {$spares_per_column > 0} {
+  source flow/scripts/spares.tcl
+}
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Legalization
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+
+write_db build/$level/3_place.odb

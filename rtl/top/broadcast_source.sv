@@ -1,0 +1,150 @@
+// ============================================================================
+// broadcast_source.sv: broadcast arbitration, credits and source register
+// ============================================================================
+
+module broadcast_source
+  import moat_egret_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  head_present,
+  output logic                  head_read,
+  input  logic [EVENT_BITS-1:0] head_data,
+
+  input  logic                  table_valid,
+  input  logic [1:0]            table_slice,
+  input  logic                  table_target,
+  input  logic [8:0]            table_address,
+  input  logic [EVENT_BITS-1:0] table_data,
+  output logic                  table_accept,
+
+  input  logic                  broadcast_hold,
+  output logic [15:0]           broadcast_count,
+  output logic                  engine_ready,
+
+  input  logic [SLICES-1:0]     event_credit_return,
+  input  logic [SLICES-1:0]     write_credit_return,
+
+  output logic [SLICES-1:0]     source_valid,
+  output logic                  source_kind,
+  output logic [9:0]            source_address,
+  output logic [EVENT_BITS-1:0] source_data
+);
+
+  localparam logic [1:0] EVENT_CREDITS = 2'd2;
+
+  logic [SLICES-1:0][1:0] event_credit;
+  logic [SLICES-1:0]      write_credit;
+  logic [SLICES-1:0]      event_credit_held;
+  logic [SLICES-1:0]      credits_complete;
+  logic [SLICES-1:0]      write_slice;
+  logic                   send_event;
+  logic                   send_write;
+  logic                   event_sent;
+  logic                   source_load;
+  logic                   source_clk;
+
+  // Arbitration
+  // An event wins a tie, so a waiting write never delays one. The write is
+  // still held while table_accept is high and must not be sent twice. Writes
+  // also wait for engine_ready, so the first credits are seen whole.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_held
+    assign event_credit_held[slice] = event_credit[slice] != 2'd0;
+    assign credits_complete[slice]  = (event_credit[slice] == EVENT_CREDITS) & write_credit[slice];
+    assign write_slice[slice]       = table_slice == slice[1:0];
+  end
+
+  assign send_event = head_present & (&event_credit_held) & ~broadcast_hold;
+  assign send_write = table_valid & ~table_accept & engine_ready & (|(write_credit & write_slice)) & ~send_event;
+  assign head_read  = send_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_sent   <= 1'b0;
+      table_accept <= 1'b0;
+    end else begin
+      event_sent   <= send_event;
+      table_accept <= send_write;
+    end
+  end
+
+  // Credits
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        event_credit[slice] <= 2'd0;
+        write_credit[slice] <= 1'b0;
+      end else begin
+        event_credit[slice] <= event_credit[slice] + {1'b0, event_credit_return[slice]} - {1'b0, send_event};
+        write_credit[slice] <= (write_credit[slice] & ~(send_write & write_slice[slice])) | write_credit_return[slice];
+      end
+    end
+  end
+
+  // Ready once every slice has given its first credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_ready <= 1'b0;
+    end else begin
+      engine_ready <= engine_ready | (&credits_complete);
+    end
+  end
+
+  // Events broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      broadcast_count <= '0;
+    end else begin
+      broadcast_count <= broadcast_count + {15'd0, send_event};
+    end
+  end
+
+  // Source register
+  // FIFO read data is valid only in the cycle after the read, and the
+  // table write is still held while table_accept is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_valid <= '0;
+    end else if (event_sent) begin
+      source_valid <= '1;
+    end else if (table_accept) begin
+      source_valid <= write_slice;
+    end else begin
+      source_valid <= '0;
+    end
+  end
+
+  assign source_load = event_sent | table_accept;
+
+  clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_load),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    if (table_accept) begin
+      source_kind    <= BCAST_WRITE;
+      source_address <= {table_target, table_address};
+      source_data    <= table_data;
+    end else begin
+      source_kind    <= BCAST_EVENT;
+      source_address <= '0;
+      source_data    <= head_data;
+    end
+  end
+
+  // Credit bounds
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (event_credit[slice] <= EVENT_CREDITS);
+        assert (!(write_credit[slice] & write_credit_return[slice]));
+      end
+    end
+  end
+
+endmodule

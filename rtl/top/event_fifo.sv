@@ -1,0 +1,97 @@
+// ============================================================================
+// event_fifo.sv: event pin registers and 64-entry event FIFO
+// ============================================================================
+
+module event_fifo
+  import moat_egret_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  sync_rst_n,
+  input  logic                  host_ready,
+
+  input  logic                  evt_valid,
+  output logic                  evt_ready,
+  input  logic [EVENT_BITS-1:0] evt_data,
+
+  output logic                  head_present,
+  input  logic                  head_read,
+  output logic [EVENT_BITS-1:0] head_data
+);
+
+  localparam int WORD_BITS = 64;
+  localparam int BANKS     = EVENT_BITS / WORD_BITS;
+
+  logic                  beat_valid;
+  logic [EVENT_BITS-1:0] beat_data;
+  logic [5:0]            write_pointer;
+  logic [5:0]            read_pointer;
+  logic [6:0]            count;
+  logic                  room;
+
+  // Pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= evt_valid & evt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= evt_data;
+  end
+
+  // Ready with room for every beat in flight
+  // The entries written, the beat in the pin register and the beat that the
+  // present evt_ready may take each hold a slot, and one more must be free.
+  assign room = (count + {6'd0, beat_valid} + {6'd0, evt_ready}) < 7'd64;
+
+  // evt_ready clears on the synchronizer output, one cycle ahead of rst_n,
+  // so no beat is taken on an edge where the FIFO is already in reset.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      evt_ready <= 1'b0;
+    end else begin
+      evt_ready <= rst_n & host_ready & room;
+    end
+  end
+
+  // Pointers and fill count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + {5'd0, beat_valid};
+      read_pointer  <= read_pointer + {5'd0, head_read};
+      count         <= count + {6'd0, beat_valid} - {6'd0, head_read};
+    end
+  end
+
+  assign head_present = count != 7'd0;
+
+  // Storage, four register files side by side
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    counter_regfile u_regfile (
+      .clk           (clk),
+      .read_enable   (head_read),
+      .read_address  (read_pointer),
+      .read_data     (head_data[WORD_BITS*bank +: WORD_BITS]),
+      .write_enable  (beat_valid),
+      .write_address (write_pointer),
+      .write_data    (beat_data[WORD_BITS*bank +: WORD_BITS]),
+      .write_mask    ({WORD_BITS{1'b1}})
+    );
+  end
+
+  // Never read an empty FIFO or overfill it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!head_read || head_present);
+      assert (count <= 7'd64);
+    end
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+# ============================================================================
+# moat_egret.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/moat_egret.limits.toml"
+design  = "designs/moat_egret.json"
+patience = 4
+
+[files]
+synth = "build/moat_egret/1_synth.v"
+odb   = "build/moat_egret/final.odb"
+gds   = "build/moat_egret/final.gds"
+
+# SRAM models
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "match_slice"
+lef  = "build/match_slice/views/match_slice.lef"
+gds  = "build/match_slice/final.gds"
+lib  = { slow = "build/match_slice/views/match_slice_slow.lib", fast = "build/match_slice/views/match_slice_fast.lib", typical = "build/match_slice/views/match_slice_typical.lib" }
+
+[[macro]]
+name = "delivery"
+lef  = "build/delivery/views/delivery.lef"
+gds  = "build/delivery/final.gds"
+lib  = { slow = "build/delivery/views/delivery_slow.lib", fast = "build/delivery/views/delivery_fast.lib", typical = "build/delivery/views/delivery_typical.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/moat_egret.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/moat_egret.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted and released through a two-flop synchronizer in their own domain"

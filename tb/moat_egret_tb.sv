@@ -1,0 +1,2381 @@
+// ============================================================================
+// moat_egret_tb.sv: self-checking top-level testbench
+// ============================================================================
+
+module moat_egret_tb;
+
+  import moat_egret_pkg::*;
+  import moat_egret_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Limits and register map
+  // ==========================================================================
+
+  localparam int   AHB_WAIT_LIMIT       = 32;
+  localparam int   CORE_RESET_CYCLES    = 16;
+  localparam int   FABRIC_RESET_CYCLES  = 8;
+  localparam real  FABRIC_PERIOD_NS     = 2.5;
+  localparam real  RATE_LIMIT           = 64.0;
+  localparam real  WRITES_RATE_LIMIT    = 70.0;
+
+  // Inputs change this long after the clock edge, never on it
+  localparam real  DRIVE_DELAY_NS       = 0.1;
+
+  // Handshakes may still complete on the first two core edges of a reset
+  localparam int   RESET_GRACE_EDGES    = 2;
+
+  localparam logic [11:0] ADDR_STATUS          = 12'h000;
+  localparam logic [11:0] ADDR_TABLE_ADDR      = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT          = 12'h008;
+  localparam logic [11:0] ADDR_WRITE_POINT     = 12'h00C;
+  localparam logic [11:0] ADDR_DATA            = 12'h020;
+  localparam logic [11:0] ADDR_QUEUE_COUNT     = 12'h100;
+  localparam logic [11:0] ADDR_DESC_COUNT      = 12'h180;
+  localparam logic [11:0] ADDR_DELIVERY_STATUS = 12'h184;
+
+  localparam logic [31:0] STATUS_BUSY  = 32'h1;
+  localparam logic [31:0] STATUS_READY = 32'h2;
+
+  localparam logic [31:0] ALL_ONES = 32'hFFFF_FFFF;
+  localparam logic [31:0] HALF     = 32'h8000_0000;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         fabric_clk;
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [255:0] evt_data;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  moat_egret dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .evt_valid     (evt_valid),
+    .evt_ready     (evt_ready),
+    .evt_data      (evt_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string   test_name;
+  int      seed;
+  string   crossing;
+  logic    trace;
+  real     core_period_ns;
+  int      failures;
+  real     watchdog_ns;
+
+  initial begin
+    core_period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    crossing = "commit";
+    void'($value$plusargs("crossing=%s", crossing));
+    trace = $test$plusargs("trace");
+    failures    = 0;
+    watchdog_ns = 200_000.0;
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    failures++;
+    if (failures >= 8) begin
+      $display("BENCH FAIL %0d failures, stopped", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Watchdog
+  initial begin
+    #1;
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // Bench random numbers, independent of the simulator's
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic logic [255:0] random_event();
+    logic [255:0] data;
+    for (int field = 0; field < 8; field++) begin
+      data[32 * field +: 32] = random32();
+    end
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    core_clk = 1'b0;
+    #0.001;
+    period_ps    = int'(core_period_ns * 1000.0);
+    high_ps      = period_ps / 2;
+    core_high_ns = real'(high_ps) / 1000.0;
+    core_low_ns  = real'(period_ps - high_ps) / 1000.0;
+    #0.2;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #0.537;
+    forever begin
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD_NS / 2.0);
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  // ==========================================================================
+  // Model, events and descriptors
+  // ==========================================================================
+
+  // Models still consistent with every descriptor seen
+  moat_egret_model candidates [$];
+
+  // Events accepted since core reset, index = sequence number
+  logic [255:0] accepted_data [$];
+  realtime      accepted_time [$];
+
+  // Events waiting to be offered
+  logic [255:0] send_queue [$];
+  int           idle_percent;
+
+  // Descriptors taken, in order
+  logic [63:0]  received [$];
+  realtime      descriptor_time [$];
+  logic [15:0]  descriptor_sequence [$];
+  int           ready_percent;
+  bit           ready_hold_low;
+
+  int           unresolved_writes;
+  longint       last_write_point;
+
+  // Core reset tracking, seen by both handshake monitors
+  int           core_low_edges;
+  int           core_high_edges;
+
+  initial begin
+    moat_egret_model first;
+    first = new();
+    candidates.push_back(first);
+    idle_percent      = 0;
+    ready_percent     = 100;
+    ready_hold_low    = 1'b0;
+    unresolved_writes = 0;
+    last_write_point  = 0;
+    core_low_edges    = 0;
+    core_high_edges   = 1000;
+  end
+
+  // Reset edge counters; the pin only moves between edges
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (core_rst_n === 1'b0) begin
+        core_low_edges++;
+        core_high_edges = 0;
+      end else begin
+        core_low_edges = 0;
+        if (core_high_edges < 1000) begin
+          core_high_edges++;
+        end
+      end
+    end
+  end
+
+  function automatic logic core_handshake_allowed();
+    if (core_low_edges > RESET_GRACE_EDGES) begin
+      return 1'b0;
+    end
+    if (core_low_edges == 0 && core_high_edges <= 2) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Event driver
+  initial begin
+    logic taken;
+    evt_valid = 1'b0;
+    evt_data  = '0;
+    forever begin
+      @(negedge core_clk);
+      taken = evt_valid && evt_ready;
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      if (taken) begin
+        if (!core_handshake_allowed()) begin
+          fail("event beat accepted while the core reset is active");
+        end
+        accepted_data.push_back(evt_data);
+        accepted_time.push_back($realtime);
+        if (trace) begin
+          note($sformatf("event %0d accepted", accepted_data.size() - 1));
+        end
+      end
+      if (taken || !evt_valid) begin
+        if (send_queue.size() > 0 && random_below(100) >= idle_percent) begin
+          evt_valid = 1'b1;
+          evt_data  = send_queue.pop_front();
+        end else begin
+          evt_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Descriptor monitor
+  initial begin
+    logic        taken;
+    logic        was_waiting;
+    logic [63:0] waiting_data;
+    logic [63:0] data;
+    desc_ready  = 1'b1;
+    was_waiting = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      taken = desc_valid && desc_ready;
+      data  = desc_data;
+      if (was_waiting && core_rst_n === 1'b1 && core_low_edges == 0) begin
+        if (!desc_valid) begin
+          fail("desc_valid withdrawn before the beat was taken");
+        end else if (data !== waiting_data) begin
+          fail($sformatf("desc_data changed while waiting: %h then %h", waiting_data, data));
+        end
+      end
+      was_waiting  = desc_valid && !desc_ready;
+      waiting_data = data;
+      if (scan_out !== '0) begin
+        fail($sformatf("scan_out %h while test_mode is 0", scan_out));
+      end
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      if (taken) begin
+        if (!core_handshake_allowed()) begin
+          fail("descriptor taken while the core reset is active");
+        end
+        received.push_back(data);
+        descriptor_time.push_back($realtime);
+        if (trace) begin
+          note($sformatf("descriptor %h", data));
+        end
+        descriptor_sequence.push_back(data[63:48]);
+      end
+      if (ready_hold_low) begin
+        desc_ready = 1'b0;
+      end else begin
+        desc_ready = (random_below(100) < ready_percent);
+      end
+    end
+  end
+
+  // Descriptor checker
+  function automatic logic candidate_accepts(input moat_egret_model model, input logic [63:0] data, output string message);
+    descriptor_t expected;
+    forever begin
+      if (model.events_merged >= accepted_data.size()) begin
+        message = $sformatf("descriptor %h with no accepted event left (%0d accepted)", data, accepted_data.size());
+        return 1'b0;
+      end
+      if (model.merge(accepted_data[model.events_merged], expected)) begin
+        break;
+      end
+    end
+    if (expected !== descriptor_t'(data)) begin
+      message = $sformatf("descriptor seq %0d count %0d queues %h, expected seq %0d count %0d queues %h",
+                          data[63:48], data[47:32], data[31:0],
+                          expected.sequence_number, expected.match_count, expected.bitmap);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_descriptor(input logic [63:0] data);
+    moat_egret_model survivors [$];
+    string           message;
+    string           first_message;
+    first_message = "";
+    foreach (candidates[i]) begin
+      if (candidate_accepts(candidates[i], data, message)) begin
+        survivors.push_back(candidates[i]);
+      end else if (first_message == "") begin
+        first_message = message;
+      end
+    end
+    if (survivors.size() == 0) begin
+      fail(first_message);
+      survivors.push_back(candidates[0]);
+    end
+    candidates = survivors;
+  endfunction
+
+  function automatic void check_received();
+    while (received.size() > 0 && unresolved_writes == 0) begin
+      check_descriptor(received.pop_front());
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      check_received();
+    end
+  end
+
+  // Every event left must have an empty bitmap
+  function automatic void check_drained();
+    moat_egret_model survivors [$];
+    descriptor_t     expected;
+    string           first_message;
+    logic            missing;
+    first_message = "";
+    foreach (candidates[i]) begin
+      missing = 1'b0;
+      while (candidates[i].events_merged < accepted_data.size() && !missing) begin
+        if (candidates[i].merge(accepted_data[candidates[i].events_merged], expected)) begin
+          missing = 1'b1;
+          if (first_message == "") begin
+            first_message = $sformatf("no descriptor for event %0d, expected count %0d queues %h",
+                                      expected.sequence_number, expected.match_count, expected.bitmap);
+          end
+        end
+      end
+      if (!missing) begin
+        survivors.push_back(candidates[i]);
+      end
+    end
+    if (survivors.size() == 0) begin
+      fail(first_message);
+      survivors.push_back(candidates[0]);
+    end
+    candidates = survivors;
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  typedef struct {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic        error;
+    int          waits;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_batch [$];
+  realtime       ahb_edge_time;
+  logic          ahb_busy;
+  logic          ahb_check_waits;
+
+  initial begin
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'b010;
+    ahb_hburst    = 3'b000;
+    ahb_hprot     = 4'b0011;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata    = '0;
+    ahb_edge_time = -1.0;
+    ahb_busy      = 1'b0;
+    ahb_check_waits = 1'b1;
+  end
+
+  function automatic ahb_transfer_t transfer(input logic write, input logic [11:0] address, input logic [31:0] data);
+    ahb_transfer_t item;
+    item.write   = write;
+    item.address = address;
+    item.data    = data;
+    item.size    = 3'b010;
+    item.error   = 1'b0;
+    item.waits   = 0;
+    return item;
+  endfunction
+
+  function automatic logic fabric_register(input logic [11:0] address);
+    return address == ADDR_STATUS || address == ADDR_TABLE_ADDR || (address >= ADDR_DATA && address < ADDR_DATA + 12'h20);
+  endfunction
+
+  task automatic ahb_present(input ahb_transfer_t item);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = item.address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = item.write;
+    ahb_hsize  = item.size;
+    ahb_hburst = 3'b000;
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // One process runs every batch, so the transfer loop exists only once
+  event ahb_start_event;
+  event ahb_done_event;
+
+  task automatic ahb_execute();
+    if (ahb_busy) begin
+      fail("two AHB sequences at once");
+    end
+    ahb_busy = 1'b1;
+    -> ahb_start_event;
+    @(ahb_done_event);
+    ahb_busy = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(ahb_start_event);
+      ahb_run_batch();
+      -> ahb_done_event;
+    end
+  end
+
+  // Runs ahb_batch as pipelined single transfers
+  task automatic ahb_run_batch();
+    int          presented;
+    int          active;
+    int          next_index;
+    int          idle_waits;
+    logic        ready;
+    logic        response;
+    logic        error_first;
+    logic [31:0] read_data;
+    if ($realtime != ahb_edge_time) begin
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY_NS);
+    end
+    presented   = -1;
+    active      = -1;
+    next_index  = 0;
+    idle_waits  = 0;
+    error_first = 1'b0;
+    if (ahb_batch.size() > 0) begin
+      ahb_present(ahb_batch[0]);
+      presented  = 0;
+      next_index = 1;
+    end
+    while (presented >= 0 || active >= 0) begin
+      @(negedge fabric_clk);
+      ready     = ahb_hreadyout;
+      response  = ahb_hresp;
+      read_data = ahb_hrdata;
+      if (trace) begin
+        note($sformatf("AHB bus sel %b addr %h trans %b write %b wdata %h ready %b resp %b rdata %h",
+                       ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hwdata, ready, response, read_data));
+      end
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY_NS);
+      if (ready === 1'b1) begin
+        if (active >= 0) begin
+          ahb_batch[active].error = response;
+          if (!ahb_batch[active].write) begin
+            ahb_batch[active].data = read_data;
+          end
+          if (trace) begin
+            note($sformatf("AHB %s %h data %h %s after %0d waits", ahb_batch[active].write ? "write" : "read",
+                           ahb_batch[active].address, ahb_batch[active].data, response ? "ERROR" : "OKAY", ahb_batch[active].waits));
+          end
+          if (response && !error_first) begin
+            fail($sformatf("ERROR response to %h without its first cycle", ahb_batch[active].address));
+          end
+        end
+        error_first = 1'b0;
+        active      = presented;
+        if (active >= 0) begin
+          ahb_hwdata = ahb_batch[active].write ? ahb_batch[active].data : random32();
+        end
+        if (next_index < ahb_batch.size()) begin
+          ahb_present(ahb_batch[next_index]);
+          presented = next_index;
+          next_index++;
+        end else begin
+          ahb_idle();
+          presented = -1;
+        end
+      end else begin
+        error_first = (response === 1'b1);
+        if (active >= 0) begin
+          ahb_batch[active].waits++;
+          if (ahb_check_waits && !response && fabric_register(ahb_batch[active].address) && ahb_batch[active].waits == 1) begin
+            fail($sformatf("wait state on fabric register %h", ahb_batch[active].address));
+          end
+          if (ahb_check_waits && ahb_batch[active].waits == AHB_WAIT_LIMIT + 1) begin
+            fail($sformatf("AHB access to %h over %0d wait states", ahb_batch[active].address, AHB_WAIT_LIMIT));
+          end
+          if (ahb_batch[active].waits > 20 * AHB_WAIT_LIMIT) begin
+            fail("AHB access never ends");
+            $finish;
+          end
+        end else begin
+          idle_waits++;
+          if (idle_waits == AHB_WAIT_LIMIT + 1) begin
+            fail("ahb_hreadyout low with no transfer");
+          end
+        end
+      end
+    end
+    ahb_edge_time = $realtime;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output logic error);
+    ahb_batch.delete();
+    ahb_batch.push_back(transfer(1'b1, address, data));
+    ahb_execute();
+    error = ahb_batch[0].error;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    ahb_batch.delete();
+    ahb_batch.push_back(transfer(1'b0, address, '0));
+    ahb_execute();
+    data  = ahb_batch[0].data;
+    error = ahb_batch[0].error;
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic error;
+    ahb_write(address, data, error);
+    if (error) begin
+      fail($sformatf("ERROR on write of %h", address));
+    end
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb_read(address, data, error);
+    if (error) begin
+      fail($sformatf("ERROR on read of %h", address));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) begin
+      fail($sformatf("read %h gave %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit);
+    logic [31:0] status;
+    logic        error;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      ahb_read(ADDR_STATUS, status, error);
+      if (!error && (status & mask) == value) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS never showed %h under mask %h", value, mask));
+  endtask
+
+  // ==========================================================================
+  // Table writes
+  // ==========================================================================
+
+  // Staging registers keep their values, so only changed words are written
+  logic [31:0]  staging_value [9];
+  logic         staging_known [9];
+
+  // Entries as last committed
+  logic [255:0] predicate_shadow [SLICES][LANES][SWEEP_WORDS];
+  logic [3:0]   target_shadow    [SLICES][512];
+  logic [31:0]  bitmap_shadow    [2048];
+
+  int           writes_done;
+
+  function automatic void forget_staging();
+    for (int i = 0; i < 9; i++) begin
+      staging_known[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void clear_shadows();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int word = 0; word < SWEEP_WORDS; word++) begin
+          predicate_shadow[slice][lane][word] = '0;
+        end
+      end
+      for (int sub = 0; sub < 512; sub++) begin
+        target_shadow[slice][sub] = '0;
+      end
+    end
+    for (int sub = 0; sub < 2048; sub++) begin
+      bitmap_shadow[sub] = '0;
+    end
+  endfunction
+
+  initial begin
+    forget_staging();
+    clear_shadows();
+    writes_done = 0;
+  end
+
+  function automatic logic [31:0] table_address(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address);
+    return {14'b0, table_select, 2'b0, slice, 3'b0, address};
+  endfunction
+
+  function automatic int data_words(input logic [1:0] table_select);
+    if (table_select == TABLE_PREDICATE) begin
+      return 8;
+    end
+    if (table_select == TABLE_TARGET) begin
+      return 1;
+    end
+    return 4;
+  endfunction
+
+  task automatic stage_entry(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
+    logic [31:0] value;
+    ahb_batch.delete();
+    value = table_address(table_select, slice, address);
+    if (!staging_known[0] || staging_value[0] !== value) begin
+      ahb_batch.push_back(transfer(1'b1, ADDR_TABLE_ADDR, value));
+      staging_value[0] = value;
+      staging_known[0] = 1'b1;
+    end
+    for (int k = 0; k < data_words(table_select); k++) begin
+      value = data[32 * k +: 32];
+      if (!staging_known[k + 1] || staging_value[k + 1] !== value) begin
+        ahb_batch.push_back(transfer(1'b1, ADDR_DATA + 12'(4 * k), value));
+        staging_value[k + 1] = value;
+        staging_known[k + 1] = 1'b1;
+      end
+    end
+    ahb_execute();
+    foreach (ahb_batch[i]) begin
+      if (ahb_batch[i].error) begin
+        fail($sformatf("ERROR on staging write %h", ahb_batch[i].address));
+        forget_staging();
+      end
+    end
+  endtask
+
+  function automatic void update_shadow(input table_write_t write);
+    case (write.table_select)
+      TABLE_PREDICATE: predicate_shadow[write.slice][write.address[8:6]][write.address[5:0]] = write.data;
+      TABLE_TARGET:    target_shadow[write.slice][write.address] = write.data[3:0];
+      TABLE_BITMAP: begin
+        for (int j = 0; j < 4; j++) begin
+          bitmap_shadow[4 * int'(write.address) + j] = write.data[32 * j +: 32];
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Sequence number of a 16-bit write point, at or below the events accepted
+  function automatic longint absolute_point(input logic [15:0] point);
+    longint accepted;
+    longint behind;
+    accepted = accepted_data.size();
+    behind   = longint'(16'(accepted[15:0] - point));
+    return accepted - behind;
+  endfunction
+
+  function automatic void resolve_write(input table_write_t write);
+    foreach (candidates[i]) begin
+      candidates[i].add_write(write);
+    end
+    update_shadow(write);
+    writes_done++;
+  endfunction
+
+  // Commit with retry while the holding register is full
+  task automatic commit_staged(input int attempts_limit, output logic committed);
+    logic error;
+    committed = 1'b0;
+    for (int attempt = 0; attempt < attempts_limit; attempt++) begin
+      ahb_write(ADDR_COMMIT, random32(), error);
+      if (!error) begin
+        committed = 1'b1;
+        return;
+      end
+      wait_status(STATUS_BUSY | STATUS_READY, STATUS_READY, 100000);
+    end
+  endtask
+
+  // Reads WRITE_POINT once the holding register is free
+  task automatic read_write_point(input longint accepted_at_commit, output longint point);
+    logic [31:0] value;
+    wait_status(STATUS_BUSY, 32'h0, 100000);
+    read_ok(ADDR_WRITE_POINT, value);
+    point = absolute_point(value[15:0]);
+    if (point < last_write_point) begin
+      fail($sformatf("WRITE_POINT %0d went back from %0d", point, last_write_point));
+    end
+    if (point > accepted_at_commit) begin
+      fail($sformatf("WRITE_POINT %0d above the %0d events accepted at commit", point, accepted_at_commit));
+    end
+    last_write_point = point;
+  endtask
+
+  task automatic table_write_body(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
+    table_write_t write;
+    logic         committed;
+    longint       accepted_at_commit;
+    logic         quiet;
+    write.table_select = table_select;
+    write.slice        = slice;
+    write.address      = address;
+    write.data         = data;
+    stage_entry(table_select, slice, address, data);
+
+    // With no event since reset the point is 0 and need not be read
+    quiet = (accepted_data.size() == 0 && send_queue.size() == 0 && !evt_valid);
+    unresolved_writes++;
+    commit_staged(100000, committed);
+    accepted_at_commit = accepted_data.size();
+    if (!committed) begin
+      fail("commit never accepted");
+    end
+    if (quiet) begin
+      write.point = 0;
+    end else begin
+      read_write_point(accepted_at_commit, write.point);
+    end
+    resolve_write(write);
+    unresolved_writes--;
+  endtask
+
+  task automatic write_predicate(input int slice, input int lane, input int word, input logic [127:0] first, input logic [127:0] second);
+    table_write(TABLE_PREDICATE, 2'(slice), {3'(lane), 6'(word)}, {second, first});
+  endtask
+
+  task automatic write_target(input int slice, input int sub, input int value);
+    table_write(TABLE_TARGET, 2'(slice), 9'(sub), {252'b0, 4'(value)});
+  endtask
+
+  // Global subscription: slice in [10:9], local in [8:0]
+  task automatic write_bitmap(input int global_sub, input logic [31:0] bitmap);
+    logic [255:0] data;
+    int           word;
+    word = global_sub / 4;
+    data = '0;
+    for (int j = 0; j < 4; j++) begin
+      data[32 * j +: 32] = bitmap_shadow[4 * word + j];
+    end
+    data[32 * (global_sub % 4) +: 32] = bitmap;
+    table_write(TABLE_BITMAP, 2'b0, 9'(word), data);
+  endtask
+
+  function automatic int global_sub(input int slice, input int sub);
+    return 512 * slice + sub;
+  endfunction
+
+  // ==========================================================================
+  // Resets and epochs
+  // ==========================================================================
+
+  // A core reset ends the old epoch: descriptors taken so far are checked,
+  // events still inside are lost, and tables and counts restart from zero
+  function automatic void start_core_epoch();
+    moat_egret_model fresh;
+    check_received();
+    if (received.size() > 0) begin
+      fail("descriptors left unchecked at core reset");
+    end
+    received.delete();
+    accepted_data.delete();
+    accepted_time.delete();
+    descriptor_time.delete();
+    descriptor_sequence.delete();
+    candidates.delete();
+    fresh = new();
+    candidates.push_back(fresh);
+    clear_shadows();
+    last_write_point  = 0;
+    unresolved_writes = 0;
+  endfunction
+
+  // Asserted and released between edges, at a random phase
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    #(core_period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    start_core_epoch();
+    #(core_period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(input int cycles);
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    fabric_rst_n = 1'b0;
+    fabric_cycles(cycles);
+    #(FABRIC_PERIOD_NS * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Both resets from power-up, then wait for the clear
+  task automatic start_engine();
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(30.0);
+    start_core_epoch();
+    core_rst_n   = 1'b1;
+    #(1.3);
+    fabric_rst_n = 1'b1;
+    wait_for_ready();
+  endtask
+
+  task automatic wait_for_ready_body();
+    wait_status(STATUS_READY, STATUS_READY, 2000);
+    fabric_cycles(4);
+    read_expect(ADDR_STATUS, STATUS_READY);
+  endtask
+
+  // ==========================================================================
+  // Drain and final checks
+  // ==========================================================================
+
+  task automatic wait_sent();
+    int limit;
+    limit = 0;
+    while (send_queue.size() > 0 || evt_valid) begin
+      core_cycles(16);
+      limit++;
+      if (limit > 100000) begin
+        fail("events never accepted");
+        return;
+      end
+    end
+  endtask
+
+  // Waits until delivery has merged every accepted event
+  task automatic wait_merged_body(input int poll_limit);
+    logic [31:0] status;
+    logic        error;
+    int          polls;
+    wait_sent();
+    polls = 0;
+    forever begin
+      ahb_read(ADDR_DELIVERY_STATUS, status, error);
+      if (!error && status[31:16] == 16'(accepted_data.size())) begin
+        break;
+      end
+      polls++;
+      if (polls > poll_limit) begin
+        fail($sformatf("DELIVERY_STATUS next sequence %0d never reached %0d", status[31:16], accepted_data.size()));
+        return;
+      end
+      fabric_cycles(8);
+    end
+    core_cycles(24);
+    while (unresolved_writes > 0) begin
+      core_cycles(8);
+    end
+    check_received();
+    check_drained();
+  endtask
+
+  task automatic check_counts_body();
+    moat_egret_model survivors [$];
+    logic [31:0]     counts [QUEUES];
+    logic [31:0]     total;
+    logic            same;
+    string           message;
+    ahb_batch.delete();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'(4 * queue), '0));
+    end
+    ahb_batch.push_back(transfer(1'b0, ADDR_DESC_COUNT, '0));
+    ahb_execute();
+    foreach (ahb_batch[i]) begin
+      if (ahb_batch[i].error) begin
+        fail($sformatf("ERROR on count read %h", ahb_batch[i].address));
+      end
+    end
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      counts[queue] = ahb_batch[queue].data;
+    end
+    total   = ahb_batch[QUEUES].data;
+    message = "";
+    foreach (candidates[i]) begin
+      same = (total === candidates[i].descriptor_count);
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (counts[queue] !== candidates[i].queue_counts[queue]) begin
+          same = 1'b0;
+          if (message == "") begin
+            message = $sformatf("QUEUE_COUNT%0d is %0d, expected %0d", queue, counts[queue], candidates[i].queue_counts[queue]);
+          end
+        end
+      end
+      if (total !== candidates[i].descriptor_count && message == "") begin
+        message = $sformatf("DESC_COUNT is %0d, expected %0d", total, candidates[i].descriptor_count);
+      end
+      if (same) begin
+        survivors.push_back(candidates[i]);
+      end
+    end
+    if (survivors.size() == 0) begin
+      fail(message);
+      survivors.push_back(candidates[0]);
+    end
+    candidates = survivors;
+  endtask
+
+  task automatic drain_and_check_body();
+    logic [31:0] status;
+    wait_merged_body(20000);
+    check_counts_body();
+    read_ok(ADDR_DELIVERY_STATUS, status);
+    if (status[1:0] !== 2'b10) begin
+      fail($sformatf("DELIVERY_STATUS flags %b after drain, expected CLEAR_DONE only", status[1:0]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Bench services
+  // ==========================================================================
+
+  // Long procedures run in one process, so each is built only once
+  typedef enum int {
+    SERVICE_TABLE_WRITE,
+    SERVICE_WAIT_READY,
+    SERVICE_WAIT_MERGED,
+    SERVICE_CHECK_COUNTS,
+    SERVICE_DRAIN
+  } service_t;
+
+  service_t     service_request;
+  table_write_t service_write;
+  int           service_limit;
+  logic         service_busy;
+  event         service_start_event;
+  event         service_done_event;
+
+  initial begin
+    service_busy = 1'b0;
+    forever begin
+      @(service_start_event);
+      case (service_request)
+        SERVICE_TABLE_WRITE:  table_write_body(service_write.table_select, service_write.slice, service_write.address, service_write.data);
+        SERVICE_WAIT_READY:   wait_for_ready_body();
+        SERVICE_WAIT_MERGED:  wait_merged_body(service_limit);
+        SERVICE_CHECK_COUNTS: check_counts_body();
+        default:              drain_and_check_body();
+      endcase
+      -> service_done_event;
+    end
+  end
+
+  task automatic call_service(input service_t request);
+    if (service_busy) begin
+      fail("two bench services at once");
+    end
+    service_busy    = 1'b1;
+    service_request = request;
+    -> service_start_event;
+    @(service_done_event);
+    service_busy = 1'b0;
+  endtask
+
+  task automatic table_write(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
+    service_write.table_select = table_select;
+    service_write.slice        = slice;
+    service_write.address      = address;
+    service_write.data         = data;
+    call_service(SERVICE_TABLE_WRITE);
+  endtask
+
+  task automatic wait_for_ready();
+    call_service(SERVICE_WAIT_READY);
+  endtask
+
+  task automatic wait_merged(input int poll_limit);
+    service_limit = poll_limit;
+    call_service(SERVICE_WAIT_MERGED);
+  endtask
+
+  task automatic check_counts();
+    call_service(SERVICE_CHECK_COUNTS);
+  endtask
+
+  task automatic drain_and_check();
+    call_service(SERVICE_DRAIN);
+  endtask
+
+  // ==========================================================================
+  // Rates
+  // ==========================================================================
+
+  function automatic real accept_rate(input int first, input int last);
+    return (accepted_time[last] - accepted_time[first]) / real'(last - first) / core_period_ns;
+  endfunction
+
+  // Cycles per event from descriptors, when every event gives one
+  function automatic real descriptor_rate(input int first, input int last);
+    int events;
+    events = int'(16'(descriptor_sequence[last] - descriptor_sequence[first]));
+    return (descriptor_time[last] - descriptor_time[first]) / real'(events) / core_period_ns;
+  endfunction
+
+  task automatic wait_accepted(input int count);
+    int limit;
+    limit = 0;
+    while (accepted_data.size() < count) begin
+      core_cycles(8);
+      limit++;
+      if (limit > 200000) begin
+        fail($sformatf("only %0d of %0d events accepted", accepted_data.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_descriptors(input int count);
+    int limit;
+    limit = 0;
+    while (descriptor_time.size() < count) begin
+      core_cycles(8);
+      limit++;
+      if (limit > 200000) begin
+        fail($sformatf("only %0d of %0d descriptors taken", descriptor_time.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Table sets
+  // ==========================================================================
+
+  localparam int WORKLOAD_SLOTS = 64;
+
+  function automatic logic [127:0] always_hit(input int field, input int sub);
+    return predicate(OP_RANGE, 3'(field), 32'h0, ALL_ONES, 9'(sub));
+  endfunction
+
+  function automatic logic [127:0] equal(input int field, input logic [31:0] value, input int sub);
+    return predicate(OP_EQUAL, 3'(field), value, 32'h0, 9'(sub));
+  endfunction
+
+  function automatic logic [127:0] range(input int field, input logic [31:0] lower, input logic [31:0] upper, input int sub);
+    return predicate(OP_RANGE, 3'(field), lower, upper, 9'(sub));
+  endfunction
+
+  // Slot k of the workload in one slice: lanes in turn, spread over the sweep
+  function automatic void workload_slot(input int k, input int slots, output int lane, output int word);
+    int per_lane;
+    per_lane = (slots + LANES - 1) / LANES;
+    lane     = k % LANES;
+    word     = (k / LANES) * SWEEP_WORDS / per_lane;
+  endfunction
+
+  // Exactly 64 + 64 hits per slice and event: every word of the set hits
+  // once in each bank, and subscriptions 0 to 7 can match
+  task automatic load_workload();
+    int          lane;
+    int          word;
+    int          field;
+    logic [31:0] bitmap;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < WORKLOAD_SLOTS; k++) begin
+        workload_slot(k, WORKLOAD_SLOTS, lane, word);
+        field = (3 * k + slice) % 8;
+        write_predicate(slice, lane, word, always_hit(field, 2 * random_below(40)), always_hit(field, 1 + 2 * random_below(40)));
+      end
+      for (int sub = 0; sub < 8; sub++) begin
+        write_target(slice, sub, 1 + random_below(3));
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int sub = 0; sub < 8; sub++) begin
+        bitmap = (random_below(2) == 0) ? (32'h1 << random_below(32)) : 32'h0;
+        bitmap_shadow[global_sub(slice, sub)] = bitmap;
+      end
+      write_bitmap(global_sub(slice, 0), bitmap_shadow[global_sub(slice, 0)]);
+      write_bitmap(global_sub(slice, 4), bitmap_shadow[global_sub(slice, 4)]);
+    end
+  endtask
+
+  // Checks the stream against its hit and match limits on a scratch model
+  function automatic void check_stream_shape(input logic [255:0] events [$], input int even_hits, input int odd_hits);
+    moat_egret_model scratch;
+    int              match_count;
+    logic [31:0]     bitmap;
+    scratch = candidates[0].copy();
+    scratch.apply_all();
+    foreach (events[i]) begin
+      scratch.evaluate(events[i], match_count, bitmap);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (scratch.bank_hits[slice][0] != even_hits || scratch.bank_hits[slice][1] != odd_hits) begin
+          fail($sformatf("bench stream: slice %0d gets %0d + %0d hits", slice, scratch.bank_hits[slice][0], scratch.bank_hits[slice][1]));
+          return;
+        end
+        if (scratch.slice_matches[slice] > 32) begin
+          fail($sformatf("bench stream: slice %0d makes %0d match_count", slice, scratch.slice_matches[slice]));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // A few predicates per slice on small field values, for traffic tests
+  task automatic load_small(input int words_per_slice);
+    int lane;
+    int word;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < words_per_slice; k++) begin
+        lane = random_below(LANES);
+        word = random_below(SWEEP_WORDS);
+        write_predicate(slice, lane, word,
+                        equal(random_below(8), 32'(random_below(4)), random_below(12)),
+                        range(random_below(8), 32'(random_below(3)), 32'(2 + random_below(3)), random_below(12)));
+      end
+      for (int sub = 0; sub < 12; sub++) begin
+        write_target(slice, sub, 1 + random_below(2));
+      end
+      for (int word_index = 0; word_index < 3; word_index++) begin
+        table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + word_index),
+                    {128'b0, 32'h1 << random_below(32), 32'h1 << random_below(32), 32'h0, 32'h1 << random_below(32)});
+      end
+    end
+  endtask
+
+  function automatic logic [255:0] small_event();
+    logic [255:0] data;
+    for (int field = 0; field < 8; field++) begin
+      data[32 * field +: 32] = 32'(random_below(6));
+    end
+    return data;
+  endfunction
+
+  task automatic send_small(input int count);
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(small_event());
+    end
+  endtask
+
+  // ==========================================================================
+  // test=workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int EVENTS = 96;
+    localparam int FIRST  = 72;
+    logic [255:0] events [$];
+    real          rate;
+    start_engine();
+    load_workload();
+    note($sformatf("workload tables loaded, %0d writes", writes_done));
+    for (int i = 0; i < EVENTS; i++) begin
+      events.push_back(random_event());
+    end
+    check_stream_shape(events, 64, 64);
+    foreach (events[i]) begin
+      send_queue.push_back(events[i]);
+    end
+    wait_accepted(EVENTS);
+    rate = accept_rate(FIRST, EVENTS - 1);
+    $display("FIGURE event_cycles %0.2f", rate);
+    $display("FIGURE workload_start_ns %0.1f", accepted_time[FIRST]);
+    $display("FIGURE workload_end_ns %0.1f", accepted_time[EVENTS - 1]);
+    if (rate > RATE_LIMIT) begin
+      fail($sformatf("%0.2f cycles per event, limit %0.1f", rate, RATE_LIMIT));
+    end
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=writes
+  // ==========================================================================
+
+  task automatic test_writes();
+    localparam int EVENTS = 104;
+    localparam int FIRST  = 72;
+    logic [255:0] events [$];
+    real          rate;
+    int           writes_at_start;
+    int           writes_in_window;
+    int           slice;
+    int           lane;
+    int           word;
+    int           k;
+    logic [255:0] data;
+    start_engine();
+    load_workload();
+    for (int i = 0; i < EVENTS; i++) begin
+      events.push_back(random_event());
+    end
+    check_stream_shape(events, 64, 64);
+    foreach (events[i]) begin
+      send_queue.push_back(events[i]);
+    end
+
+    // Target and predicate writes back to back while events flow
+    writes_at_start  = -1;
+    writes_in_window = 0;
+    while (accepted_data.size() < EVENTS) begin
+      if (writes_at_start < 0 && accepted_data.size() >= FIRST) begin
+        writes_at_start = writes_done;
+      end
+      slice = random_below(SLICES);
+      if (random_below(2) == 0) begin
+        write_target(slice, random_below(8), 1 + random_below(3));
+      end else begin
+        k = random_below(WORKLOAD_SLOTS);
+        workload_slot(k, WORKLOAD_SLOTS, lane, word);
+        data = predicate_shadow[slice][lane][word];
+        data[PRED_SUB_LSB +: 9]       = 9'(2 * random_below(40));
+        data[128 + PRED_SUB_LSB +: 9] = 9'(1 + 2 * random_below(40));
+        write_predicate(slice, lane, word, data[127:0], data[255:128]);
+      end
+    end
+    writes_in_window = writes_done - writes_at_start;
+    rate = accept_rate(FIRST, EVENTS - 1);
+    $display("FIGURE event_cycles_with_writes %0.2f", rate);
+    note($sformatf("%0d table writes over %0d events", writes_in_window, EVENTS - 1 - FIRST));
+    if (rate > WRITES_RATE_LIMIT) begin
+      fail($sformatf("%0.2f cycles per event with writes, limit %0.1f", rate, WRITES_RATE_LIMIT));
+    end
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    logic [255:0] data;
+    start_engine();
+    load_small(10);
+
+    // Slice 0 subscription 5 goes to queue 3
+    write_predicate(0, 0, 40, equal(0, 32'h3, 5), equal(1, 32'h3, 5));
+    write_target(0, 5, 1);
+    write_bitmap(global_sub(0, 5), 32'h0000_0008);
+
+    ready_percent = 50;
+    send_small(160);
+    wait_accepted(30);
+
+    // Stop the DMA with events in flight, then move the subscription
+    ready_hold_low = 1'b1;
+    core_cycles(400);
+    fork
+      begin
+        core_cycles(3000);
+        if (evt_ready) begin
+          fail("evt_ready still high after 3,000 cycles of desc_ready low");
+        end
+        ready_hold_low = 1'b0;
+      end
+      begin
+        write_bitmap(global_sub(0, 5), 32'h0000_0200);
+        write_predicate(0, 0, 40, equal(2, 32'h2, 5), equal(3, 32'h4, 5));
+        write_predicate(0, 1, 63, equal(4, 32'h1, 5), 128'h0);
+        write_target(0, 5, 2);
+        write_bitmap(global_sub(0, 5), 32'h0000_0210);
+      end
+    join
+
+    // Long stop again, with random DMA gaps around it
+    ready_percent = 30;
+    core_cycles(1500);
+    ready_hold_low = 1'b1;
+    write_target(0, 5, 1);
+    core_cycles(2000);
+    ready_hold_low = 1'b0;
+    ready_percent  = 100;
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=host
+  // ==========================================================================
+
+  task automatic check_error(input logic write, input logic [11:0] address, input logic [2:0] size, input string what);
+    ahb_batch.delete();
+    ahb_batch.push_back(transfer(write, address, random32()));
+    ahb_batch[0].size = size;
+    ahb_execute();
+    if (!ahb_batch[0].error) begin
+      fail($sformatf("no ERROR for %s", what));
+    end
+  endtask
+
+  task automatic test_host_registers();
+    logic [31:0] value;
+    logic [31:0] data [8];
+    logic        error;
+
+    // Staging read-back
+    value = table_address(2'd1, 2'd2, 9'h1A5);
+    write_ok(ADDR_TABLE_ADDR, value);
+    read_expect(ADDR_TABLE_ADDR, value);
+    for (int k = 0; k < 8; k++) begin
+      data[k] = random32();
+      write_ok(ADDR_DATA + 12'(4 * k), data[k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_expect(ADDR_DATA + 12'(4 * k), data[k]);
+    end
+    forget_staging();
+
+    // Unmapped addresses and write-only COMMIT
+    read_expect(12'h010, 32'h0);
+    read_expect(12'h040, 32'h0);
+    read_expect(12'h188, 32'h0);
+    read_expect(12'hFFC, 32'h0);
+    read_expect(ADDR_COMMIT, 32'h0);
+    write_ok(12'h010, 32'hFFFF_FFFF);
+    write_ok(12'h200, 32'hFFFF_FFFF);
+    read_expect(12'h010, 32'h0);
+    read_expect(12'h200, 32'h0);
+
+    // Sizes other than a word
+    check_error(1'b0, ADDR_STATUS, 3'b000, "byte read");
+    check_error(1'b0, ADDR_QUEUE_COUNT, 3'b001, "halfword read");
+    check_error(1'b1, ADDR_DATA, 3'b000, "byte write");
+    check_error(1'b1, ADDR_DATA + 12'h4, 3'b011, "doubleword write");
+    read_expect(ADDR_DATA, data[0]);
+    read_expect(ADDR_DATA + 12'h4, data[1]);
+
+    // Reserved table and a lane above LANES
+    write_ok(ADDR_TABLE_ADDR, table_address(2'd3, 2'd0, 9'h0));
+    ahb_write(ADDR_COMMIT, 32'h0, error);
+    if (!error) begin
+      fail("no ERROR for a commit to table 3");
+    end
+    if (LANES < 8) begin
+      write_ok(ADDR_TABLE_ADDR, table_address(TABLE_PREDICATE, 2'd0, {3'(LANES), 6'd0}));
+      ahb_write(ADDR_COMMIT, 32'h0, error);
+      if (!error) begin
+        fail("no ERROR for a predicate write above the last lane");
+      end
+    end
+    read_expect(ADDR_STATUS, STATUS_READY);
+
+    // Counts after reset
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      read_expect(ADDR_QUEUE_COUNT + 12'(4 * queue), 32'h0);
+    end
+    read_expect(ADDR_DESC_COUNT, 32'h0);
+    read_expect(ADDR_DELIVERY_STATUS, 32'h2);
+  endtask
+
+  // Highest global subscription numbers and both bitmap tables
+  task automatic test_host_high_subscriptions();
+    int          slices [6];
+    int          subs   [6];
+    logic [31:0] field_values [6];
+    logic [255:0] data;
+    slices = '{3, 3, 3, 1, 2, 0};
+    subs   = '{511, 510, 508, 511, 0, 0};
+    for (int i = 0; i < 6; i++) begin
+      field_values[i] = 32'h100 + 32'(i);
+      write_predicate(slices[i], LANES - 1 - (i % LANES), 63 - i, equal(i, field_values[i], subs[i]), 128'h0);
+      write_target(slices[i], subs[i], 1);
+      write_bitmap(global_sub(slices[i], subs[i]), (32'h1 << (31 - i)) | (32'h1 << i));
+    end
+    for (int n = 0; n < 24; n++) begin
+      data = random_event();
+      for (int i = 0; i < 6; i++) begin
+        if (random_below(2) == 0) begin
+          data[32 * i +: 32] = field_values[i];
+        end
+      end
+      send_queue.push_back(data);
+    end
+    drain_and_check();
+  endtask
+
+  // Commits refused while the holding register is full, bounded waits
+  task automatic test_host_busy();
+    logic [31:0]  status;
+    logic         error;
+    longint       accepted_at_commit;
+    table_write_t write;
+    int           busy_seen;
+
+    // Every event match_count, so the DMA stop backs up to the FIFO
+    write_predicate(3, 0, 10, always_hit(0, 7), always_hit(1, 9));
+    write_target(3, 7, 1);
+    write_target(3, 9, 1);
+    write_bitmap(global_sub(3, 7), 32'h0000_0010);
+    write_bitmap(global_sub(3, 9), 32'h0100_0000);
+    ready_hold_low = 1'b1;
+    for (int n = 0; n < 120; n++) begin
+      send_queue.push_back(random_event());
+    end
+    core_cycles(2500);
+    if (send_queue.size() == 0) begin
+      fail("bench: the engine took every event, so the stop did not reach the FIFO");
+    end else if (evt_ready) begin
+      fail("evt_ready high with desc_ready low for 2,500 cycles");
+    end
+
+    // A target write and a bitmap write are taken while delivery is stopped
+    write_target(3, 7, 2);
+    write_bitmap(global_sub(3, 7), 32'h0000_0030);
+
+    // The second bitmap write waits in the holding register
+    write.table_select = TABLE_BITMAP;
+    write.slice        = 2'd0;
+    write.address      = 9'(global_sub(3, 9) / 4);
+    write.data         = '0;
+    for (int j = 0; j < 4; j++) begin
+      write.data[32 * j +: 32] = bitmap_shadow[4 * int'(write.address) + j];
+    end
+    write.data[32 * (global_sub(3, 9) % 4) +: 32] = 32'h0300_0000;
+    stage_entry(write.table_select, write.slice, write.address, write.data);
+    unresolved_writes++;
+    ahb_write(ADDR_COMMIT, 32'h0, error);
+    accepted_at_commit = accepted_data.size();
+    if (error) begin
+      fail("bitmap commit refused with the holding register free");
+    end
+    busy_seen = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_ok(ADDR_STATUS, status);
+      busy_seen += int'(status[0]);
+    end
+    if (busy_seen != 8) begin
+      fail("STATUS.COMMIT_BUSY not held with a bitmap write waiting behind the DMA stop");
+    end
+
+    // A third commit is refused, and count reads still answer
+    stage_entry(TABLE_TARGET, 2'd3, 9'd9, 256'd2);
+    ahb_write(ADDR_COMMIT, 32'h0, error);
+    if (!error) begin
+      fail("commit accepted while COMMIT_BUSY");
+    end
+    check_counts_reachable();
+    read_ok(ADDR_WRITE_POINT, status);
+    read_ok(ADDR_DELIVERY_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail("DELIVERY_STATUS.BITMAP_BUSY is 0 with a bitmap write pending behind the DMA stop");
+    end
+
+    // Release the DMA and finish both writes
+    ready_hold_low = 1'b0;
+    read_write_point(accepted_at_commit, write.point);
+    resolve_write(write);
+    unresolved_writes--;
+    write_target(3, 9, 2);
+    drain_and_check();
+  endtask
+
+  // Every count register answers within the wait limit; values checked later
+  task automatic check_counts_reachable();
+    ahb_batch.delete();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'(4 * queue), '0));
+    end
+    ahb_batch.push_back(transfer(1'b0, ADDR_DESC_COUNT, '0));
+    ahb_execute();
+    foreach (ahb_batch[i]) begin
+      if (ahb_batch[i].error) begin
+        fail($sformatf("ERROR on count read %h", ahb_batch[i].address));
+      end
+    end
+  endtask
+
+  // Commits during the clear after a core reset
+  task automatic test_host_clear();
+    logic [31:0] status;
+    logic        error;
+    int          refused;
+    int          sub;
+    wait_merged(20000);
+    check_counts();
+
+    // Bitmap of global subscription 1000 (table 0, word 250)
+    stage_entry(TABLE_BITMAP, 2'd0, 9'd250, {128'b0, 32'h0, 32'h0, 32'h0, 32'h0000_0400});
+    core_reset(CORE_RESET_CYCLES);
+    refused = 0;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      ahb_read(ADDR_STATUS, status, error);
+      if (status[1] !== 1'b0) begin
+        fail("STATUS.READY during the clear after reset");
+      end
+      ahb_write(ADDR_COMMIT, 32'h0, error);
+      if (error) begin
+        refused++;
+      end else begin
+        fail("table commit accepted during the clear after reset");
+      end
+    end
+    note($sformatf("%0d commits refused during the clear", refused));
+    wait_for_ready();
+
+    // Subscription 1000 match_count but has no queue yet
+    sub = 1000 - 512;
+    write_predicate(1, 2 % LANES, 17, equal(5, 32'h55, sub), equal(6, 32'h66, 3));
+    write_target(1, sub, 1);
+    write_target(1, 3, 1);
+    write_bitmap(global_sub(1, 3), 32'h0001_0000);
+    for (int n = 0; n < 6; n++) begin
+      send_queue.push_back({32'h0, 32'h66, 32'h55, random32(), random32(), random32(), random32(), random32()});
+    end
+    wait_merged(20000);
+    write_bitmap(1000, 32'h0000_0400);
+    for (int n = 0; n < 6; n++) begin
+      send_queue.push_back({32'h0, (n % 2 == 0) ? 32'h66 : 32'h0, 32'h55, random32(), random32(), random32(), random32(), random32()});
+    end
+    drain_and_check();
+  endtask
+
+  task automatic test_host();
+    start_engine();
+    test_host_registers();
+    test_host_high_subscriptions();
+    test_host_busy();
+    test_host_clear();
+  endtask
+
+  // ==========================================================================
+  // test=resets
+  // ==========================================================================
+
+  // The probe table: entries at address 0 of every table, and the probe
+  // subscriptions whose entries the crossing writes change
+  localparam int PROBE_SUB   = 6;
+  localparam int PROBE_OTHER = 8;
+
+  task automatic load_probe();
+    write_predicate(0, 0, 0, equal(3, 32'h33, 0), equal(4, 32'h44, PROBE_SUB));
+    write_predicate(0, 0, 1, equal(5, 32'h55, PROBE_OTHER), 128'h0);
+    write_target(0, 0, 1);
+    write_target(0, PROBE_SUB, 1);
+    write_target(0, PROBE_OTHER, 1);
+    table_write(TABLE_BITMAP, 2'b0, 9'd0, {128'b0, 32'h0, 32'h0, 32'h0, 32'h8000_0000});
+  endtask
+
+  function automatic logic [255:0] probe_event();
+    return {32'h0, 32'h0, 32'h55, 32'h44, 32'h33, 32'h0, 32'h0, 32'h0};
+  endfunction
+
+  // The entry that a crossing write stages, and the value the probe table
+  // holds there; the probe event tells them apart
+  task automatic crossing_entry(input int pass, input logic changed, output table_write_t write);
+    write.slice = 2'd0;
+    case (pass % 3)
+      0: begin
+        write.table_select = TABLE_BITMAP;
+        write.address      = 9'(PROBE_SUB / 4);
+        write.data         = '0;
+        if (changed) begin
+          write.data[32 * (PROBE_SUB % 4) +: 32] = 32'h1 << (pass % 31);
+        end
+      end
+      1: begin
+        write.table_select = TABLE_TARGET;
+        write.address      = 9'(PROBE_SUB);
+        write.data         = changed ? 256'd2 : 256'd1;
+      end
+      default: begin
+        write.table_select = TABLE_PREDICATE;
+        write.address      = 9'd1;
+        write.data         = {128'h0, equal(5, changed ? 32'h56 : 32'h55, PROBE_OTHER)};
+      end
+    endcase
+    write.point = 0;
+  endtask
+
+  // Candidates that agree on every table entry again
+  function automatic void keep_first_candidate();
+    moat_egret_model first;
+    first = candidates[0];
+    candidates.delete();
+    candidates.push_back(first);
+  endfunction
+
+  // Adds a candidate in which the write was applied
+  function automatic void add_possible_write(input table_write_t write);
+    moat_egret_model twins [$];
+    moat_egret_model twin;
+    write.point = accepted_data.size();
+    foreach (candidates[i]) begin
+      twin = candidates[i].copy();
+      twin.add_write(write);
+      twins.push_back(twin);
+    end
+    foreach (twins[i]) begin
+      candidates.push_back(twins[i]);
+    end
+  endfunction
+
+  // Mid-traffic core reset, then the first accesses after it
+  task automatic test_core_reset_traffic();
+    logic [31:0] value;
+    logic        error;
+    load_small(6);
+    ready_percent = 70;
+    idle_percent  = 20;
+    send_small(60);
+    core_cycles(300 + random_below(2000));
+    fork
+      core_reset(CORE_RESET_CYCLES + random_below(3));
+      begin
+        // A count read whose crossing the reset may cut
+        ahb_read(ADDR_QUEUE_COUNT + 12'(4 * random_below(32)), value, error);
+      end
+      begin
+        // Events offered through the reset and its end
+        while (core_rst_n !== 1'b0) begin
+          core_cycles(1);
+        end
+        send_small(4);
+      end
+    join
+    while (send_queue.size() > 4) begin
+      void'(send_queue.pop_back());
+    end
+
+    // First fabric cycle after the release
+    ahb_read(ADDR_QUEUE_COUNT, value, error);
+    if (!error && value !== 32'h0) begin
+      fail($sformatf("QUEUE_COUNT0 %h right after core reset", value));
+    end
+    wait_for_ready();
+
+    // Tables are clear: the events that keep coming find nothing
+    wait_merged(20000);
+    check_counts();
+    if (accepted_data.size() == 0) begin
+      fail("no event accepted after the core reset");
+    end
+    load_small(6);
+    send_small(40);
+    drain_and_check();
+    ready_percent = 100;
+    idle_percent  = 0;
+  endtask
+
+  // Mid-traffic fabric reset: events go on, AHB refuses during the reset
+  task automatic test_fabric_reset_traffic();
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] staged;
+    int          refused;
+    staged = 32'hC0DE_0000 | 32'(random_below(65536));
+    write_ok(ADDR_DATA + 12'h1C, staged);
+    forget_staging();
+    ready_percent = 80;
+    send_small(60);
+    core_cycles(200 + random_below(400));
+    #(0.1);
+    fabric_rst_n = 1'b0;
+    refused = 0;
+    fabric_cycles(3);
+    ahb_check_waits = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      ahb_read(ADDR_STATUS, value, error);
+      if (error) begin
+        refused++;
+      end
+    end
+    ahb_check_waits = 1'b1;
+    if (refused != 3) begin
+      fail("AHB access during the fabric reset not refused");
+    end
+    fabric_cycles(FABRIC_RESET_CYCLES);
+    #(0.7);
+    fabric_rst_n = 1'b1;
+
+    // First cycle after release: a write is refused and has no effect
+    ahb_write(ADDR_DATA + 12'h1C, 32'h1234_5678, error);
+    if (!error) begin
+      fail("AHB write in the first cycle after fabric reset not refused");
+    end
+    wait_for_ready();
+    read_expect(ADDR_DATA + 12'h1C, staged);
+    drain_and_check();
+    ready_percent = 100;
+  endtask
+
+  // Random traffic and bus activity, then both resets at minimum length
+  task automatic test_resets_together();
+    logic [31:0] value;
+    logic        error;
+    real         skew_ns;
+    logic        stop_bus;
+    load_small(4);
+    ready_percent = 60;
+    idle_percent  = 30;
+    send_small(50);
+    stop_bus = 1'b0;
+    fork
+      begin
+        core_cycles(100 + random_below(1500));
+        stop_bus = 1'b1;
+      end
+      begin
+        while (!stop_bus) begin
+          ahb_read(ADDR_QUEUE_COUNT + 12'(4 * random_below(32)), value, error);
+          ahb_write(ADDR_DATA + 12'(4 * random_below(8)), random32(), error);
+        end
+      end
+    join
+    forget_staging();
+    ahb_check_waits = 1'b0;
+    skew_ns = real'(random_below(2000)) / 100.0 - 10.0;
+    fork
+      begin
+        if (skew_ns > 0.0) begin
+          #(skew_ns);
+        end
+        core_reset(CORE_RESET_CYCLES);
+      end
+      begin
+        if (skew_ns < 0.0) begin
+          #(-skew_ns);
+        end
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    ahb_check_waits = 1'b1;
+    send_queue.delete();
+    wait_for_ready();
+    wait_merged(20000);
+    check_counts();
+    load_probe();
+    send_queue.push_back(probe_event());
+    drain_and_check();
+    ready_percent = 100;
+    idle_percent  = 0;
+  endtask
+
+  // Length of one commit or count read, in fabric cycles
+  task automatic crossing_length(output int cycles);
+    table_write_t write;
+    ahb_batch.delete();
+    if (crossing == "commit") begin
+      crossing_entry(0, 1'b0, write);
+      stage_entry(write.table_select, write.slice, write.address, write.data);
+      ahb_batch.push_back(transfer(1'b1, ADDR_COMMIT, '0));
+    end else begin
+      ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'h7C, '0));
+    end
+    ahb_execute();
+    cycles = ahb_batch[0].waits + 1;
+    wait_status(STATUS_BUSY, 32'h0, 1000);
+  endtask
+
+  // One reset asserted in every core cycle of a crossing
+  task automatic test_crossing_resets(input logic core_side);
+    int           length;
+    int           passes;
+    table_write_t write;
+    logic [31:0]  expected;
+    logic         error;
+    logic [31:0]  value;
+    crossing_length(length);
+    passes = int'(real'(length + 2) * FABRIC_PERIOD_NS / core_period_ns);
+    note($sformatf("%s crossing takes %0d fabric cycles, %0d passes of %s reset", crossing, length, passes, core_side ? "core" : "fabric"));
+    for (int pass = 0; pass < passes; pass++) begin
+      if (crossing == "commit") begin
+        crossing_entry(pass, 1'b1, write);
+        stage_entry(write.table_select, write.slice, write.address, write.data);
+      end
+      expected = candidates[0].queue_counts[31];
+      ahb_check_waits = 1'b0;
+      fork
+        begin
+          ahb_batch.delete();
+          if (crossing == "commit") begin
+            ahb_batch.push_back(transfer(1'b1, ADDR_COMMIT, '0));
+          end else begin
+            ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'h7C, '0));
+          end
+          ahb_execute();
+        end
+        begin
+          core_cycles(pass);
+          if (core_side) begin
+            core_reset(CORE_RESET_CYCLES);
+          end else begin
+            #(core_period_ns * 0.3);
+            fabric_rst_n = 1'b0;
+            fabric_cycles(FABRIC_RESET_CYCLES);
+            core_cycles(2);
+            #(0.3);
+            fabric_rst_n = 1'b1;
+          end
+        end
+      join
+      ahb_check_waits = 1'b1;
+      error = ahb_batch[0].error;
+      value = ahb_batch[0].data;
+
+      if (core_side) begin
+        // An OKAY read gives the count from before the reset, or the cleared one
+        if (crossing == "read" && !error && value !== expected && value !== 32'h0) begin
+          fail($sformatf("count read cut by core reset gave %h, expected %h or 0", value, expected));
+        end
+        wait_for_ready();
+        load_probe();
+      end else begin
+        // The write was applied whole or not at all
+        if (crossing == "commit") begin
+          add_possible_write(write);
+        end
+        wait_for_ready();
+        wait_status(STATUS_BUSY, 32'h0, 1000);
+        if (crossing == "read") begin
+          read_expect(ADDR_QUEUE_COUNT + 12'h7C, candidates[0].queue_counts[31]);
+        end
+      end
+      send_queue.push_back(probe_event());
+      wait_merged(20000);
+
+      // Back to the probe table, so the candidates agree again
+      if (!core_side && crossing == "commit") begin
+        crossing_entry(pass, 1'b0, write);
+        table_write(write.table_select, write.slice, write.address, write.data);
+        keep_first_candidate();
+      end
+    end
+    check_counts();
+  endtask
+
+  task automatic test_resets();
+    start_engine();
+    load_probe();
+    test_core_reset_traffic();
+    test_fabric_reset_traffic();
+    test_resets_together();
+    load_probe();
+    test_crossing_resets(1'b0);
+    test_crossing_resets(1'b1);
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=limits
+  // ==========================================================================
+
+  // Field 0 selects the group of an event: 1 heavy, 2 skewed, 3 saturation
+  task automatic load_limit_groups();
+    int lane;
+    int word;
+    int sub;
+
+    // Heavy: slices 0 and 1, 144 hits (72 + 72) and 36 match_count each
+    for (int slice = 0; slice < 2; slice++) begin
+      for (int k = 0; k < 72; k++) begin
+        lane = k % LANES;
+        word = k / LANES;
+        write_predicate(slice, lane, word, equal(0, 32'h1, 2 * (k % 36)), equal(0, 32'h1, 1 + 2 * (k % 36)));
+      end
+      for (int s = 0; s < 36; s++) begin
+        write_target(slice, 2 * s, 2);
+        write_target(slice, 1 + 2 * s, 2);
+      end
+      for (int w = 0; w < 18; w++) begin
+        table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + w),
+                    {128'b0, 32'h1 << ((w + 3) % 32), 32'h1 << (w % 32), 32'h0, 32'h1 << ((2 * w + slice) % 32)});
+      end
+    end
+
+    // Skewed: slice 2, 80 even and 48 odd hits
+    for (int k = 0; k < 64; k++) begin
+      lane = k % LANES;
+      word = 16 + k / LANES;
+      if (k < 16) begin
+        write_predicate(2, lane, word, equal(0, 32'h2, 2 * (k % 8)), equal(0, 32'h2, 2 * (k % 8) + 16));
+      end else begin
+        write_predicate(2, lane, word, equal(0, 32'h2, 2 * (k % 8)), equal(0, 32'h2, 1 + 2 * (k % 8)));
+      end
+    end
+    write_target(2, 0, 3);
+    write_target(2, 2, 15);
+    write_target(2, 1, 4);
+    write_bitmap(global_sub(2, 0), 32'h0000_0001);
+    write_bitmap(global_sub(2, 1), 32'h0000_0002);
+    write_bitmap(global_sub(2, 2), 32'h0000_0004);
+
+    // Saturation: slice 3; 17 hits target 15, 16 hits target 0, 15 hits
+    // target 15, 14 hits target 15, 20 hits target 1
+    sub = 0;
+    for (int k = 0; k < 41; k++) begin
+      lane = k % LANES;
+      word = 40 + k / LANES;
+      write_predicate(3, lane, word, equal(0, 32'h3, saturation_owner(2 * k)), equal(0, 32'h3, saturation_owner(2 * k + 1)));
+    end
+    write_target(3, 10, 15);
+    write_target(3, 11, 0);
+    write_target(3, 12, 15);
+    write_target(3, 13, 15);
+    write_target(3, 14, 1);
+    table_write(TABLE_BITMAP, 2'b0, 9'(128 * 3 + 2), {128'b0, 32'h0800_0000, 32'h0400_0000, 32'h0200_0000, 32'h0100_0000});
+    table_write(TABLE_BITMAP, 2'b0, 9'(128 * 3 + 3), {128'b0, 32'h0, 32'h0, 32'h4000_0000, 32'h2000_0000});
+  endtask
+
+  // Owner of saturation predicate i: 17, 16, 15, 14 and 20 predicates in turn
+  function automatic int saturation_owner(input int i);
+    if (i < 17) return 10;
+    if (i < 33) return 11;
+    if (i < 48) return 12;
+    if (i < 62) return 13;
+    if (i < 82) return 14;
+    return 15;
+  endfunction
+
+  function automatic logic [255:0] group_event(input int group);
+    logic [255:0] data;
+    data = random_event();
+    data[31:0] = 32'(group);
+    return data;
+  endfunction
+
+  // Epoch markers: field 4 value 0x4000 + v hits subscription 96 + 8v of
+  // slice 1 once, each in a counter word of its own
+  function automatic int marker_sub(input int v);
+    return 96 + 8 * v;
+  endfunction
+
+  task automatic load_epoch_markers();
+    for (int v = 0; v < 6; v++) begin
+      write_predicate(1, v % LANES, 60 + v / LANES, equal(4, 32'h4000 + 32'(v), marker_sub(v)), equal(5, 32'h5000 + 32'(v), marker_sub(v)));
+      write_target(1, marker_sub(v), 2);
+      write_bitmap(global_sub(1, marker_sub(v)), 32'h1 << (18 + v));
+    end
+  endtask
+
+  task automatic test_limits();
+    int           first;
+    real          rate;
+    logic [255:0] data;
+    int           base;
+    int           marker_at [$];
+    int           marker_value [$];
+    start_engine();
+    load_limit_groups();
+    load_epoch_markers();
+    note($sformatf("limit tables loaded, %0d writes", writes_done));
+
+    // Over 128 hits and 32 match_count per slice, nothing dropped
+    for (int n = 0; n < 12; n++) begin
+      send_queue.push_back(group_event(n % 4 == 3 ? 3 : 1));
+    end
+    wait_merged(20000);
+
+    // Skewed bank split, every event gives a descriptor
+    first = descriptor_time.size();
+    for (int n = 0; n < 24; n++) begin
+      send_queue.push_back(group_event(2));
+    end
+    wait_merged(20000);
+    rate = descriptor_rate(first + 8, descriptor_time.size() - 1);
+    $display("FIGURE skewed_event_cycles %0.2f", rate);
+
+    // Epoch wrap: over 512 light events; marker v hit once at the listed
+    // events, so no count may carry across the gaps
+    base = accepted_data.size();
+    marker_at    = '{0, 256, 512, 10, 138, 20, 220, 520, 30, 330, 40, 296, 45, 46};
+    marker_value = '{0, 0,   0,   1,  1,   2,  2,   2,   3,  3,   4,  4,   5,  5};
+    for (int n = 0; n < 522; n++) begin
+      data = group_event(0);
+      data[32 * 4 +: 32] = 32'h0;
+      data[32 * 5 +: 32] = 32'h0;
+      foreach (marker_at[i]) begin
+        if (marker_at[i] == n) begin
+          data[32 * 4 +: 32] = 32'h4000 + 32'(marker_value[i]);
+        end
+      end
+      // Two hits in one event do match
+      if (n == 300) begin
+        data[32 * 4 +: 32] = 32'h4005;
+        data[32 * 5 +: 32] = 32'h5005;
+      end
+      send_queue.push_back(data);
+    end
+
+    // Target writes near event 200, between two hits of one epoch: on
+    // marker 0 itself and beside marker 4; neither may revive a count
+    wait_accepted(base + 250);
+    write_target(1, marker_sub(0), 2);
+    write_target(1, marker_sub(4) + 2, 0);
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=rewrite
+  // ==========================================================================
+
+  task automatic test_rewrite();
+    logic [127:0] full;
+    start_engine();
+
+    // Entries first written with many bits set
+    full = {49'h0, 9'h1FF, 3'd7, 3'd7, ALL_ONES, ALL_ONES};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_predicate(slice, slice % LANES, 5 + slice, full, full);
+      write_target(slice, rewrite_first(slice), 15);
+      write_target(slice, rewrite_second(slice), 7);
+      write_bitmap(global_sub(slice, rewrite_first(slice)), ALL_ONES);
+      write_bitmap(global_sub(slice, rewrite_second(slice)), ALL_ONES);
+    end
+    for (int n = 0; n < 4; n++) begin
+      send_queue.push_back({ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES});
+    end
+    wait_merged(20000);
+
+    // Rewritten with fewer bits: op 1 and op 3, low targets, one queue
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_predicate(slice, slice % LANES, 5 + slice, equal(1, 32'h10, rewrite_first(slice)),
+                      predicate(3'd3, 3'd2, 32'h20, 32'hF0, 9'(rewrite_second(slice))));
+      write_target(slice, rewrite_first(slice), 1);
+      write_target(slice, rewrite_second(slice), 1);
+      write_bitmap(global_sub(slice, rewrite_first(slice)), 32'h1 << (8 * slice));
+      write_bitmap(global_sub(slice, rewrite_second(slice)), 32'h2 << (8 * slice));
+    end
+    for (int n = 0; n < 8; n++) begin
+      send_queue.push_back({ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, (n % 2 == 0) ? 32'h20 : 32'h21, 32'h10, ALL_ONES});
+    end
+    drain_and_check();
+  endtask
+
+  function automatic int rewrite_first(input int slice);
+    return 17 + 64 * slice;
+  endfunction
+
+  function automatic int rewrite_second(input int slice);
+    return 19 + 64 * slice;
+  endfunction
+
+  // ==========================================================================
+  // test=ordering
+  // ==========================================================================
+
+  // R5: a target write right behind an event whose last hits are on its word
+  task automatic test_ordering_target();
+    logic [255:0] data;
+    write_predicate(0, 0, 62, equal(0, 32'h66, 6), 128'h0);
+    write_predicate(0, 1 % LANES, 63, 128'h0, equal(1, 32'h66, 6));
+    write_target(0, 6, 2);
+    write_bitmap(global_sub(0, 6), 32'h0000_0040);
+    for (int pass = 0; pass < 12; pass++) begin
+      wait_merged(20000);
+      data = random_event();
+      data[31:0]  = 32'h66;
+      data[63:32] = 32'h66;
+      send_queue.push_back(data);
+      send_queue.push_back(data);
+      wait_accepted(accepted_data.size() + 1);
+      core_cycles(pass * 6);
+      write_target(0, 6, (pass % 2 == 0) ? 0 : 2);
+    end
+    wait_merged(20000);
+  endtask
+
+  // R12 and R10 around the sweep boundary: words 60 to 63 and 0 to 3
+  task automatic test_ordering_boundary();
+    int           lane;
+    int           word;
+    logic [255:0] data;
+
+    // Subscription 4: word 63 of lanes 0 and 3 and word 0 of lane 1
+    write_predicate(0, 0, 63, equal(0, 32'hA, 4), 128'h0);
+    write_predicate(0, 3 % LANES, 63, 128'h0, equal(0, 32'hA, 4));
+    write_predicate(0, 1 % LANES, 0, equal(1, 32'hB, 4), 128'h0);
+    write_target(0, 4, 2);
+    write_bitmap(global_sub(0, 4), 32'h0000_0010);
+
+    // Late odd match in word 63, early even match in word 0
+    write_predicate(1, 2 % LANES, 63, 128'h0, equal(2, 32'hC, 21));
+    write_predicate(1, 0, 0, equal(3, 32'hD, 20), 128'h0);
+    write_target(1, 21, 1);
+    write_target(1, 20, 1);
+    write_bitmap(global_sub(1, 20), 32'h0010_0000);
+    write_bitmap(global_sub(1, 21), 32'h0020_0000);
+
+    // Other hits on the same words of slices 2 and 3 to vary the queue state
+    for (int k = 0; k < 12; k++) begin
+      lane = k % LANES;
+      word = (k < 6) ? 60 + k % 4 : k % 4;
+      write_predicate(2 + k % 2, lane, word, equal(4, 32'(k % 3), 2 * (k % 5)), equal(5, 32'(k % 2), 1 + 2 * (k % 5)));
+    end
+    for (int slice = 2; slice < 4; slice++) begin
+      for (int sub = 0; sub < 10; sub++) begin
+        write_target(slice, sub, 1 + sub % 3);
+      end
+      table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice), {128'b0, 32'h0100_0000, 32'h0200_0000, 32'h0400_0000, 32'h0800_0000});
+      table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + 1), {128'b0, 32'h0, 32'h1000_0000, 32'h0, 32'h0});
+      table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + 2), {128'b0, 32'h0, 32'h0, 32'h2000_0000, 32'h4000_0000});
+    end
+
+    // Exact cases, then random pairs back to back
+    for (int n = 0; n < 40; n++) begin
+      data = random_event();
+      case (n % 4)
+        0: data[63:0] = {32'h0, 32'hA};
+        1: data[63:0] = {32'hB, 32'h0};
+        default: data[63:0] = {(random_below(2) == 0) ? 32'hB : 32'h0, (random_below(2) == 0) ? 32'hA : 32'h0};
+      endcase
+      data[95:64]   = (n % 2 == 0) ? 32'hC : 32'h0;
+      data[127:96]  = (n % 2 == 1) ? 32'hD : 32'h0;
+      data[159:128] = 32'(random_below(3));
+      data[191:160] = 32'(random_below(2));
+      send_queue.push_back(data);
+    end
+    wait_merged(20000);
+  endtask
+
+  // R19: 64 even hits of slice 0 at the end of one sweep, then at the start
+  task automatic test_ordering_alternating();
+    int           first;
+    real          rate;
+    int           lane;
+    int           word;
+    for (int k = 0; k < 32; k++) begin
+      lane = k % LANES;
+      word = 56 + (k / LANES) % 8;
+      if (k / LANES < 8) begin
+        write_predicate(2, lane, word, range(6, 32'h0, HALF - 1, 2 * (k % 16)), range(6, 32'h0, HALF - 1, 2 * ((k + 7) % 16)));
+        write_predicate(2, lane, word - 56, range(6, HALF, ALL_ONES, 32 + 2 * (k % 16)), range(6, HALF, ALL_ONES, 32 + 2 * ((k + 5) % 16)));
+      end
+    end
+    write_target(2, 0, 4);
+    write_target(2, 32, 4);
+    write_target(2, 2, 2);
+    write_target(2, 34, 15);
+    write_bitmap(global_sub(2, 0), 32'h0000_0100);
+    write_bitmap(global_sub(2, 32), 32'h0000_0200);
+    write_bitmap(global_sub(2, 2), 32'h0000_1000);
+    write_bitmap(global_sub(2, 34), 32'h0000_2000);
+    wait_merged(20000);
+    first = descriptor_time.size();
+    for (int n = 0; n < 40; n++) begin
+      send_queue.push_back({32'h0, (n % 2 == 0) ? 32'h1234 : HALF + 32'h1234, random32(), random32(), random32(), random32(), random32(), random32()});
+    end
+    wait_merged(20000);
+    rate = descriptor_rate(first + 8, descriptor_time.size() - 1);
+    $display("FIGURE alternating_event_cycles %0.2f", rate);
+    if (rate > RATE_LIMIT) begin
+      fail($sformatf("%0.2f cycles per event in the alternating case, limit %0.1f", rate, RATE_LIMIT));
+    end
+  endtask
+
+  task automatic test_ordering();
+    start_engine();
+    test_ordering_target();
+    test_ordering_boundary();
+    test_ordering_alternating();
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic finish_run();
+    core_cycles(4);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #0.001;
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0193);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    case (test_name)
+      "workload": watchdog_ns = 60_000.0;
+      "writes": watchdog_ns = 60_000.0;
+      "backpressure": watchdog_ns = 60_000.0;
+      "host": watchdog_ns = 80_000.0;
+      "resets": watchdog_ns = 200_000.0;
+      "limits": watchdog_ns = 100_000.0;
+      "rewrite": watchdog_ns = 30_000.0;
+      "ordering": watchdog_ns = 60_000.0;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // One process per test keeps each one a separate function in the build
+  initial begin
+    #0.002;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "writes") begin
+      test_writes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "host") begin
+      test_host();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "limits") begin
+      test_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "rewrite") begin
+      test_rewrite();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
+endmodule
