@@ -5,7 +5,7 @@
 package moat_egret_pkg;
 
   // Sizes
-  localparam int LANES         = 4;
+  localparam int LANES         = 3;
   localparam int SWEEP_WORDS   = 64;
   localparam int SLICES        = 4;
   localparam int QUEUES        = 32;

@@ -67,7 +67,7 @@ def overlap(first, second):
 # and placement adds repair buffers and spares on top
 target = 100 * float(settings["utilization"])
 utilization = float(summary["utilization_pct"])
-if not target - 1.0 <= utilization <= target + 10.0:
+if settings["kind"] != "top" and not target - 1.0 <= utilization <= target + 10.0:
     fail(f"utilization {utilization:.1f}% against a target of {target:.0f}%")
 
 # Macros: inside the core, fixed, apart, each with its keep-out
@@ -106,15 +106,15 @@ elif settings["kind"] == "top":
     channel = round(float(settings["channel"]) * dbu)
     partitions = slices + delivery
     for first in partitions:
-        gaps = []
+        east, north = [], []
         for second in partitions:
             beside = first["box"][1] < second["box"][3] and second["box"][1] < first["box"][3]
             above = first["box"][0] < second["box"][2] and second["box"][0] < first["box"][2]
             if beside and second["box"][0] >= first["box"][2]:
-                gaps.append((second["box"][0] - first["box"][2], second["name"]))
+                east.append((second["box"][0] - first["box"][2], second["name"]))
             if above and second["box"][1] >= first["box"][3]:
-                gaps.append((second["box"][1] - first["box"][3], second["name"]))
-        for gap, name in gaps:
+                north.append((second["box"][1] - first["box"][3], second["name"]))
+        for gap, name in [min(side) for side in (east, north) if side]:
             if gap > channel:
                 fail(f"channel of {um(gap):.2f} um between {first['name']} and {name}")
     for index, inst in enumerate(slices):

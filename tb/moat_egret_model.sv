@@ -233,7 +233,7 @@ package moat_egret_model;
       apply_due(events_merged);
       evaluate(event_data, match_count, bitmap);
       descriptor.sequence_number = events_merged[15:0];
-      descriptor.match_count         = match_count[15:0];
+      descriptor.match_count     = match_count[15:0];
       descriptor.bitmap          = bitmap;
       events_merged++;
       if (bitmap == '0) begin

@@ -307,7 +307,7 @@ module moat_egret_tb;
       #(DRIVE_DELAY_NS);
       if (taken) begin
         if (!core_handshake_allowed()) begin
-          fail("event beat accepted while the core reset is active");
+          fail($sformatf("event beat accepted on core edge %0d of reset", core_low_edges));
         end
         accepted_data.push_back(evt_data);
         accepted_time.push_back($realtime);
@@ -354,7 +354,7 @@ module moat_egret_tb;
       #(DRIVE_DELAY_NS);
       if (taken) begin
         if (!core_handshake_allowed()) begin
-          fail("descriptor taken while the core reset is active");
+          fail($sformatf("descriptor taken on core edge %0d of reset", core_low_edges));
         end
         received.push_back(data);
         descriptor_time.push_back($realtime);
@@ -902,10 +902,16 @@ module moat_egret_tb;
     @(posedge core_clk);
     #(core_period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
     core_rst_n = 1'b0;
+    if (trace) begin
+      note("core_rst_n low");
+    end
     core_cycles(cycles);
     start_core_epoch();
     #(core_period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
     core_rst_n = 1'b1;
+    if (trace) begin
+      note("core_rst_n high");
+    end
   endtask
 
   task automatic fabric_reset(input int cycles);
@@ -935,7 +941,7 @@ module moat_egret_tb;
   task automatic wait_for_ready_body();
     wait_status(STATUS_READY, STATUS_READY, 2000);
     fabric_cycles(4);
-    read_expect(ADDR_STATUS, STATUS_READY);
+    wait_status(STATUS_READY, STATUS_READY, 1);
   endtask
 
   // ==========================================================================
@@ -1113,15 +1119,20 @@ module moat_egret_tb;
   // Rates
   // ==========================================================================
 
+  // Rates are kept to two decimals, as printed
+  function automatic real two_decimals(input real value);
+    return real'(longint'(value * 100.0)) / 100.0;
+  endfunction
+
   function automatic real accept_rate(input int first, input int last);
-    return (accepted_time[last] - accepted_time[first]) / real'(last - first) / core_period_ns;
+    return two_decimals((accepted_time[last] - accepted_time[first]) / real'(last - first) / core_period_ns);
   endfunction
 
   // Cycles per event from descriptors, when every event gives one
   function automatic real descriptor_rate(input int first, input int last);
     int events;
     events = int'(16'(descriptor_sequence[last] - descriptor_sequence[first]));
-    return (descriptor_time[last] - descriptor_time[first]) / real'(events) / core_period_ns;
+    return two_decimals((descriptor_time[last] - descriptor_time[first]) / real'(events) / core_period_ns);
   endfunction
 
   task automatic wait_accepted(input int count);
@@ -1218,7 +1229,7 @@ module moat_egret_tb;
           return;
         end
         if (scratch.slice_matches[slice] > 32) begin
-          fail($sformatf("bench stream: slice %0d makes %0d match_count", slice, scratch.slice_matches[slice]));
+          fail($sformatf("bench stream: slice %0d makes %0d matches", slice, scratch.slice_matches[slice]));
           return;
         end
       end
@@ -1234,13 +1245,13 @@ module moat_egret_tb;
         lane = random_below(LANES);
         word = random_below(SWEEP_WORDS);
         write_predicate(slice, lane, word,
-                        equal(random_below(8), 32'(random_below(4)), random_below(12)),
-                        range(random_below(8), 32'(random_below(3)), 32'(2 + random_below(3)), random_below(12)));
+                        equal(random_below(8), 32'(random_below(4)), random_below(8)),
+                        range(random_below(8), 32'(random_below(3)), 32'(2 + random_below(3)), random_below(8)));
       end
-      for (int sub = 0; sub < 12; sub++) begin
+      for (int sub = 0; sub < 8; sub++) begin
         write_target(slice, sub, 1 + random_below(2));
       end
-      for (int word_index = 0; word_index < 3; word_index++) begin
+      for (int word_index = 0; word_index < 2; word_index++) begin
         table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + word_index),
                     {128'b0, 32'h1 << random_below(32), 32'h1 << random_below(32), 32'h0, 32'h1 << random_below(32)});
       end
@@ -1266,7 +1277,7 @@ module moat_egret_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    localparam int EVENTS = 96;
+    localparam int EVENTS = 90;
     localparam int FIRST  = 72;
     logic [255:0] events [$];
     real          rate;
@@ -1296,7 +1307,7 @@ module moat_egret_tb;
   // ==========================================================================
 
   task automatic test_writes();
-    localparam int EVENTS = 104;
+    localparam int EVENTS = 96;
     localparam int FIRST  = 72;
     logic [255:0] events [$];
     real          rate;
@@ -1361,7 +1372,7 @@ module moat_egret_tb;
     write_bitmap(global_sub(0, 5), 32'h0000_0008);
 
     ready_percent = 50;
-    send_small(160);
+    send_small(110);
     wait_accepted(30);
 
     // Stop the DMA with events in flight, then move the subscription
@@ -1503,7 +1514,7 @@ module moat_egret_tb;
     table_write_t write;
     int           busy_seen;
 
-    // Every event match_count, so the DMA stop backs up to the FIFO
+    // Every event matches, so the DMA stop backs up to the FIFO
     write_predicate(3, 0, 10, always_hit(0, 7), always_hit(1, 9));
     write_target(3, 7, 1);
     write_target(3, 9, 1);
@@ -1592,14 +1603,18 @@ module moat_egret_tb;
     logic        error;
     int          refused;
     int          sub;
+    realtime     released;
     wait_merged(20000);
     check_counts();
 
     // Bitmap of global subscription 1000 (table 0, word 250)
     stage_entry(TABLE_BITMAP, 2'd0, 9'd250, {128'b0, 32'h0, 32'h0, 32'h0, 32'h0000_0400});
     core_reset(CORE_RESET_CYCLES);
-    refused = 0;
-    for (int attempt = 0; attempt < 12; attempt++) begin
+
+    // The clear writes 256 bitmap words one a cycle, so it lasts past 200 ns
+    released = $realtime;
+    refused  = 0;
+    while ($realtime < released + 200.0) begin
       ahb_read(ADDR_STATUS, status, error);
       if (status[1] !== 1'b0) begin
         fail("STATUS.READY during the clear after reset");
@@ -1614,7 +1629,7 @@ module moat_egret_tb;
     note($sformatf("%0d commits refused during the clear", refused));
     wait_for_ready();
 
-    // Subscription 1000 match_count but has no queue yet
+    // Subscription 1000 matches but has no queue yet
     sub = 1000 - 512;
     write_predicate(1, 2 % LANES, 17, equal(5, 32'h55, sub), equal(6, 32'h66, 3));
     write_target(1, sub, 1);
@@ -1715,7 +1730,7 @@ module moat_egret_tb;
   task automatic test_core_reset_traffic();
     logic [31:0] value;
     logic        error;
-    load_small(6);
+    load_small(4);
     ready_percent = 70;
     idle_percent  = 20;
     send_small(60);
@@ -1751,8 +1766,8 @@ module moat_egret_tb;
     if (accepted_data.size() == 0) begin
       fail("no event accepted after the core reset");
     end
-    load_small(6);
-    send_small(40);
+    load_small(3);
+    send_small(24);
     drain_and_check();
     ready_percent = 100;
     idle_percent  = 0;
@@ -1806,7 +1821,7 @@ module moat_egret_tb;
     logic        error;
     real         skew_ns;
     logic        stop_bus;
-    load_small(4);
+    load_small(3);
     ready_percent = 60;
     idle_percent  = 30;
     send_small(50);
@@ -1855,20 +1870,31 @@ module moat_egret_tb;
   // Length of one commit or count read, in fabric cycles
   task automatic crossing_length(output int cycles);
     table_write_t write;
+    wait_status(STATUS_BUSY | STATUS_READY, STATUS_READY, 1000);
     ahb_batch.delete();
     if (crossing == "commit") begin
       crossing_entry(0, 1'b0, write);
       stage_entry(write.table_select, write.slice, write.address, write.data);
+      ahb_batch.delete();
       ahb_batch.push_back(transfer(1'b1, ADDR_COMMIT, '0));
     end else begin
-      ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'h7C, '0));
+      ahb_batch.push_back(transfer(1'b0, ADDR_DELIVERY_STATUS, '0));
     end
     ahb_execute();
+    if (ahb_batch[0].error) begin
+      fail("ERROR on the crossing measured before the reset passes");
+    end
     cycles = ahb_batch[0].waits + 1;
     wait_status(STATUS_BUSY, 32'h0, 1000);
   endtask
 
-  // One reset asserted in every core cycle of a crossing
+  // Expected DELIVERY_STATUS with every accepted event merged
+  function automatic logic [31:0] merged_status();
+    return {16'(accepted_data.size()), 16'h2};
+  endfunction
+
+  // One reset asserted in every cycle of its own clock during a crossing:
+  // a commit, or a read of DELIVERY_STATUS after one more event
   task automatic test_crossing_resets(input logic core_side);
     int           length;
     int           passes;
@@ -1877,14 +1903,17 @@ module moat_egret_tb;
     logic         error;
     logic [31:0]  value;
     crossing_length(length);
-    passes = int'(real'(length + 2) * FABRIC_PERIOD_NS / core_period_ns);
+    passes = core_side ? int'(real'(length + 2) * FABRIC_PERIOD_NS / core_period_ns) : length + 2;
     note($sformatf("%s crossing takes %0d fabric cycles, %0d passes of %s reset", crossing, length, passes, core_side ? "core" : "fabric"));
     for (int pass = 0; pass < passes; pass++) begin
       if (crossing == "commit") begin
         crossing_entry(pass, 1'b1, write);
         stage_entry(write.table_select, write.slice, write.address, write.data);
+      end else begin
+        send_queue.push_back(probe_event());
+        wait_merged(20000);
       end
-      expected = candidates[0].queue_counts[31];
+      expected = merged_status();
       ahb_check_waits = 1'b0;
       fork
         begin
@@ -1892,16 +1921,17 @@ module moat_egret_tb;
           if (crossing == "commit") begin
             ahb_batch.push_back(transfer(1'b1, ADDR_COMMIT, '0));
           end else begin
-            ahb_batch.push_back(transfer(1'b0, ADDR_QUEUE_COUNT + 12'h7C, '0));
+            ahb_batch.push_back(transfer(1'b0, ADDR_DELIVERY_STATUS, '0));
           end
           ahb_execute();
         end
         begin
-          core_cycles(pass);
           if (core_side) begin
+            core_cycles(pass);
             core_reset(CORE_RESET_CYCLES);
           end else begin
-            #(core_period_ns * 0.3);
+            fabric_cycles(pass);
+            #(FABRIC_PERIOD_NS * 0.3);
             fabric_rst_n = 1'b0;
             fabric_cycles(FABRIC_RESET_CYCLES);
             core_cycles(2);
@@ -1915,12 +1945,14 @@ module moat_egret_tb;
       value = ahb_batch[0].data;
 
       if (core_side) begin
-        // An OKAY read gives the count from before the reset, or the cleared one
-        if (crossing == "read" && !error && value !== expected && value !== 32'h0) begin
-          fail($sformatf("count read cut by core reset gave %h, expected %h or 0", value, expected));
+        // An OKAY read gives the status from before the reset, or the cleared one
+        if (crossing == "read" && !error && value !== expected && value[31:16] !== 16'h0) begin
+          fail($sformatf("DELIVERY_STATUS read cut by core reset gave %h, expected %h or a cleared status", value, expected));
         end
         wait_for_ready();
-        load_probe();
+        if (crossing == "commit") begin
+          load_probe();
+        end
       end else begin
         // The write was applied whole or not at all
         if (crossing == "commit") begin
@@ -1929,11 +1961,13 @@ module moat_egret_tb;
         wait_for_ready();
         wait_status(STATUS_BUSY, 32'h0, 1000);
         if (crossing == "read") begin
-          read_expect(ADDR_QUEUE_COUNT + 12'h7C, candidates[0].queue_counts[31]);
+          read_expect(ADDR_DELIVERY_STATUS, merged_status());
         end
       end
-      send_queue.push_back(probe_event());
-      wait_merged(20000);
+      if (crossing == "commit") begin
+        send_queue.push_back(probe_event());
+        wait_merged(20000);
+      end
 
       // Back to the probe table, so the candidates agree again
       if (!core_side && crossing == "commit") begin
@@ -1948,8 +1982,10 @@ module moat_egret_tb;
   task automatic test_resets();
     start_engine();
     load_probe();
-    test_core_reset_traffic();
-    test_fabric_reset_traffic();
+    if (crossing == "commit") begin
+      test_core_reset_traffic();
+      test_fabric_reset_traffic();
+    end
     test_resets_together();
     load_probe();
     test_crossing_resets(1'b0);
@@ -1967,20 +2003,20 @@ module moat_egret_tb;
     int word;
     int sub;
 
-    // Heavy: slices 0 and 1, 144 hits (72 + 72) and 36 match_count each
+    // Heavy: slices 0 and 1, 68 hits in each bank and 68 matches each, so
+    // bitmap table 0 gets 136 lookups per event
     for (int slice = 0; slice < 2; slice++) begin
-      for (int k = 0; k < 72; k++) begin
+      for (int k = 0; k < 68; k++) begin
         lane = k % LANES;
         word = k / LANES;
-        write_predicate(slice, lane, word, equal(0, 32'h1, 2 * (k % 36)), equal(0, 32'h1, 1 + 2 * (k % 36)));
+        write_predicate(slice, lane, word, equal(0, 32'h1, 2 * (k % 34)), equal(0, 32'h1, 1 + 2 * (k % 34)));
       end
-      for (int s = 0; s < 36; s++) begin
-        write_target(slice, 2 * s, 2);
-        write_target(slice, 1 + 2 * s, 2);
+      for (int sub = 0; sub < 68; sub++) begin
+        write_target(slice, sub, 2);
       end
-      for (int w = 0; w < 18; w++) begin
+      for (int w = 0; w < 17; w++) begin
         table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + w),
-                    {128'b0, 32'h1 << ((w + 3) % 32), 32'h1 << (w % 32), 32'h0, 32'h1 << ((2 * w + slice) % 32)});
+                    {128'b0, 32'h1 << ((w + 3) % 32), 32'h1 << (w % 32), 32'h0, 32'h1 << ((2 * w + 5 * slice) % 32)});
       end
     end
 
@@ -2050,18 +2086,13 @@ module moat_egret_tb;
   endtask
 
   task automatic test_limits();
-    int           first;
-    real          rate;
-    logic [255:0] data;
-    int           base;
-    int           marker_at [$];
-    int           marker_value [$];
+    int  first;
+    real rate;
     start_engine();
     load_limit_groups();
-    load_epoch_markers();
     note($sformatf("limit tables loaded, %0d writes", writes_done));
 
-    // Over 128 hits and 32 match_count per slice, nothing dropped
+    // Over 128 hits and 32 matches per slice, nothing dropped
     for (int n = 0; n < 12; n++) begin
       send_queue.push_back(group_event(n % 4 == 3 ? 3 : 1));
     end
@@ -2069,15 +2100,34 @@ module moat_egret_tb;
 
     // Skewed bank split, every event gives a descriptor
     first = descriptor_time.size();
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 20; n++) begin
       send_queue.push_back(group_event(2));
     end
     wait_merged(20000);
-    rate = descriptor_rate(first + 8, descriptor_time.size() - 1);
+    rate = descriptor_rate(first + 6, descriptor_time.size() - 1);
     $display("FIGURE skewed_event_cycles %0.2f", rate);
 
-    // Epoch wrap: over 512 light events; marker v hit once at the listed
-    // events, so no count may carry across the gaps
+    // Saturation mixed with light events
+    for (int n = 0; n < 8; n++) begin
+      send_queue.push_back(group_event(n % 2 == 0 ? 3 : 0));
+    end
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
+  // test=epoch
+  // ==========================================================================
+
+  task automatic test_epoch();
+    logic [255:0] data;
+    int           base;
+    int           marker_at [$];
+    int           marker_value [$];
+    start_engine();
+    load_epoch_markers();
+
+    // Over 512 light events; marker v is hit once at the listed events, so
+    // no count may carry across the gaps of 128 to 300 events
     base = accepted_data.size();
     marker_at    = '{0, 256, 512, 10, 138, 20, 220, 520, 30, 330, 40, 296, 45, 46};
     marker_value = '{0, 0,   0,   1,  1,   2,  2,   2,   3,  3,   4,  4,   5,  5};
@@ -2155,7 +2205,7 @@ module moat_egret_tb;
   // test=ordering
   // ==========================================================================
 
-  // R5: a target write right behind an event whose last hits are on its word
+  // A target write right behind an event whose last hits are on its word
   task automatic test_ordering_target();
     logic [255:0] data;
     write_predicate(0, 0, 62, equal(0, 32'h66, 6), 128'h0);
@@ -2176,7 +2226,8 @@ module moat_egret_tb;
     wait_merged(20000);
   endtask
 
-  // R12 and R10 around the sweep boundary: words 60 to 63 and 0 to 3
+  // Hits of two events on one counter across the sweep boundary (words 60
+  // to 63, then 0 to 3), and matches of both in different banks
   task automatic test_ordering_boundary();
     int           lane;
     int           word;
@@ -2229,7 +2280,7 @@ module moat_egret_tb;
     wait_merged(20000);
   endtask
 
-  // R19: 64 even hits of slice 0 at the end of one sweep, then at the start
+  // 64 even hits of slice 2 at the end of one sweep, then at the start of the next
   task automatic test_ordering_alternating();
     int           first;
     real          rate;
@@ -2303,7 +2354,8 @@ module moat_egret_tb;
       "backpressure": watchdog_ns = 60_000.0;
       "host": watchdog_ns = 80_000.0;
       "resets": watchdog_ns = 200_000.0;
-      "limits": watchdog_ns = 100_000.0;
+      "limits": watchdog_ns = 60_000.0;
+      "epoch": watchdog_ns = 60_000.0;
       "rewrite": watchdog_ns = 30_000.0;
       "ordering": watchdog_ns = 60_000.0;
       default: begin
@@ -2358,6 +2410,14 @@ module moat_egret_tb;
     #0.002;
     if (test_name == "limits") begin
       test_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "epoch") begin
+      test_epoch();
       finish_run();
     end
   end

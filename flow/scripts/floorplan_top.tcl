@@ -86,23 +86,23 @@ proc on_grid {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Slices 0 and 1 in the north row (MX, pins facing the north rail),
-# slices 2 and 3 in the south row (R0, pins facing the south rail)
+# Delivery at the east edge, full height, and the slice columns west of
+# it; gaps round down to the grid so that no channel exceeds its width.
+# Slices 0 and 1 form the north row (MX, pins facing the north rail),
+# slices 2 and 3 the south row (R0, pins facing the south rail).
 set core_left   $margin_x
 set core_bottom $margin_y
 set core_top    [expr {$margin_y + $core_height}]
-set column_x [list \
-  [on_grid [expr {$core_left + $strip_width + $channel}] $grid_x] \
-  [on_grid [expr {$core_left + $strip_width + 2 * $channel + $slice_width}] $grid_x]]
-set south_y [on_grid [expr {$core_bottom + $rail_height}] $grid_y]
-set north_y [on_grid [expr {$core_top - $rail_height - $slice_height}] $grid_y]
-place_block [lindex $slices 0] [lindex $column_x 0] $north_y MX
-place_block [lindex $slices 1] [lindex $column_x 1] $north_y MX
-place_block [lindex $slices 2] [lindex $column_x 0] $south_y R0
-place_block [lindex $slices 3] [lindex $column_x 1] $south_y R0
-
-# Delivery at the east edge, full height
-place_block $delivery [on_grid [expr {$margin_x + $core_width - $delivery_width}] $grid_x] $core_bottom R0
+set delivery_x  [expr {floor(($margin_x + $core_width - $delivery_width) / $grid_x) * $grid_x}]
+set east_x      [expr {ceil(($delivery_x - $channel - $slice_width) / $grid_x) * $grid_x}]
+set west_x      [expr {ceil(($east_x - $channel - $slice_width) / $grid_x) * $grid_x}]
+set south_y     [on_grid [expr {$core_bottom + $rail_height}] $grid_y]
+set north_y     [expr {$south_y + $slice_height + floor($channel / $grid_y) * $grid_y}]
+place_block $delivery $delivery_x $core_bottom R0
+place_block [lindex $slices 0] $west_x $north_y MX
+place_block [lindex $slices 1] $east_x $north_y MX
+place_block [lindex $slices 2] $west_x $south_y R0
+place_block [lindex $slices 3] $east_x $south_y R0
 
 # Event FIFO stacked mid-height in the west strip, pins facing the event pins
 set fifo_x [on_grid [expr {$core_left + $channel}] $grid_x]

@@ -28,11 +28,14 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {match_slic
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# FIFO register files: M5 straps over their M4 rails, up to M7
+# FIFO register files: M5 straps over their M4 rails, and M6 straps
+# across them, since M5 and M7 run the same way and meet only by chance
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M7}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

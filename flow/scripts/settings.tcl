@@ -75,7 +75,6 @@ set scan_out_and      AND2x2_ASAP7_75t_L
 set sync_first_stage  ""
 
 # Synthesis
-set synth_vt   L
 set synth_libs [lsearch -all -inline -glob $libs_SS *_LVT_SS_*]
 set tie_low    TIELOx1_ASAP7_75t_L
 set tie_high   TIEHIx1_ASAP7_75t_L
@@ -87,10 +86,6 @@ set tap_distance   25
 set macro_halo     2.0
 set pin_layer_hor  M4
 set pin_layer_ver  M5
-
-# Routing layers
-set min_layer       M2
-set min_clock_layer M4
 
 # Placement
 set place_density 0.62
