@@ -13,8 +13,15 @@ export TERM            := xterm
 export TMPDIR          := /tmp
 export QT_QPA_PLATFORM := offscreen
 
-YOSYS    := yosys
-OPENROAD := openroad -exit -no_init -threads 6
+# Threads of one tool run, and the CPUs that every run is held to. Two
+# levels can run at once within eight threads, and results repeat only
+# at a fixed thread count.
+export THREADS := 4
+CPUS           := 0-7
+
+YOSYS    := taskset -c $(CPUS) yosys
+OPENROAD := taskset -c $(CPUS) openroad -exit -no_init -threads $(THREADS)
+SIGNOFF  := taskset -c $(CPUS) signoff
 PYTHON   := python3
 
 # Inputs shared by every stage of a level
@@ -35,8 +42,8 @@ early_moat_egret  := $(BUILD)/moat_egret/1_synth.v
 # Run a tool into a stage log, printing its tail on failure
 run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 
-.PHONY: all synth floorplan place report ci ci-place ci-early early FORCE
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-early)
+.PHONY: all synth floorplan place report ci ci-place ci-early checks early FORCE
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-cts $(level)-early)
 .PHONY: $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 all: synth place
@@ -89,6 +96,21 @@ $(BUILD)/$(1)/3_place_report/summary.txt: $(BUILD)/$(1)/report.stamp
 	$(call run,LEVEL=$(1) STAGE=3_place $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/3_place_report.log)
 	cat $$@
 
+$(1)-cts: $(BUILD)/$(1)/4_cts_report/summary.txt
+
+$(BUILD)/$(1)/cts.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
+	@$(STAMP) $$@ $(SCRIPTS)/cts.tcl $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/cts.tcl,$(BUILD)/$(1)/4_cts.log)
+
+$(BUILD)/$(1)/cts_report.stamp: FORCE | $(BUILD)/$(1)/4_cts.odb
+	@$(STAMP) $$@ $(SCRIPTS)/report.tcl $(call loaded,$(1)) $(BUILD)/$(1)/4_cts.odb
+
+$(BUILD)/$(1)/4_cts_report/summary.txt: $(BUILD)/$(1)/cts_report.stamp
+	$(call run,LEVEL=$(1) STAGE=4_cts $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/4_cts_report.log)
+	cat $$@
+
 $(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
 
 $(BUILD)/$(1)/abstract.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
@@ -100,7 +122,7 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/
 	$(call run,LEVEL=$(1) STAGE=3_place CORNER=FF $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_fast.log)
 
 $(1)-early: $(early_$(1))
-	signoff run signoff/$(1).toml --early $(early_$(1)) --out $(BUILD)/signoff_early_$(1)
+	$(SIGNOFF) run signoff/$(1).toml --early $(early_$(1)) --out $(BUILD)/signoff_early_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
@@ -114,16 +136,24 @@ ci-place: match_slice-report
 	$(PYTHON) scripts/check_constraints.py match_slice
 	$(PYTHON) scripts/check_floorplan.py match_slice
 
+# Both checks on every placed level
+checks: $(foreach level,$(LEVELS),$(level)-report)
+	for level in $(LEVELS); do $(PYTHON) scripts/check_constraints.py $$level || exit 1; done
+	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || exit 1; done
+
 # Early sign-off of every level: the placed main partition, the others
 # from their netlists
 ci-early: match_slice-report delivery-synth moat_egret-synth
-	signoff run signoff/match_slice.toml --early $(BUILD)/match_slice/3_place.odb --out $(BUILD)/signoff_early_match_slice
-	signoff run signoff/delivery.toml --early $(BUILD)/delivery/1_synth.v --out $(BUILD)/signoff_early_delivery
-	signoff run signoff/moat_egret.toml --early $(BUILD)/moat_egret/1_synth.v --out $(BUILD)/signoff_early_moat_egret
+	$(SIGNOFF) run signoff/match_slice.toml --early $(BUILD)/match_slice/3_place.odb --out $(BUILD)/signoff_early_match_slice
+	$(SIGNOFF) run signoff/delivery.toml --early $(BUILD)/delivery/1_synth.v --out $(BUILD)/signoff_early_delivery
+	$(SIGNOFF) run signoff/moat_egret.toml --early $(BUILD)/moat_egret/1_synth.v --out $(BUILD)/signoff_early_moat_egret
 
 # Continuous integration: lock, design and bench of every level, the main
-# partition through placement with its checks, and early sign-off
+# partition through placement with its checks, and early sign-off. A run
+# empties its output folder, so each level writes to its own.
 ci: ci-place ci-early
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff_ci_$$level || exit 1; \
+	done
 
 FORCE:

@@ -59,6 +59,7 @@ set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 5.0 [all_outputs]
+set_load 10.0 [get_ports {desc_valid desc_data[*]}]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -67,7 +68,9 @@ set_load 5.0 [all_outputs]
 # Every functional port is registered at the pin on both sides of the
 # boundary. Of the 941 ps period, 660 ps go to the top (its register, the
 # rail wire and repeaters) and 281 ps stay in delivery for the
-# pin-to-register wire, as in the slices.
+# pin-to-register wire, as in the slices. The descriptor port is the
+# top's east port reached by a short wire, so it takes the top's 470 ps
+# and 30 ps of that wire, and 441 ps stay inside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -89,10 +92,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0    [concat $functional_outputs $test_outputs]
 } else {
   set scan_in_ports [get_ports {scan_in[*]}]
-  set_input_delay  {*}$outside -max 660.0 [concat $functional_inputs $scan_in_ports]
-  set_input_delay  {*}$outside -min 0.0   [concat $functional_inputs $scan_in_ports]
-  set_output_delay {*}$outside -max 660.0 [concat $functional_outputs $test_outputs]
-  set_output_delay {*}$outside -min 0.0   [concat $functional_outputs $test_outputs]
+  set partition_inputs  [concat $match_inputs $register_inputs [get_ports core_rst_n] $scan_in_ports]
+  set partition_outputs [concat $match_outputs $register_outputs $test_outputs]
+  set_input_delay  {*}$outside -max 660.0 $partition_inputs
+  set_input_delay  {*}$outside -min 0.0   $partition_inputs
+  set_output_delay {*}$outside -max 660.0 $partition_outputs
+  set_output_delay {*}$outside -min 0.0   $partition_outputs
+  set_input_delay  {*}$outside -max 500.0 $descriptor_inputs
+  set_input_delay  {*}$outside -min 0.0   $descriptor_inputs
+  set_output_delay {*}$outside -max 500.0 $descriptor_outputs
+  set_output_delay {*}$outside -min 0.0   $descriptor_outputs
   if {$free_test_pins} {
     set_input_delay {*}$outside 0.0 [get_ports {scan_en test_mode}]
   }

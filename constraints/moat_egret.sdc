@@ -56,6 +56,15 @@ if {$mode eq "func" && !$free_test_pins} {
 }
 
 # ----------------------------------------------------------------------------
+# Tied descriptor bits
+# ----------------------------------------------------------------------------
+
+# An event matches at most 2,048 subscriptions, so delivery ties the top
+# four bits of the 16-bit match count low. Delivery's timing model has no
+# arc to these pins, so the constant is stated here in every mode.
+set_case_analysis 0 [get_ports {desc_data[44] desc_data[45] desc_data[46] desc_data[47]}]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 

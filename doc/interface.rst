@@ -92,11 +92,13 @@ cycles at most, plus the register-bus polling of section 6.5. Only then does
 ``evt_ready`` rise and STATUS.READY become 1. Table commits before that end with
 ERROR.
 
-``evt_ready`` falls one cycle after the synchronized core reset is asserted,
-before the FIFO is cleared, so no beat is accepted on the edge at which the FIFO
-enters reset. ``desc_valid`` falls within two cycles after the synchronized
-reset is asserted. A descriptor transferred in those cycles is complete and is
-counted as sent.
+The synchronized core reset is active from the third ``core_clk`` edge after
+``core_rst_n`` falls to the second edge after it rises. ``evt_ready`` and
+``desc_valid`` are low at every edge in that span, so no beat is transferred on
+an edge at which the logic behind the port is in reset. A beat or descriptor can
+still be transferred on the first two edges after ``core_rst_n`` falls, and such
+a descriptor is complete. A descriptor still waiting in the engine when the
+synchronized reset begins is lost.
 
 A core reset alone leaves the fabric side working. An AHB access that needs the
 core while the core is in reset, or that a core reset interrupts before the
@@ -157,7 +159,7 @@ Bits          Field   Meaning
 4.1 Subscriptions and predicates
 --------------------------------
 
-Each slice s (0 to 3) holds 128 x LANES predicates (512 with LANES = 4) and up
+Each slice s (0 to 3) holds 128 x LANES predicates (384 with LANES = 3) and up
 to 512 subscriptions with local numbers 0 to 511. The global subscription number
 is ``{s[1:0], local[8:0]}``. Predicates are stored two to a 256-bit word, in
 LANES tables of 64 words. Predicate 0 of a word is bits [127:0] and predicate 1
@@ -263,8 +265,9 @@ Bits        Field     Meaning
 
 The data of a predicate word is DATA0 to DATA7, with DATAk holding word bits
 [32k+31:32k]. A target write takes DATA0[3:0]. A bitmap word is DATA0 to DATA3,
-with DATAj holding the bitmap of subscription j of the word. A predicate write to
-a lane at or above LANES gets ERROR.
+with DATAj holding the bitmap of subscription j of the word. A commit of a
+predicate word whose lane field is LANES or above, or of table code 3, ends with
+ERROR and changes nothing.
 
 To write an entry, the host writes TABLE_ADDR and DATA, then COMMIT. A commit
 gets ERROR, and changes nothing, when the holding register is full

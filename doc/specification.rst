@@ -50,7 +50,7 @@ The SRAMs of the design are listed below. All are reached through wrappers in
 Macro                  Count   Partition    Use
 =====================  ======  ===========  ============================================
 fakeregfile_64x64      4       top          event FIFO, 64 bits of each entry each
-fakeram7_64x256        16      match_slice  predicate tables, one per lane (LANES = 4)
+fakeram7_64x256        12      match_slice  predicate tables, one per lane (LANES = 3)
 fakeregfile_64x64      8       match_slice  counter banks, two per slice
 fakeram_256x128        2       delivery     queue bitmap tables
 =====================  ======  ===========  ============================================
@@ -62,9 +62,11 @@ fakeram_256x128        2       delivery     queue bitmap tables
 ----------------------------
 
 ``evt_data`` is registered at the west pins and written into the FIFO in the
-next cycle. ``evt_ready`` is a register. It is high while the FIFO, counting the
-beats already registered at the pins, has room for two more beats, so a beat sent
-in the cycle in which ``evt_ready`` falls is still taken.
+next cycle. ``evt_ready`` is the AND of the ready register and the flop of the
+core reset synchronizer, so it comes from registers and is low from the first
+edge of the synchronized reset. The ready register is high while the entries
+written, the beat in the pin register and a beat accepted in this cycle leave
+room in the 64 entries, so every entry is used and no beat is lost.
 
 The broadcast source sends an event when the FIFO is not empty, it holds an
 event credit from every slice, and the host bridge does not hold the broadcast
@@ -153,7 +155,8 @@ slice constraints therefore holds in all four placements. ``scan_en`` and
 ``test_mode`` are not registered and reach every partition from the south pins.
 
 ``desc_ready`` is the one functional input that is used without a pin register.
-The descriptor port is delivery's own, wired straight to the top's east pins,
+The descriptor port is delivery's own, wired to the top's east pins (with
+``desc_valid`` gated by the core reset synchronizer's flop),
 and a registered ready would let ``desc_valid`` stay high for one cycle after a
 transfer and send the descriptor twice. ``desc_ready`` drives about three gate
 levels to the descriptor register's enable, within the 471 ps that the 470 ps
@@ -227,7 +230,10 @@ Other addresses read as 0 and ignore writes.
 
 The slice latency is counted from the cycle in which the slice's input register
 holds the event to the cycle in which the end marker leaves its output register.
-The allocation below leaves two cycles in reserve.
+It is at most 73 cycles when the slice is idle, no bank receives more than one
+hit per cycle, and no match waits for the output port behind another match
+except the two that the last word can give (one per bank). The planned
+allocation below leaves two cycles in reserve.
 
 ==============================================  ======
 Step                                            Cycles
@@ -244,18 +250,33 @@ Reserve                                         2
 Total                                           73
 ==============================================  ======
 
+The built slice reads word 63 in cycle 64 and presents its hits and the end of
+the sweep to the banks in cycle 67. The end marker leaves in cycle 71 when the
+last word gives no match, 72 with one match and 73 with a match in each bank, so
+the reserve is used by the match decision and the queue behind the output port.
+
 4.2 Hit queue depth
 -------------------
 
-Each bank drains one entry per cycle, so a bank that receives 64 hits in an
-event is busy for 64 cycles of the next 64. The worst case for the queue is an
-event A whose 64 bank hits all fall in words 56 to 63, followed by an event B
-whose 64 hits fall in words 0 to 7. When A's sweep ends, about 56 of A's hits
-are still queued, and B adds 64 more within its first eight words while only
-eight drain. The queue therefore needs 56 + 64 - 8 = 112 entries, plus the hits
-that can be in flight between a word's SRAM read and the queue (HIT_LOOKAHEAD =
-4 word cycles of up to 2 x LANES = 8 hits), plus one end marker and one target
-write per event.
+Each bank drains one entry per cycle, and a word cycle can give a bank up to
+2 x LANES = 6 hits. The worst case for the queue is an event A whose 64 bank
+hits all fall in its last words, followed by an event B whose 64 hits fall in
+its first words. The bank then takes 128 hits in 22 word cycles while 21 drain,
+so the queue peaks at 107 entries. Any window that spans two events holds at
+most 128 hits of a bank in at least 22 cycles, so 107 bounds every pattern with
+at most 64 hits per bank per event. The sweep controller must also be able to
+stop with every hit in flight still accepted: HIT_LOOKAHEAD = 4 word cycles of 6
+hits, plus one end marker and one target write, add 26 entries. The queue needs
+133 entries and has 156 (six interleaved sub-queues of 26 rows, one per hit
+position of a word cycle). ``sweep_go`` is high while both banks hold at most 130
+entries.
+
+An end-of-event marker is a flag on the newest queued hit, so it costs no bank
+cycle while the queue is backed up. It takes an entry of its own when the queue
+is otherwise empty, or when the newest entry already ends the event before (an
+event with no hit in that bank), which costs at most one entry per 64-cycle
+sweep. A marker in an entry of its own in every event would grow a queue that
+receives 64 hits per event without limit.
 
 4.3 Credits
 -----------
@@ -268,7 +289,21 @@ so the top can always refill the slice in time.
 4.4 Cell counts and LANES
 -------------------------
 
-The number of comparator lanes per slice sets most of the slice's size.
+The number of comparator lanes per slice sets most of the slice's size. The
+first synthesis gave 23,370 cells for the slice with LANES = 4 and 21,365 with
+LANES = 3, against an estimate of 21,000, so LANES is 3 and each slice holds 384
+predicates (runs/first_synthesis.rst). The counts of the first synthesis are
+given below, without SRAMs.
+
+============  =======  ========  ======  ===========
+Level         Cells    Estimate  Flops   Clock gates
+============  =======  ========  ======  ===========
+match_slice   21,365   21,000    5,728   320
+delivery      10,385   19,000    2,481   38
+moat_egret    6,534    12,000    2,659   14
+============  =======  ========  ======  ===========
+
+The top's count is its own logic, with the partitions as black boxes.
 
 5 Clocking
 ==========

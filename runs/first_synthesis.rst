@@ -21,6 +21,7 @@ Level           LANES  Cells   Flops   Clock gates  SRAMs   Area (um2)
 match_slice     4      23,370  6,015   329          6       3,388
 match_slice     3      21,365  5,728   320          5       3,140
 delivery        \      10,385  2,481   38           2       \
+moat_egret      \      6,534   2,659   14           4       \
 ==============  =====  ======  ======  ===========  ======  ===============
 
 The slice estimate is 21,000 cells. LANES = 3 comes nearest (1.7% over), and

@@ -15,6 +15,38 @@ gds   = "build/delivery/final.gds"
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# Port budgets. The descriptor port is the top's east port, reached by a
+# short wire, so it takes the top's 470 ps and 30 ps of that wire.
+[[timing.port]]
+name      = ["desc_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+load_ff   = 10
+
+# Every other functional port is registered at the pin on both sides,
+# so 660 ps of the period go to the top and 281 ps stay inside
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.66]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name   = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Modes
 [[mode]]
 name = "func"

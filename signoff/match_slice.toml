@@ -19,6 +19,29 @@ model = ["models/fakeram7_64x256.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Port budgets: every functional port is registered at the pin on both
+# sides, so 660 ps of the period go to the top and 281 ps stay inside
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.66]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name   = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Modes
 [[mode]]
 name = "func"

@@ -199,6 +199,8 @@ module match_slice_tb;
   localparam int  MATCH_LIMIT     = 32;
   localparam int  LAST_LANE       = LANES - 1;
   localparam int  LAST_WORD       = SWEEP_WORDS - 1;
+  localparam int  TARGET_GAP      = 4;
+  localparam int  PREDICATE_GAP   = 1;
 
   // ==========================================================================
   // Ports and design
@@ -327,6 +329,7 @@ module match_slice_tb;
   item_t        stream [$];
   expected_t    expected [$];
   longint       event_send_edges [$];
+  longint       end_edges [$];
 
   longint       cycle = 0;
   longint       cycle_limit = 200000;
@@ -461,6 +464,7 @@ module match_slice_tb;
         end
       end
       expected.pop_front();
+      end_edges.push_back(cycle);
       events_done++;
       return;
     end
@@ -690,9 +694,13 @@ module match_slice_tb;
   // Methods of a class are compiled apart, which keeps the simulator build short
   class slice_scenario;
 
-    localparam int PROBES = 14;
-    localparam int STALE  = 4;
-    localparam int EVENTS = 560;
+    localparam int PROBES     = 14;
+    localparam int STALE      = 4;
+    localparam int EVENTS     = 560;
+    localparam int AGE_PROBES = 126;
+
+    localparam logic [31:0] HEAVY_KEY = 32'h0e5c_0000;
+    localparam logic [31:0] TAG_KEY   = 32'h0e5c_7a00;
 
     // ========================================================================
     // Scenario helpers
@@ -897,6 +905,15 @@ module match_slice_tb;
       $display("FIGURE %s %0.1f", name, value);
       if (limit > 0.0 && value > limit) begin
         fail($sformatf("%s %0.2f cycles per event, limit %0.1f", name, value, limit));
+      end
+    endfunction
+
+    function void check_sweep_gap(int first, int extra, string name);
+      longint gap;
+      gap = end_edges[first + 1] - end_edges[first];
+      if (gap > longint'(SWEEP_WORDS + extra)) begin
+        fail($sformatf("%0d cycles between the end markers of two sweeps with %s between them, limit %0d",
+                       gap, name, SWEEP_WORDS + extra));
       end
     endfunction
 
@@ -1202,7 +1219,7 @@ module match_slice_tb;
       real  worst;
       real  value;
 
-      cycle_limit = 40000;
+      cycle_limit = 60000;
       worst = 0.0;
       for (int heavy = 0; heavy < 2; heavy++) begin
         clear_tables();
@@ -1249,6 +1266,35 @@ module match_slice_tb;
       if (worst > EVENT_CYCLES) begin
         fail($sformatf("burst of 64 hits in eight words: %0.2f cycles per event, limit %0.1f", worst, EVENT_CYCLES));
       end
+
+      // Ends behind a backlog
+      // Each bank gets eleven hits in words 59 to 62 and none in word 63, so
+      // every event ends while the bank still has hits queued. Eleven shares
+      // no factor with the queue depth, so over 170 events the end lands on
+      // every queue entry.
+      clear_tables();
+      slot = 0;
+      for (int word = 59; word < 63; word++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+          for (int half = 0; half < half_count; half++) begin
+            if (slot < 22) begin
+              place(lane, word, half, range_predicate(scenario_random.below(8), 32'h0, 32'hffff_ffff,
+                                                      subscription_of(slot % 2, 24 + (slot / 2) % 3, 2)));
+            end
+            slot++;
+          end
+        end
+      end
+      for (int index = 0; index < 3; index++) begin
+        set_target(subscription_of(0, 24 + index, 2), 1 + scenario_random.below(5));
+        set_target(subscription_of(1, 24 + index, 2), 1 + scenario_random.below(5));
+      end
+      flush_tables();
+      wait_drained();
+      for (int index = 0; index < 170; index++) begin
+        push_event(scenario_random.wide());
+      end
+      wait_drained();
     endtask
 
     // ========================================================================
@@ -1267,6 +1313,7 @@ module match_slice_tb;
       logic [255:0] data;
       logic [255:0] choices [4];
       int           word_subs [4] = '{0, 2, 4, 6};
+      int           first;
 
       cycle_limit = 60000;
       key_a = 32'ha5a5_0001;
@@ -1377,6 +1424,26 @@ module match_slice_tb;
         end
       end
       wait_drained();
+
+      // Sweep spacing around writes, at several phases after the last target write
+      clear_tables();
+      wait_drained();
+      for (int delay = 0; delay < 4; delay++) begin
+        write_target_now(6, 1);
+        wait_drained();
+        wait_cycles(delay);
+        first = end_edges.size();
+        push_event(base);
+        push_event(base);
+        write_target_now(6, 2);
+        push_event(base);
+        write_predicate_now(0, 0, 0, make_predicate(OP_DISABLED, 0, key_a, key_a, 6));
+        push_event(base);
+        wait_drained();
+        check_sweep_gap(first, 0, "no write");
+        check_sweep_gap(first + 1, TARGET_GAP, "a target write");
+        check_sweep_gap(first + 2, PREDICATE_GAP, "a predicate write");
+      end
     endtask
 
     // ========================================================================
@@ -1609,6 +1676,37 @@ module match_slice_tb;
         push_event(data);
       end
       wait_drained();
+
+      // Two hits on one counter in words 0 and 63 of every sweep. The count
+      // must hold across the sweep also in the events that end an epoch half
+      // period.
+      clear_tables();
+      for (int bank = 0; bank < bank_count; bank++) begin
+        place(0, 0, bank, equal_predicate(7, event_field(base, 7), subscription_of(bank, 63, 3)));
+        place(LAST_LANE, LAST_WORD, bank, equal_predicate(7, event_field(base, 7), subscription_of(bank, 63, 3)));
+        set_target(subscription_of(bank, 63, 3), 2);
+      end
+
+      // Each remaining counter word gets one hit, then one more 256 events
+      // later under the same epoch, which must find the count at 0
+      for (int index = 0; index < AGE_PROBES; index++) begin
+        place_many(1, index % 6, 32'h0a9e_0000 + 32'(index), subscription_of(index / 63, index % 63, 0));
+        set_target(subscription_of(index / 63, index % 63, 0), 2);
+      end
+      flush_tables();
+      wait_drained();
+
+      for (int step = 0; step < AGE_PROBES / 6 + 260; step++) begin
+        data = base;
+        for (int index = 0; index < AGE_PROBES; index++) begin
+          start = 2 + index / 6;
+          if (step == start || step == start + 256) begin
+            data[32*(index % 6) +: 32] = 32'h0a9e_0000 + 32'(index);
+          end
+        end
+        push_event(data);
+      end
+      wait_drained();
     endtask
 
     // ========================================================================
@@ -1638,6 +1736,79 @@ module match_slice_tb;
       end
       flush_tables();
     endtask
+
+    // Bank b: one hit per lane in each of words 16 to 59 on a key in field b,
+    // and one hit late in the sweep on a tag in field 4 + b
+    task loaded_tables();
+      int index;
+      int slot;
+      int subscription;
+      clear_tables();
+      for (int word = 16; word < 60; word++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+          index = (word * LANES + lane) % 33;
+          for (int bank = 0; bank < bank_count; bank++) begin
+            place(lane, word, bank, equal_predicate(bank, HEAVY_KEY, subscription_of(bank, 8 + index / 4, index % 4)));
+          end
+        end
+      end
+      for (int filler = 0; filler < 33; filler++) begin
+        for (int bank = 0; bank < bank_count; bank++) begin
+          set_target(subscription_of(bank, 8 + filler / 4, filler % 4), scenario_random.below(6));
+        end
+      end
+      for (int tag = 0; tag < 8; tag++) begin
+        for (int bank = 0; bank < bank_count; bank++) begin
+          slot = 2 * tag + bank;
+          subscription = subscription_of(bank, 40 + tag, 1);
+          place((slot / 2) % LANES, 60 + slot / (2 * LANES), slot % 2, equal_predicate(4 + bank, TAG_KEY + 32'(tag), subscription));
+          set_target(subscription, 1);
+        end
+      end
+      flush_tables();
+    endtask
+
+    // Load of each bank: E no hit, L the tag hit only, H the key hits and the
+    // tag. The tag changes with every event, which makes a match sent under
+    // the wrong event visible.
+    int loaded_count = 0;
+
+    function logic [255:0] loaded_event(byte load0, byte load1);
+      logic [255:0] data;
+      byte          load [2];
+      load[0] = load0;
+      load[1] = load1;
+      data = event_of(32'h6a6a_0000);
+      for (int bank = 0; bank < bank_count; bank++) begin
+        if (load[bank] == "H") begin
+          data = with_field(data, bank, HEAVY_KEY);
+        end
+        if (load[bank] != "E") begin
+          data = with_field(data, 4 + bank, TAG_KEY + 32'(loaded_count % 8));
+        end
+      end
+      loaded_count++;
+      return data;
+    endfunction
+
+    // One event per pair of letters, bank 0 first
+    function void push_loads(string loads);
+      for (int index = 0; index + 1 < loads.len(); index += 3) begin
+        push_event(loaded_event(loads[index], loads[index + 1]));
+      end
+    endfunction
+
+    function byte random_load(int heavy_percent);
+      int draw;
+      draw = scenario_random.below(100);
+      if (draw < heavy_percent) begin
+        return "H";
+      end
+      if (draw < heavy_percent + (100 - heavy_percent) / 2) begin
+        return "E";
+      end
+      return "L";
+    endfunction
 
     task test_backpressure();
       int  first;
@@ -1701,6 +1872,52 @@ module match_slice_tb;
       end
       wait_drained();
       report_event_cycles("skewed_event_cycles", first + 15, first + 23, 0.0);
+
+      // Empty banks behind a backlog
+      // A heavy event leaves about 90 entries in its bank's queue, so an
+      // event right behind it with no hit in that bank ends while the queue
+      // is still backed up. Its end must not merge into the end of the event
+      // before.
+      loaded_tables();
+      wait_drained();
+      push_loads("HH EE HE EH EE LL HH HH EE EE EL LE HE EE EE EH EE LE EL EE HE LL EH");
+      wait_drained();
+
+      // Target writes queued between a heavy event and an empty one
+      push_loads("HE HH");
+      write_target_now(subscription_of(0, 8, 0), 3);
+      push_loads("EE EH");
+      write_target_now(subscription_of(1, 8, 1), 2);
+      push_loads("EE LE");
+      wait_drained();
+
+      for (int index = 0; index < 40; index++) begin
+        push_event(loaded_event(random_load(40), random_load(40)));
+      end
+      wait_drained();
+
+      // Credits withheld: the queues stop draining, then a heavy event
+      // fills them and stalls the sweep with empty events waiting behind it
+      credit_hold = 1'b1;
+      push_loads("LL EE LE EL EE LL EL LE EE LL EE EE LE EL LL EE LE LE EL EL EE LL HH EE EE HE EE");
+      wait_cycles(3000);
+      $display("empty banks: %0d beats held, %0d events outstanding, %0d waiting", held_beats, expected.size(), stream.size());
+      if (held_beats != MATCH_CREDITS) begin
+        fail($sformatf("%0d match beats sent while credits were withheld, expected %0d", held_beats, MATCH_CREDITS));
+      end
+      credit_hold = 1'b0;
+      wait_drained();
+
+      // Credits returned late and at random
+      credit_skip_percent = 70;
+      for (int index = 0; index < 30; index++) begin
+        push_event(loaded_event(random_load(30), random_load(30)));
+      end
+      wait_drained();
+      credit_skip_percent = 0;
+
+      // A second end marker of any event would come out now
+      wait_cycles(300);
     endtask
 
     // ========================================================================

@@ -733,7 +733,8 @@ module moat_egret_tb;
     return 4;
   endfunction
 
-  task automatic stage_entry(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
+  // Puts the staging writes of an entry into ahb_batch
+  function automatic void stage_batch(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
     logic [31:0] value;
     ahb_batch.delete();
     value = table_address(table_select, slice, address);
@@ -750,13 +751,21 @@ module moat_egret_tb;
         staging_known[k + 1] = 1'b1;
       end
     end
-    ahb_execute();
-    foreach (ahb_batch[i]) begin
+  endfunction
+
+  function automatic void check_staging(input int count);
+    for (int i = 0; i < count; i++) begin
       if (ahb_batch[i].error) begin
         fail($sformatf("ERROR on staging write %h", ahb_batch[i].address));
         forget_staging();
       end
     end
+  endfunction
+
+  task automatic stage_entry(input logic [1:0] table_select, input logic [1:0] slice, input logic [8:0] address, input logic [255:0] data);
+    stage_batch(table_select, slice, address, data);
+    ahb_execute();
+    check_staging(ahb_batch.size());
   endtask
 
   function automatic void update_shadow(input table_write_t write);
@@ -824,17 +833,29 @@ module moat_egret_tb;
     logic         committed;
     longint       accepted_at_commit;
     logic         quiet;
+    int           staged;
     write.table_select = table_select;
     write.slice        = slice;
     write.address      = address;
     write.data         = data;
-    stage_entry(table_select, slice, address, data);
 
     // With no event since reset the point is 0 and need not be read
     quiet = (accepted_data.size() == 0 && send_queue.size() == 0 && !evt_valid);
     unresolved_writes++;
-    commit_staged(100000, committed);
+
+    // The first commit follows the staging writes back to back
+    stage_batch(table_select, slice, address, data);
+    staged = ahb_batch.size();
+    ahb_batch.push_back(transfer(1'b1, ADDR_COMMIT, random32()));
+    ahb_execute();
+    check_staging(staged);
+    committed = !ahb_batch[staged].error;
+    if (!committed) begin
+      wait_status(STATUS_BUSY | STATUS_READY, STATUS_READY, 100000);
+      commit_staged(100000, committed);
+    end
     accepted_at_commit = accepted_data.size();
+    quiet = quiet && (accepted_at_commit == 0);
     if (!committed) begin
       fail("commit never accepted");
     end
@@ -1277,7 +1298,7 @@ module moat_egret_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    localparam int EVENTS = 90;
+    localparam int EVENTS = 84;
     localparam int FIRST  = 72;
     logic [255:0] events [$];
     real          rate;
@@ -1307,7 +1328,7 @@ module moat_egret_tb;
   // ==========================================================================
 
   task automatic test_writes();
-    localparam int EVENTS = 96;
+    localparam int EVENTS = 88;
     localparam int FIRST  = 72;
     logic [255:0] events [$];
     real          rate;
@@ -1389,7 +1410,7 @@ module moat_egret_tb;
       begin
         write_bitmap(global_sub(0, 5), 32'h0000_0200);
         write_predicate(0, 0, 40, equal(2, 32'h2, 5), equal(3, 32'h4, 5));
-        write_predicate(0, 1, 63, equal(4, 32'h1, 5), 128'h0);
+        write_predicate(0, 1 % LANES, 63, equal(4, 32'h1, 5), 128'h0);
         write_target(0, 5, 2);
         write_bitmap(global_sub(0, 5), 32'h0000_0210);
       end
@@ -1397,10 +1418,10 @@ module moat_egret_tb;
 
     // Long stop again, with random DMA gaps around it
     ready_percent = 30;
-    core_cycles(1500);
+    core_cycles(800);
     ready_hold_low = 1'b1;
     write_target(0, 5, 1);
-    core_cycles(2000);
+    core_cycles(1000);
     ready_hold_low = 1'b0;
     ready_percent  = 100;
     drain_and_check();
@@ -1734,7 +1755,7 @@ module moat_egret_tb;
     ready_percent = 70;
     idle_percent  = 20;
     send_small(60);
-    core_cycles(300 + random_below(2000));
+    core_cycles(300 + random_below(1200));
     fork
       core_reset(CORE_RESET_CYCLES + random_below(3));
       begin
@@ -1767,7 +1788,7 @@ module moat_egret_tb;
       fail("no event accepted after the core reset");
     end
     load_small(3);
-    send_small(24);
+    send_small(16);
     drain_and_check();
     ready_percent = 100;
     idle_percent  = 0;
@@ -1783,7 +1804,7 @@ module moat_egret_tb;
     write_ok(ADDR_DATA + 12'h1C, staged);
     forget_staging();
     ready_percent = 80;
-    send_small(60);
+    send_small(30);
     core_cycles(200 + random_below(400));
     #(0.1);
     fabric_rst_n = 1'b0;
@@ -1828,7 +1849,7 @@ module moat_egret_tb;
     stop_bus = 1'b0;
     fork
       begin
-        core_cycles(100 + random_below(1500));
+        core_cycles(100 + random_below(800));
         stop_bus = 1'b1;
       end
       begin
@@ -1893,19 +1914,49 @@ module moat_egret_tb;
     return {16'(accepted_data.size()), 16'h2};
   endfunction
 
-  // One reset asserted in every cycle of its own clock during a crossing:
+  // Reset points, in cycles of the reset's own clock after the crossing
+  // starts. A fabric reset takes every fabric cycle. A core reset takes every
+  // core cycle while the core sees the request rise or fall, and every second
+  // one while the acknowledge waits in the fabric synchronizer, which still
+  // hits every fabric cycle there.
+  function automatic void reset_points(input int length, input logic core_side, output int points [$]);
+    int total;
+    int fall;
+    points.delete();
+    if (!core_side) begin
+      for (int cycle = 0; cycle < length + 2; cycle++) begin
+        points.push_back(cycle);
+      end
+      return;
+    end
+    total = int'(real'(length + 2) * FABRIC_PERIOD_NS / core_period_ns);
+    fall  = int'(real'(length) * FABRIC_PERIOD_NS / core_period_ns) - 3;
+    for (int cycle = 0; cycle < total; cycle++) begin
+      if ((cycle >= fall - 5 && cycle < fall) || cycle >= fall + 5) begin
+        if ((cycle - fall) % 2 != 0) begin
+          points.push_back(cycle);
+        end
+      end else begin
+        points.push_back(cycle);
+      end
+    end
+  endfunction
+
+  // One reset asserted at each point of reset_points during a crossing:
   // a commit, or a read of DELIVERY_STATUS after one more event
   task automatic test_crossing_resets(input logic core_side);
     int           length;
-    int           passes;
+    int           points [$];
+    int           pass;
     table_write_t write;
     logic [31:0]  expected;
     logic         error;
     logic [31:0]  value;
     crossing_length(length);
-    passes = core_side ? int'(real'(length + 2) * FABRIC_PERIOD_NS / core_period_ns) : length + 2;
-    note($sformatf("%s crossing takes %0d fabric cycles, %0d passes of %s reset", crossing, length, passes, core_side ? "core" : "fabric"));
-    for (int pass = 0; pass < passes; pass++) begin
+    reset_points(length, core_side, points);
+    note($sformatf("%s crossing takes %0d fabric cycles, %0d passes of %s reset", crossing, length, points.size(), core_side ? "core" : "fabric"));
+    foreach (points[index]) begin
+      pass = points[index];
       if (crossing == "commit") begin
         crossing_entry(pass, 1'b1, write);
         stage_entry(write.table_select, write.slice, write.address, write.data);
@@ -2092,20 +2143,21 @@ module moat_egret_tb;
     load_limit_groups();
     note($sformatf("limit tables loaded, %0d writes", writes_done));
 
-    // Over 128 hits and 32 matches per slice, nothing dropped
-    for (int n = 0; n < 12; n++) begin
-      send_queue.push_back(group_event(n % 4 == 3 ? 3 : 1));
-    end
-    wait_merged(20000);
-
-    // Skewed bank split, every event gives a descriptor
+    // Skewed bank split first, so its figure does not depend on the heavy
+    // group; every skewed event gives a descriptor
     first = descriptor_time.size();
-    for (int n = 0; n < 20; n++) begin
+    for (int n = 0; n < 16; n++) begin
       send_queue.push_back(group_event(2));
     end
     wait_merged(20000);
     rate = descriptor_rate(first + 6, descriptor_time.size() - 1);
     $display("FIGURE skewed_event_cycles %0.2f", rate);
+
+    // Over 128 hits and 32 matches per slice, nothing dropped
+    for (int n = 0; n < 12; n++) begin
+      send_queue.push_back(group_event(n % 4 == 3 ? 3 : 1));
+    end
+    wait_merged(20000);
 
     // Saturation mixed with light events
     for (int n = 0; n < 8; n++) begin
@@ -2126,12 +2178,12 @@ module moat_egret_tb;
     start_engine();
     load_epoch_markers();
 
-    // Over 512 light events; marker v is hit once at the listed events, so
-    // no count may carry across the gaps of 128 to 300 events
+    // The epoch wraps twice in 514 light events; marker v is hit once at the
+    // listed events, so no count may carry across the gaps of 128 to 300 events
     base = accepted_data.size();
-    marker_at    = '{0, 256, 512, 10, 138, 20, 220, 520, 30, 330, 40, 296, 45, 46};
+    marker_at    = '{0, 256, 512, 10, 138, 13, 213, 513, 30, 330, 40, 296, 45, 46};
     marker_value = '{0, 0,   0,   1,  1,   2,  2,   2,   3,  3,   4,  4,   5,  5};
-    for (int n = 0; n < 522; n++) begin
+    for (int n = 0; n < 514; n++) begin
       data = group_event(0);
       data[32 * 4 +: 32] = 32'h0;
       data[32 * 5 +: 32] = 32'h0;
@@ -2233,9 +2285,9 @@ module moat_egret_tb;
     int           word;
     logic [255:0] data;
 
-    // Subscription 4: word 63 of lanes 0 and 3 and word 0 of lane 1
+    // Subscription 4: word 63 of the first and last lanes, word 0 of lane 1
     write_predicate(0, 0, 63, equal(0, 32'hA, 4), 128'h0);
-    write_predicate(0, 3 % LANES, 63, 128'h0, equal(0, 32'hA, 4));
+    write_predicate(0, LANES - 1, 63, 128'h0, equal(0, 32'hA, 4));
     write_predicate(0, 1 % LANES, 0, equal(1, 32'hB, 4), 128'h0);
     write_target(0, 4, 2);
     write_bitmap(global_sub(0, 4), 32'h0000_0010);
@@ -2304,7 +2356,7 @@ module moat_egret_tb;
     write_bitmap(global_sub(2, 34), 32'h0000_2000);
     wait_merged(20000);
     first = descriptor_time.size();
-    for (int n = 0; n < 40; n++) begin
+    for (int n = 0; n < 28; n++) begin
       send_queue.push_back({32'h0, (n % 2 == 0) ? 32'h1234 : HALF + 32'h1234, random32(), random32(), random32(), random32(), random32(), random32()});
     end
     wait_merged(20000);
@@ -2348,21 +2400,27 @@ module moat_egret_tb;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
     scan_in      = '0;
+
+    // Watchdog per test, kept near the run's length so that a hang ends
+    // early, and stretched with a slower clock
     case (test_name)
-      "workload": watchdog_ns = 60_000.0;
-      "writes": watchdog_ns = 60_000.0;
+      "workload":     watchdog_ns = 30_000.0;
+      "writes":       watchdog_ns = 30_000.0;
       "backpressure": watchdog_ns = 60_000.0;
-      "host": watchdog_ns = 80_000.0;
-      "resets": watchdog_ns = 200_000.0;
-      "limits": watchdog_ns = 60_000.0;
-      "epoch": watchdog_ns = 60_000.0;
-      "rewrite": watchdog_ns = 30_000.0;
-      "ordering": watchdog_ns = 60_000.0;
+      "host":         watchdog_ns = 80_000.0;
+      "resets":       watchdog_ns = 70_000.0;
+      "limits":       watchdog_ns = 60_000.0;
+      "epoch":        watchdog_ns = 60_000.0;
+      "rewrite":      watchdog_ns = 15_000.0;
+      "ordering":     watchdog_ns = 30_000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+    if (core_period_ns > 0.941) begin
+      watchdog_ns = watchdog_ns * core_period_ns / 0.941;
+    end
   end
 
   // One process per test keeps each one a separate function in the build

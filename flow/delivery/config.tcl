@@ -13,10 +13,24 @@ set sdc_file    constraints/delivery.sdc
 # descriptors east at mid height, matches and register bus west.
 set utilization    0.52
 set kind           delivery
-# Core height: the top's core height (two slice rows of 86.4 um, a 12 um
-# channel and two 20 um rails, for a 2:1 die) less the 2.16 um margins
-set core_height    220.32
+#
+# Delivery spans the top's core, so its die is as high as that core:
+#   top core      2 x 82.08 (slice rows) + 10.8 (channel) + 2 x 21.6 (rails) = 218.16
+#   core height   218.16 - 2 x 2.16 = 213.84
+#   core width    (1,724.8 / 0.52 + 2,809.0) / 213.84 = 28.65, so 28.944
+#   die           31.536 x 218.16 um
+set core_height    213.84
 set macro_gap      2.0
+
+# Outputs tied to a constant
+# The descriptor's match count field is 16 bits wide, but an event can
+# match at most 2,048 subscriptions (12 bits), so its top four bits are 0.
+set tied_outputs {
+  desc_data[44] "match count bit 12, at most 2,048 matches"
+  desc_data[45] "match count bit 13, at most 2,048 matches"
+  desc_data[46] "match count bit 14, at most 2,048 matches"
+  desc_data[47] "match count bit 15, at most 2,048 matches"
+}
 
 # Routing
 set max_layer      M6

@@ -16,9 +16,28 @@ set scan_out_gate     test_mode
 set sync_first_stage  *first_stage*
 
 # Floorplan
+# Outline, from slices of 155.52 x 82.08 um and delivery of
+# 31.536 x 218.16 um:
+#   core height   delivery's 218.16 (rails of 21.6 and a 10.8 um channel
+#                 between the slice rows of 82.08)
+#   die           (218.16 + 2 x 2.16) x 2 = 222.48 x 444.96 um, 2:1
+#   core width    444.96 - 2 x 1.296 = 442.368
+#   columns       delivery at the east edge, slice columns west of it
+#                 with 11.664 um channels on the 0.432 um grid
+#   west strip    442.368 - 31.536 - 2 x 155.52 - 2 x 11.664 = 76.464
 set utilization 0.50
 set kind        top
 set channel     12.0
+
+# Outputs tied to a constant
+# The descriptor's match count field is 16 bits wide, but an event can
+# match at most 2,048 subscriptions (12 bits), so its top four bits are 0.
+set tied_outputs {
+  desc_data[44] "match count bit 12, at most 2,048 matches"
+  desc_data[45] "match count bit 13, at most 2,048 matches"
+  desc_data[46] "match count bit 14, at most 2,048 matches"
+  desc_data[47] "match count bit 15, at most 2,048 matches"
+}
 
 # Routing
 set max_layer   M7

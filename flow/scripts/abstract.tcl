@@ -26,7 +26,9 @@ if {$corner eq "SS"} {
   set_wire_rc -clock -layer M5
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable
-  detailed_placement
+  # Latency-balancing buffers can land in a crowded logic column, far from
+  # the nearest free site, so they may move across the whole partition
+  detailed_placement -max_displacement {160 80}
   write_db $tree_db
 }
 set_propagated_clock [all_clocks]

@@ -70,14 +70,18 @@ set margin_x [expr {3 * $grid_x}]
 set margin_y $grid_y
 
 if {$kind eq "slice"} {
+  # As high as the SRAM row over the counter band, as wide as the area
+  # needs; the logic columns share what the SRAMs leave of the width
   set tables [macros_of fakeram7_64x256]
   set banks  [macros_of fakeregfile_64x64]
   lassign [macro_size fakeram7_64x256] table_width table_height
+  lassign [macro_size fakeregfile_64x64] bank_width bank_height
   set pairs [expr {([llength $tables] + 1) / 2}]
-  set core_width [expr {[llength $tables] * $table_width + $pairs * $column_width \
-    + ($pairs - 1) * $macro_gap}]
-  set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
-  set core_height [expr {ceil($core_area / $core_width / $grid_y) * $grid_y}]
+  set core_height [expr {ceil(($table_height + $macro_gap + $bank_height) / $grid_y) * $grid_y}]
+  set core_width  [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
+  set column_width [expr {($core_width - [llength $tables] * $table_width \
+    - ($pairs - 1) * $macro_gap) / $pairs}]
+  puts [format "floorplan: %d logic columns of %.2f um" $pairs $column_width]
 } else {
   set core_height [snap $core_height $grid_y]
   set core_width  [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
@@ -132,7 +136,6 @@ if {$kind eq "slice"} {
   }
 
   # Counter banks in the band below, a facing pair around the counter logic
-  lassign [macro_size fakeregfile_64x64] bank_width bank_height
   set band_top [expr {$table_y - $macro_gap}]
   set bank_y   [snap [expr {($core_bottom + $band_top - $bank_height) / 2}] $grid_y]
   set center   [expr {($core_left + $core_right) / 2}]

@@ -44,23 +44,28 @@ lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
 # ----------------------------------------------------------------------------
 
 # Delivery spans the core's height. The two slice rows and the channel
-# between them leave two broadcast rails, north and south. The west strip
-# takes what the top's own logic needs beyond the rails at its utilization.
+# between them leave two broadcast rails, north and south. The die is
+# twice as wide as it is high, and the west strip takes the width that
+# the slice columns, channels and delivery leave. It is widened, at the
+# cost of the ratio, only if the top's own logic and the FIFO need more.
 set grid_x   0.432
 set grid_y   2.16
 set margin_x [expr {3 * $grid_x}]
 set margin_y $grid_y
 
-set core_height $delivery_height
+set core_height [expr {round($delivery_height / $grid_y) * $grid_y}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 set rail_height [expr {($core_height - 2 * $slice_height - $channel) / 2}]
 set rails_area  [expr {2 * $rail_height * (2 * $slice_width + $channel)}]
 set needed_area [expr {$top_area / $utilization + $fifo_area}]
-set strip_width [expr {max($fifo_width + 2 * $channel, ($needed_area - $rails_area) / $core_height)}]
-set strip_width [expr {ceil($strip_width / $grid_x) * $grid_x}]
-set core_width  [expr {$strip_width + 3 * $channel + 2 * $slice_width + $delivery_width}]
-set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
+set strip_least [expr {max($fifo_width + 2 * $channel, ($needed_area - $rails_area) / $core_height)}]
+set core_width  [expr {floor((2 * $die_height - 2 * $margin_x) / $grid_x + 1e-6) * $grid_x}]
+set strip_width [expr {$core_width - 3 * $channel - 2 * $slice_width - $delivery_width}]
+if {$strip_width < $strip_least} {
+  set strip_width [expr {ceil($strip_least / $grid_x) * $grid_x}]
+  set core_width  [expr {ceil(($strip_width + 3 * $channel + 2 * $slice_width + $delivery_width) / $grid_x) * $grid_x}]
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: top logic %.1f um2, rails %.2f um high, west strip %.2f um wide" \
   $top_area $rail_height $strip_width]
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" \
@@ -103,6 +108,10 @@ place_block [lindex $slices 0] $west_x $north_y MX
 place_block [lindex $slices 1] $east_x $north_y MX
 place_block [lindex $slices 2] $west_x $south_y R0
 place_block [lindex $slices 3] $east_x $south_y R0
+puts [format "floorplan: west strip %.3f um, channels %.3f, %.3f and %.3f um, rails %.3f and %.3f um" \
+  [expr {$west_x - $core_left}] [expr {$east_x - $west_x - $slice_width}] \
+  [expr {$delivery_x - $east_x - $slice_width}] [expr {$north_y - $south_y - $slice_height}] \
+  [expr {$south_y - $core_bottom}] [expr {$core_top - $north_y - $slice_height}]]
 
 # Event FIFO stacked mid-height in the west strip, pins facing the event pins
 set fifo_x [on_grid [expr {$core_left + $channel}] $grid_x]

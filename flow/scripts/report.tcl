@@ -7,6 +7,7 @@ set stage_input_db build/$::env(LEVEL)/$stage.odb
 
 # Functional mode as sign-off reads it, with scan_en and test_mode held
 set ::free_test_pins 0
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 source flow/scripts/load.tcl
 
 set block [ord::get_db_block]
@@ -14,6 +15,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set out   build/$level/${stage}_report
 file mkdir $out
 estimate_parasitics -placement
+
+# Port budgets count from the tree's mean arrival once it is built, which
+# the SDC measures on the estimated wires
+if {$::clock_tree_built} {
+  read_sdc $sdc_file
+}
 
 # Timing at the slow corner, ideal clocks before the tree
 report_tns -digits 1 > $out/tns.txt
@@ -129,7 +136,23 @@ foreach blockage [$block getBlockages] {
 }
 close $facts
 
-# Picture
-if {[catch {save_image -resolution 0.1 build/$level/$stage.png} message]} {
+# Driver of every output port, for the tied-output check
+set drivers [open $out/drivers.txt w]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      puts $drivers "[$bterm getName] [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+    }
+  }
+}
+close $drivers
+
+# Picture, 1,000 pixels along the longer side
+set longer [expr {max([$die dx], [$die dy]) / double($dbu)}]
+if {[catch {save_image -resolution [expr {$longer / 1000.0}] build/$level/$stage.png} message]} {
   puts "report: no picture: $message"
 }

@@ -8,8 +8,8 @@ set build_dir build/$level
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 
-# Threads
-set threads 6
+# Threads, fixed by make so that runs repeat
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Libraries of each corner, in three Vt flavours. The flow times at the
 # slow corner; the views are written at each.

@@ -11,7 +11,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Logic columns: from the east edge of each mirrored predicate SRAM to the
-# next SRAM east of it
+# next SRAM east of it, or to the core edge for an unpaired lane
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256" || [$inst getOrient] ne "MY"} {
@@ -19,14 +19,14 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set right [$box xMax]
+  set right_end [[$block getCoreArea] xMax]
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
-    if {[[$other getMaster] isBlock] && [$other_box xMin] >= $right} {
-      set right_end [expr {[info exists right_end] ? min($right_end, [$other_box xMin]) : [$other_box xMin]}]
+    if {[[$other getMaster] isBlock] && [$other_box xMin] >= $right && [$other_box yMax] > [$box yMin]} {
+      set right_end [expr {min($right_end, [$other_box xMin])}]
     }
   }
   lappend columns [list $right $right_end [$box yMin] [$box yMax]]
-  unset right_end
 }
 
 # Spares in a loose grid down each column; detailed placement legalizes them

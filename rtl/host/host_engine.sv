@@ -129,12 +129,16 @@ module host_engine (
 
   // Commit decision
   logic commit_accept;
+  logic commit_predicate;
   logic commit_bitmap;
+  logic lane_present;
   logic table_known;
 
-  assign commit_bitmap = holding_table[12:11] == TABLE_BITMAP;
-  assign table_known   = holding_table[12:11] == TABLE_PREDICATE || holding_table[12:11] == TABLE_TARGET || commit_bitmap;
-  assign commit_accept = taken && taken_commit && taken_free && host_ready && table_known;
+  assign commit_predicate = holding_table[12:11] == TABLE_PREDICATE;
+  assign commit_bitmap    = holding_table[12:11] == TABLE_BITMAP;
+  assign lane_present     = holding_table[8:6] < 3'(LANES);
+  assign table_known      = (commit_predicate && lane_present) || holding_table[12:11] == TABLE_TARGET || commit_bitmap;
+  assign commit_accept    = taken && taken_commit && taken_free && host_ready && table_known;
 
   // Delivery bus users
   logic          fabric_read_wait;

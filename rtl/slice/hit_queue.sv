@@ -44,6 +44,7 @@ module hit_queue
   logic                  read_now;
   logic                  any_hit;
   logic                  tail_open;
+  logic                  tail_ended;
   logic                  tail_end;
   logic                  alone_end;
 
@@ -79,11 +80,24 @@ module hit_queue
 
   // End of event placement
   // The end flag goes on the newest stored entry when one stays queued, so an
-  // event end costs no bank cycle while the queue is backed up.
+  // event end costs no bank cycle while the queue is backed up. An event with
+  // no hit in this bank finds that entry already ending the event before, and
+  // a second flag there would be lost, so its end takes an entry of its own.
   assign any_hit   = |hit_valid;
-  assign tail_open = (count > COUNT_BITS'(1)) || ((count == COUNT_BITS'(1)) && !read_now);
+  assign tail_open = ((count > COUNT_BITS'(1)) || ((count == COUNT_BITS'(1)) && !read_now)) && !tail_ended;
   assign tail_end  = event_end && !any_hit && tail_open;
   assign alone_end = event_end && !any_hit && !tail_open;
+
+  // Newest entry carries an end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_ended <= 1'b0;
+    end else if (event_end) begin
+      tail_ended <= 1'b1;
+    end else if (place_count != '0) begin
+      tail_ended <= 1'b0;
+    end
+  end
 
   // Entries of this cycle in sweep order
   // A target write or a lone end comes only in a cycle without hits, as place 0.

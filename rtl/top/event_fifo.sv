@@ -8,6 +8,7 @@ module event_fifo
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  sync_rst_n,
+  input  logic                  synchronized_n,
   input  logic                  host_ready,
 
   input  logic                  evt_valid,
@@ -28,6 +29,7 @@ module event_fifo
   logic [5:0]            read_pointer;
   logic [6:0]            count;
   logic                  room;
+  logic                  ready_register;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -47,15 +49,19 @@ module event_fifo
   // present evt_ready may take each hold a slot, and one more must be free.
   assign room = (count + {6'd0, beat_valid} + {6'd0, evt_ready}) < 7'd64;
 
-  // evt_ready clears on the synchronizer output, one cycle ahead of rst_n,
-  // so no beat is taken on an edge where the FIFO is already in reset.
+  // Ready register
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
-      evt_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      evt_ready <= rst_n & host_ready & room;
+      ready_register <= rst_n & host_ready & room;
     end
   end
+
+  // The ready register clears one edge after the synchronizer output falls,
+  // so the port is also gated by the synchronizer flop. No beat is then taken
+  // while the synchronized reset is active, and both gate inputs are flops.
+  assign evt_ready = ready_register & synchronized_n;
 
   // Pointers and fill count
   always_ff @(posedge clk) begin

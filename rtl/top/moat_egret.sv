@@ -45,15 +45,17 @@ module moat_egret
   // Resets
   // ==========================================================================
 
+  logic core_synchronized_n;
   logic core_sync_reset_n;
   logic core_reset_n;
   logic fabric_reset_n;
 
   reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .test_mode   (test_mode),
-    .reset_pin_n (core_rst_n),
-    .reset_n     (core_sync_reset_n)
+    .clk            (core_clk),
+    .test_mode      (test_mode),
+    .reset_pin_n    (core_rst_n),
+    .synchronized_n (core_synchronized_n),
+    .reset_n        (core_sync_reset_n)
   );
 
   // The partitions register the synchronizer output at their pins, and this
@@ -68,10 +70,11 @@ module moat_egret
   );
 
   reset_sync u_fabric_reset_sync (
-    .clk         (fabric_clk),
-    .test_mode   (test_mode),
-    .reset_pin_n (fabric_rst_n),
-    .reset_n     (fabric_reset_n)
+    .clk            (fabric_clk),
+    .test_mode      (test_mode),
+    .reset_pin_n    (fabric_rst_n),
+    .synchronized_n (),
+    .reset_n        (fabric_reset_n)
   );
 
   // ==========================================================================
@@ -101,16 +104,17 @@ module moat_egret
   logic [EVENT_BITS-1:0] source_data;
 
   event_fifo u_event_fifo (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .sync_rst_n   (core_sync_reset_n),
-    .host_ready   (host_ready),
-    .evt_valid    (evt_valid),
-    .evt_ready    (evt_ready),
-    .evt_data     (evt_data),
-    .head_present (head_present),
-    .head_read    (head_read),
-    .head_data    (head_data)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .sync_rst_n     (core_sync_reset_n),
+    .synchronized_n (core_synchronized_n),
+    .host_ready     (host_ready),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .evt_data       (evt_data),
+    .head_present   (head_present),
+    .head_read      (head_read),
+    .head_data      (head_data)
   );
 
   broadcast_source u_broadcast_source (
@@ -381,6 +385,7 @@ module moat_egret
   logic        delivery_cfg_rvalid;
   logic [31:0] delivery_cfg_rdata;
   logic [3:0]  delivery_scan_out;
+  logic        delivery_desc_valid;
 
   cfg_relay u_cfg_relay (
     .clk                 (core_clk),
@@ -419,10 +424,15 @@ module moat_egret
     .cfg_ready    (delivery_cfg_ready),
     .cfg_rvalid   (delivery_cfg_rvalid),
     .cfg_rdata    (delivery_cfg_rdata),
-    .desc_valid   (desc_valid),
+    .desc_valid   (delivery_desc_valid),
     .desc_ready   (desc_ready),
     .desc_data    (desc_data)
   );
+
+  // Delivery clears desc_valid two edges after the synchronizer output falls,
+  // because it registers its reset at the pin. Gating with the synchronizer
+  // flop holds the port low from the first edge of the synchronized reset.
+  assign desc_valid = delivery_desc_valid & core_synchronized_n;
 
   // ==========================================================================
   // Host bridge

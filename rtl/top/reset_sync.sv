@@ -6,10 +6,9 @@ module reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic reset_pin_n,
+  output logic synchronized_n,
   output logic reset_n
 );
-
-  logic synchronized_n;
 
   sync_cell u_sync (
     .clk      (clk),
