@@ -21,7 +21,7 @@ CPUS           := 0-7
 
 YOSYS    := taskset -c $(CPUS) yosys
 OPENROAD := taskset -c $(CPUS) openroad -exit -no_init -threads $(THREADS)
-SIGNOFF  := taskset -c $(CPUS) signoff
+SIGNOFF  := signoff
 PYTHON   := python3
 
 # Inputs shared by every stage of a level
@@ -43,6 +43,7 @@ early_moat_egret  := $(BUILD)/moat_egret/1_synth.v
 run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 
 .PHONY: all synth floorplan place report ci ci-place ci-early checks early FORCE
+.PHONY: $(foreach level,$(LEVELS),ci-signoff-$(level))
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-cts $(level)-early)
 .PHONY: $(foreach level,$(PARTITIONS),$(level)-abstract)
 
@@ -148,12 +149,15 @@ ci-early: match_slice-report delivery-synth moat_egret-synth
 	$(SIGNOFF) run signoff/delivery.toml --early $(BUILD)/delivery/1_synth.v --out $(BUILD)/signoff_early_delivery
 	$(SIGNOFF) run signoff/moat_egret.toml --early $(BUILD)/moat_egret/1_synth.v --out $(BUILD)/signoff_early_moat_egret
 
-# Continuous integration: lock, design and bench of every level, the main
-# partition through placement with its checks, and early sign-off. A run
-# empties its output folder, so each level writes to its own.
-ci: ci-place ci-early
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff_ci_$$level || exit 1; \
-	done
+# Continuous integration: lock, design, bench and mutants of every level,
+# the main partition through placement with its checks, and early sign-off.
+# A run empties its output folder, so each level writes to its own.
+ci: ci-place ci-early $(foreach level,$(LEVELS),ci-signoff-$(level))
+
+define level_ci
+ci-signoff-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_ci,$(level))))
 
 FORCE:

@@ -33,7 +33,7 @@ The findings, their fixes and their coverage are listed below.
      - A scrubber pass in each 64-cycle event made 64.5 cycles per event, and an 80/48 bank split needs 80 bank cycles.
      - high
      - No scrubber. Each hit's write-back zeroes stale counts of its word, and a per-word age register makes a word unwritten for 128 to 256 events read as zero. The rate is specified for at most 64 hits per bank per event.
-     - tb ``test=workload`` (``FIGURE event_cycles``), tb ``test=limits`` (skewed split, epoch wrap)
+     - tb ``test=workload`` (``FIGURE event_cycles``), tb ``test=limits`` (skewed split), tb ``test=epoch`` and slice ``test=wrap`` (epoch wrap)
    * - R2
      - 64 hits of one bank in words 0 to 7 stall the sweep of a 16-entry hit queue until about cycle 106.
      - high
@@ -43,7 +43,7 @@ The findings, their fixes and their coverage are listed below.
      - A reset of one domain during a commit writes a cleared or half-old entry, or returns mixed read data with OKAY.
      - high
      - Staging and read-hold registers have no reset. A request seen by the core completes with its data. Each side waits for the other's handshake to be idle after its reset.
-     - tb ``test=resets``
+     - tb ``test=resets +seed=1`` (commit crossing), tb ``test=resets +seed=2 +crossing=read``
    * - R4
      - ``evt_ready`` stays high on the edge where a raw reset clears the FIFO, so a beat is counted and lost.
      - medium
@@ -53,7 +53,7 @@ The findings, their fixes and their coverage are listed below.
      - A target write applied at the head of the slice overtakes the last hits of the event before it, and its match is lost.
      - medium
      - Target writes travel through the bank's hit queue behind earlier hits. Hits never write a target.
-     - slice ``test=target``, tb ``test=ordering``
+     - slice ``test=target_order``, tb ``test=ordering``
    * - R6
      - A registered ``scan_en`` at a partition pin sits in a chain and ends shift early.
      - medium
@@ -78,7 +78,7 @@ The findings, their fixes and their coverage are listed below.
      - A single match queue in arrival order sends an early match of N+1 before N's end marker.
      - medium
      - Matches leave the slice in event order, with the end marker between events.
-     - slice ``test=order``, tb ``test=ordering``
+     - slice ``test=event_order``, tb ``test=ordering``
    * - R11
      - The shift-mode setup uncertainty was stated at the functional value.
      - medium
@@ -88,7 +88,7 @@ The findings, their fixes and their coverage are listed below.
      - Per-lane FIFOs with an arbiter let a hit of N+1 overtake a hit of N on one counter, losing N's match.
      - high
      - One hit queue per bank written in sweep order.
-     - slice ``test=order``, tb ``test=ordering``
+     - slice ``test=event_order``, tb ``test=ordering``
    * - R13
      - An acknowledge on broadcast credits makes an AHB commit wait without limit behind a full FIFO or a stopped DMA.
      - high
@@ -108,22 +108,22 @@ The findings, their fixes and their coverage are listed below.
      - A 4-bit count wraps after 15 hits, giving a second match, and target 0 matches on the 16th hit.
      - medium
      - The count saturates at 15, and target 0 never matches.
-     - slice ``test=counts``, tb ``test=limits``
+     - slice ``test=wrap``, tb ``test=limits``
    * - R17
      - A bitmap write needs about 20 cycles on ``cfg_``, and the next event's first match can be looked up in the old bitmap before it arrives.
      - high
      - The top stops event broadcast before it sends a bitmap write and takes the stamp only once delivery holds the write, so no later event can overtake it.
-     - tb ``test=backpressure``
+     - tb ``test=host`` (a bitmap commit with the next event accepted right after it and waiting in the FIFO, checked against WRITE_POINT), tb ``test=backpressure``
    * - R18
      - A counter-target write restarts a word's age, so a count left 200 events earlier is read again when its epoch comes back and gives a false match.
      - high
      - A target write also zeroes the counts of all four counters of its word.
-     - slice ``test=counts``, tb ``test=limits``
+     - slice ``test=wrap``, tb ``test=epoch``
    * - R19
      - With 64-entry hit queues, 64 bank hits at the end of one event followed by 64 at the start of the next stall the sweep for about 49 cycles, or 88 cycles per event.
      - high
      - Each bank's hit queue is sized for two events' hits plus those in flight.
-     - slice ``test=alternate``, tb ``test=ordering`` (``FIGURE alternating_event_cycles``)
+     - slice ``test=alternating``, tb ``test=ordering`` (``FIGURE alternating_event_cycles``)
    * - R20
      - A count read waits on ``cfg_`` behind a second bitmap write that delivery cannot take while ``desc_ready`` is low.
      - high
@@ -138,4 +138,4 @@ The findings, their fixes and their coverage are listed below.
      - Masked equality was stated as ``(field AND upper) == (lower AND upper)``, so a value with bits outside the mask could hit.
      - medium
      - Op 3 is specified as ``(field AND upper) == lower``, with ``lower`` unmasked. Before the change op 3 never hits.
-     - tb ``test=rewrite`` (op 3 never hits); the masked-equality test joins the change
+     - tb ``test=rewrite`` (op 3 predicates with a value inside and outside the mask never hit); the masked-equality test joins the change

@@ -284,7 +284,7 @@ none broadcast before it, in every slice and in delivery alike. Its place in the
 event stream is given by WRITE_POINT, which the host can read once COMMIT_BUSY
 is 0: the write applies to the events with sequence numbers WRITE_POINT and
 above. Events accepted on ``evt_data`` after COMMIT has completed are always
-above the write point. For an event that was in the FIFO when COMMIT completed,
+at or above the write point. For an event that was in the FIFO when COMMIT completed,
 the order is free.
 
 A counter-target write also sets to 0 the counts of the four counters of its

@@ -105,6 +105,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $sdc_file
 
+# Tree figures before repair
+file mkdir build/$level/4_cts_report
+report_clock_skew -setup -digits 1 > build/$level/4_cts_report/skew_tree.txt
+report_clock_latency -digits 1 > build/$level/4_cts_report/latency_tree.txt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > build/$level/4_cts_report/setup_tree.txt
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -125,7 +131,6 @@ global_connect
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-file mkdir build/$level/4_cts_report
 report_clock_skew -setup -digits 1 > build/$level/4_cts_report/skew.txt
 report_clock_latency -digits 1 > build/$level/4_cts_report/latency.txt
 report_wns -digits 1

@@ -24,6 +24,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
+# Setup again with scan_en and test_mode held, as sign-off times func. With
+# them free, paths from test_mode to the fabric outputs lead the repair and
+# it stops before it reaches the functional paths behind them.
+set ::free_test_pins 0
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
 # Legalization
 detailed_placement
 optimize_mirroring
