@@ -136,6 +136,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 ci-place: match_slice-report
 	$(PYTHON) scripts/check_constraints.py match_slice
 	$(PYTHON) scripts/check_floorplan.py match_slice
+	$(PYTHON) scripts/check_faults.py match_slice
 
 # Both checks on every placed level
 checks: $(foreach level,$(LEVELS),$(level)-report)

@@ -1916,6 +1916,21 @@ module match_slice_tb;
       wait_drained();
       credit_skip_percent = 0;
 
+      // Empty-bank ends behind a backlog, at every spacing
+      // Each probe sends the event with no hit in the loaded bank one cycle
+      // later than the one before, so the gap between its end and the end
+      // before takes every value from back-to-back sweeps to a drained queue.
+      // The tags of the next event show a lost end at once.
+      for (int bank = 0; bank < bank_count; bank++) begin
+        for (int delay = 62; delay < 90; delay++) begin
+          push_loads((bank == 0) ? "HE" : "EH");
+          wait_sent();
+          wait_cycles(delay);
+          push_loads("EE LL");
+          wait_drained();
+        end
+      end
+
       // A second end marker of any event would come out now
       wait_cycles(300);
     endtask

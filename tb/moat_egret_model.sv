@@ -14,6 +14,8 @@ package moat_egret_model;
   localparam int GLOBAL_SUBSCRIPTIONS = 2048;
   localparam int COUNT_LIMIT          = 15;
 
+  localparam logic [2:0] OP_MASKED    = 3'd3;
+
   typedef struct {
     logic [1:0]   table_select;
     logic [1:0]   slice;
@@ -50,7 +52,7 @@ package moat_egret_model;
     return event_data[32 * field +: 32];
   endfunction
 
-  // One predicate against one event; codes 0 and 3 to 7 never hit
+  // One predicate against one event
   function automatic logic predicate_hit(input logic [127:0] word, input logic [255:0] event_data);
     logic [31:0] lower;
     logic [31:0] upper;
@@ -66,6 +68,14 @@ package moat_egret_model;
     if (op == OP_RANGE) begin
       return (lower <= field) && (field <= upper);
     end
+
+    // Op 3 is reserved and never hits. Masked equality, (field & upper) ==
+    // lower with lower unmasked, takes this code only in a later change.
+    if (op == OP_MASKED) begin
+      return 1'b0;
+    end
+
+    // Ops 0 and 4 to 7
     return 1'b0;
   endfunction
 

@@ -20,6 +20,7 @@ module moat_egret_tb;
   localparam real  FABRIC_PERIOD_NS     = 2.5;
   localparam real  RATE_LIMIT           = 64.0;
   localparam real  WRITES_RATE_LIMIT    = 70.0;
+  localparam real  HEAVY_RATE_LIMIT     = 140.0;
 
   // Inputs change this long after the clock edge, never on it
   localparam real  DRIVE_DELAY_NS       = 0.1;
@@ -246,6 +247,7 @@ module moat_egret_tb;
   logic [63:0]  received [$];
   realtime      descriptor_time [$];
   logic [15:0]  descriptor_sequence [$];
+  logic [63:0]  descriptor_data [$];
   int           ready_percent;
   bit           ready_hold_low;
 
@@ -362,6 +364,7 @@ module moat_egret_tb;
           note($sformatf("descriptor %h", data));
         end
         descriptor_sequence.push_back(data[63:48]);
+        descriptor_data.push_back(data);
       end
       if (ready_hold_low) begin
         desc_ready = 1'b0;
@@ -877,16 +880,24 @@ module moat_egret_tb;
   endtask
 
   // Global subscription: slice in [10:9], local in [8:0]
-  task automatic write_bitmap(input int global_sub, input logic [31:0] bitmap);
-    logic [255:0] data;
-    int           word;
-    word = global_sub / 4;
-    data = '0;
+  function automatic table_write_t bitmap_entry(input int global_sub, input logic [31:0] bitmap);
+    table_write_t write;
+    write.table_select = TABLE_BITMAP;
+    write.slice        = 2'b0;
+    write.address      = 9'(global_sub / 4);
+    write.data         = '0;
+    write.point        = 0;
     for (int j = 0; j < 4; j++) begin
-      data[32 * j +: 32] = bitmap_shadow[4 * word + j];
+      write.data[32 * j +: 32] = bitmap_shadow[4 * int'(write.address) + j];
     end
-    data[32 * (global_sub % 4) +: 32] = bitmap;
-    table_write(TABLE_BITMAP, 2'b0, 9'(word), data);
+    write.data[32 * (global_sub % 4) +: 32] = bitmap;
+    return write;
+  endfunction
+
+  task automatic write_bitmap(input int global_sub, input logic [31:0] bitmap);
+    table_write_t write;
+    write = bitmap_entry(global_sub, bitmap);
+    table_write(write.table_select, write.slice, write.address, write.data);
   endtask
 
   function automatic int global_sub(input int slice, input int sub);
@@ -910,6 +921,7 @@ module moat_egret_tb;
     accepted_time.delete();
     descriptor_time.delete();
     descriptor_sequence.delete();
+    descriptor_data.delete();
     candidates.delete();
     fresh = new();
     candidates.push_back(fresh);
@@ -1618,15 +1630,24 @@ module moat_egret_tb;
     end
   endtask
 
+  localparam logic [31:0] CLEAR_KEY = 32'h0C1E_A4ED;
+
   // Commits during the clear after a core reset
   task automatic test_host_clear();
-    logic [31:0] status;
-    logic        error;
-    int          refused;
-    int          sub;
-    realtime     released;
+    logic [31:0]  status;
+    logic [255:0] data;
+    logic         error;
+    int           refused;
+    int           sub;
+    realtime      released;
     wait_merged(20000);
     check_counts();
+
+    // Last four words of both bitmap tables, left set for the clear
+    for (int word = 252; word < 256; word++) begin
+      table_write(TABLE_BITMAP, 2'b0, 9'(word), {128'b0, {4{32'h1 << (word - 240)}}});
+      table_write(TABLE_BITMAP, 2'b0, 9'(256 + word), {128'b0, {4{32'h1 << (word - 236)}}});
+    end
 
     // Bitmap of global subscription 1000 (table 0, word 250)
     stage_entry(TABLE_BITMAP, 2'd0, 9'd250, {128'b0, 32'h0, 32'h0, 32'h0, 32'h0000_0400});
@@ -1664,6 +1685,183 @@ module moat_egret_tb;
     for (int n = 0; n < 6; n++) begin
       send_queue.push_back({32'h0, (n % 2 == 0) ? 32'h66 : 32'h0, 32'h55, random32(), random32(), random32(), random32(), random32()});
     end
+    wait_merged(20000);
+
+    // One subscription in each of those words now matches, with no queue
+    for (int slice = 1; slice < SLICES; slice += 2) begin
+      write_predicate(slice, 0, 50, equal(3, CLEAR_KEY, 496), equal(3, CLEAR_KEY, 501));
+      write_predicate(slice, 1 % LANES, 51, equal(3, CLEAR_KEY, 506), equal(3, CLEAR_KEY, 511));
+      for (int word = 0; word < 4; word++) begin
+        write_target(slice, 496 + 5 * word, 1);
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      data = random_event();
+      data[32 * 3 +: 32] = CLEAR_KEY;
+      send_queue.push_back(data);
+    end
+    drain_and_check();
+  endtask
+
+  // Bitmap write against the next event's lookup
+
+  // Lane 0, word 0: the match reaches delivery a few cycles after the event
+  // enters the slice, so a late bitmap write would be missed
+  localparam int          POINT_SLICE = 1;
+  localparam int          POINT_SUB   = 44;
+  localparam logic [31:0] POINT_KEY   = 32'h7E57_0044;
+
+  function automatic logic [255:0] point_event();
+    logic [255:0] data;
+    data = random_event();
+    data[32 * 7 +: 32] = POINT_KEY;
+    return data;
+  endfunction
+
+  // Returns the fabric edge that ends the data phase now on the bus
+  task automatic wait_data_phase_end(output realtime end_time);
+    wait (ahb_htrans == 2'b10);
+    forever begin
+      @(negedge fabric_clk);
+      if (ahb_htrans == 2'b00 && ahb_hreadyout === 1'b1) begin
+        end_time = $realtime + FABRIC_PERIOD_NS / 2.0;
+        return;
+      end
+    end
+  endtask
+
+  // Queues an event on the core edge before end_time, so the driver offers
+  // it there and it is taken on the first core edge after end_time
+  task automatic offer_after(input realtime end_time, input logic [255:0] data);
+    forever begin
+      @(posedge core_clk);
+      if ($realtime + core_period_ns > end_time) begin
+        break;
+      end
+    end
+    send_queue.push_back(data);
+  endtask
+
+  function automatic logic find_descriptor(input longint sequence_number, output logic [63:0] data);
+    for (int i = descriptor_data.size() - 1; i >= 0; i--) begin
+      if (descriptor_data[i][63:48] == sequence_number[15:0]) begin
+        data = descriptor_data[i];
+        return 1'b1;
+      end
+    end
+    data = '0;
+    return 1'b0;
+  endfunction
+
+  // Events below the point take the old bitmap, the rest the new one
+  function automatic void check_point_split(input longint first, input longint last, input longint point,
+                                            input logic [31:0] old_bitmap, input logic [31:0] new_bitmap);
+    logic [63:0] data;
+    logic [31:0] expected;
+    for (longint sequence_number = first; sequence_number <= last; sequence_number++) begin
+      expected = (sequence_number >= point) ? new_bitmap : old_bitmap;
+      if (!find_descriptor(sequence_number, data)) begin
+        fail($sformatf("no descriptor for event %0d around a bitmap write at WRITE_POINT %0d", sequence_number, point));
+      end else if (data[31:0] !== expected) begin
+        fail($sformatf("event %0d went to queues %h, expected %h with WRITE_POINT %0d",
+                       sequence_number, data[31:0], expected, point));
+      end
+    end
+  endfunction
+
+  // Engine idle, then the next event is taken right after COMMIT ends
+  task automatic point_after_commit(input logic [31:0] old_bitmap, input logic [31:0] new_bitmap);
+    table_write_t write;
+    logic         error;
+    realtime      commit_end;
+    longint       last_before;
+    longint       point;
+    send_queue.push_back(point_event());
+    wait_merged(20000);
+    last_before = accepted_data.size() - 1;
+
+    write = bitmap_entry(global_sub(POINT_SLICE, POINT_SUB), new_bitmap);
+    stage_entry(write.table_select, write.slice, write.address, write.data);
+    unresolved_writes++;
+    fork
+      ahb_write(ADDR_COMMIT, random32(), error);
+      begin
+        wait_data_phase_end(commit_end);
+        offer_after(commit_end, point_event());
+      end
+    join
+    if (error) begin
+      fail("bitmap commit refused with the engine idle");
+    end
+    read_write_point(last_before + 1, write.point);
+    point = write.point;
+    resolve_write(write);
+    unresolved_writes--;
+
+    send_queue.push_back(point_event());
+    wait_merged(20000);
+    if (accepted_time[last_before + 1] - DRIVE_DELAY_NS <= commit_end) begin
+      fail("bench: event taken before COMMIT ended");
+    end
+    note($sformatf("event %0d taken %0.3f ns after COMMIT ended, WRITE_POINT %0d",
+                   last_before + 1, accepted_time[last_before + 1] - DRIVE_DELAY_NS - commit_end, point));
+    check_point_split(last_before, last_before + 2, point, old_bitmap, new_bitmap);
+  endtask
+
+  // The next event waits in the FIFO behind one being swept while COMMIT runs
+  task automatic point_with_waiting_event(input logic [31:0] old_bitmap, input logic [31:0] new_bitmap, input int delay);
+    table_write_t write;
+    logic         error;
+    longint       first;
+    longint       accepted_at_commit;
+    longint       point;
+    int           limit;
+    wait_merged(20000);
+    first = accepted_data.size();
+
+    write = bitmap_entry(global_sub(POINT_SLICE, POINT_SUB), new_bitmap);
+    stage_entry(write.table_select, write.slice, write.address, write.data);
+    send_queue.push_back(point_event());
+    send_queue.push_back(point_event());
+    limit = 0;
+    while (accepted_data.size() < first + 2 && limit < 1000) begin
+      core_cycles(1);
+      limit++;
+    end
+    core_cycles(delay);
+
+    unresolved_writes++;
+    ahb_write(ADDR_COMMIT, random32(), error);
+    accepted_at_commit = accepted_data.size();
+    if (error) begin
+      fail("bitmap commit refused behind one event");
+    end
+    if (accepted_at_commit != first + 2 || $realtime - accepted_time[first] > 48.0 * core_period_ns) begin
+      fail("bench: COMMIT did not end while the second event could still wait in the FIFO");
+    end
+    send_queue.push_back(point_event());
+    read_write_point(accepted_at_commit, write.point);
+    point = write.point;
+    resolve_write(write);
+    unresolved_writes--;
+
+    wait_merged(20000);
+    note($sformatf("events %0d to %0d around a commit, WRITE_POINT %0d", first, first + 2, point));
+    check_point_split(first, first + 2, point, old_bitmap, new_bitmap);
+  endtask
+
+  task automatic test_host_write_point();
+    logic [31:0] queues [2];
+    queues = '{32'h0000_0004, 32'h0000_0020};
+    write_predicate(POINT_SLICE, 0, 0, equal(7, POINT_KEY, POINT_SUB), 128'h0);
+    write_target(POINT_SLICE, POINT_SUB, 1);
+    write_bitmap(global_sub(POINT_SLICE, POINT_SUB), queues[0]);
+    for (int pass = 0; pass < 3; pass++) begin
+      point_after_commit(queues[pass % 2], queues[(pass + 1) % 2]);
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      point_with_waiting_event(queues[(pass + 1) % 2], queues[pass % 2], 6 * pass);
+    end
     drain_and_check();
   endtask
 
@@ -1672,6 +1870,7 @@ module moat_egret_tb;
     test_host_registers();
     test_host_high_subscriptions();
     test_host_busy();
+    test_host_write_point();
     test_host_clear();
   endtask
 
@@ -2048,7 +2247,11 @@ module moat_egret_tb;
   // test=limits
   // ==========================================================================
 
-  // Field 0 selects the group of an event: 1 heavy, 2 skewed, 3 saturation
+  // Field 0 selects the group of an event: 2 skewed, 3 saturation, and
+  // 0x11 heavy in slices 0 and 1; 0x10 is heavy in slice 0 alone and 0x12
+  // in slice 1 alone
+  localparam int GROUP_HEAVY = 'h11;
+
   task automatic load_limit_groups();
     int lane;
     int word;
@@ -2060,7 +2263,8 @@ module moat_egret_tb;
       for (int k = 0; k < 68; k++) begin
         lane = k % LANES;
         word = k / LANES;
-        write_predicate(slice, lane, word, equal(0, 32'h1, 2 * (k % 34)), equal(0, 32'h1, 1 + 2 * (k % 34)));
+        write_predicate(slice, lane, word, range(0, 32'(GROUP_HEAVY - 1 + slice), 32'(GROUP_HEAVY + slice), 2 * (k % 34)),
+                        range(0, 32'(GROUP_HEAVY - 1 + slice), 32'(GROUP_HEAVY + slice), 1 + 2 * (k % 34)));
       end
       for (int sub = 0; sub < 68; sub++) begin
         write_target(slice, sub, 2);
@@ -2139,6 +2343,7 @@ module moat_egret_tb;
   task automatic test_limits();
     int  first;
     real rate;
+    real lone_rate [2];
     start_engine();
     load_limit_groups();
     note($sformatf("limit tables loaded, %0d writes", writes_done));
@@ -2155,9 +2360,38 @@ module moat_egret_tb;
 
     // Over 128 hits and 32 matches per slice, nothing dropped
     for (int n = 0; n < 12; n++) begin
-      send_queue.push_back(group_event(n % 4 == 3 ? 3 : 1));
+      send_queue.push_back(group_event(n % 4 == 3 ? 3 : GROUP_HEAVY));
     end
     wait_merged(20000);
+
+    // Heavy events back to back. Bitmap SRAM 0 gets 136 lookups in each
+    // and does one a cycle, so the pair of slices must take turns without
+    // a gap; a few cycles are allowed for the event boundary.
+    first = descriptor_time.size();
+    for (int n = 0; n < 10; n++) begin
+      send_queue.push_back(group_event(GROUP_HEAVY));
+    end
+    wait_merged(20000);
+    rate = descriptor_rate(first + 4, descriptor_time.size() - 1);
+    note($sformatf("%0.2f cycles per heavy event", rate));
+    if (rate > HEAVY_RATE_LIMIT) begin
+      fail($sformatf("%0.2f cycles per heavy event, limit %0.1f", rate, HEAVY_RATE_LIMIT));
+    end
+
+    // One heavy slice at a time. Both slices of a table get the same
+    // queue and credits, so their lone rates must agree.
+    for (int slice = 0; slice < 2; slice++) begin
+      first = descriptor_time.size();
+      for (int n = 0; n < 8; n++) begin
+        send_queue.push_back(group_event(GROUP_HEAVY - 1 + 2 * slice));
+      end
+      wait_merged(20000);
+      lone_rate[slice] = descriptor_rate(first + 3, descriptor_time.size() - 1);
+    end
+    note($sformatf("%0.2f and %0.2f cycles per event heavy in slice 0 or 1 alone", lone_rate[0], lone_rate[1]));
+    if (lone_rate[0] > lone_rate[1] + 1.0 || lone_rate[1] > lone_rate[0] + 1.0) begin
+      fail($sformatf("heavy slice 0 alone at %0.2f cycles per event, slice 1 alone at %0.2f", lone_rate[0], lone_rate[1]));
+    end
 
     // Saturation mixed with light events
     for (int n = 0; n < 8; n++) begin
@@ -2242,8 +2476,55 @@ module moat_egret_tb;
     for (int n = 0; n < 8; n++) begin
       send_queue.push_back({ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, ALL_ONES, (n % 2 == 0) ? 32'h20 : 32'h21, 32'h10, ALL_ONES});
     end
+    wait_merged(20000);
+    test_rewrite_masked();
     drain_and_check();
   endtask
+
+  // Op 3 on field 4 = 0x12 under mask 0xF0: value 0x13 has a bit outside the
+  // mask, value 0x10 is what masked equality would take. Neither hits yet.
+  task automatic test_rewrite_masked();
+    logic [31:0] masked_queues;
+    logic [31:0] fields [4];
+    int          first;
+    int          seen;
+    masked_queues = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_predicate(slice, 0, 30 + slice, predicate(3'd3, 3'd4, 32'h13, 32'hF0, 9'(masked_outside(slice))),
+                      predicate(3'd3, 3'd4, 32'h10, 32'hF0, 9'(masked_inside(slice))));
+      write_target(slice, masked_outside(slice), 1);
+      write_target(slice, masked_inside(slice), 1);
+      write_bitmap(global_sub(slice, masked_outside(slice)), 32'h4 << (8 * slice));
+      write_bitmap(global_sub(slice, masked_inside(slice)), 32'h8 << (8 * slice));
+      masked_queues |= 32'hC << (8 * slice);
+    end
+
+    // Field 1 keeps the op 1 match of every slice, so each event is delivered
+    fields = '{32'h12, 32'h10, 32'h12, 32'h1F};
+    first  = descriptor_data.size();
+    for (int n = 0; n < 8; n++) begin
+      send_queue.push_back({ALL_ONES, ALL_ONES, ALL_ONES, fields[n % 4], ALL_ONES, 32'h20, 32'h10, ALL_ONES});
+    end
+    wait_merged(20000);
+    seen = 0;
+    for (int i = first; i < descriptor_data.size(); i++) begin
+      seen++;
+      if ((descriptor_data[i][31:0] & masked_queues) != 0) begin
+        fail($sformatf("op 3 predicate hit: event %0d went to queues %h", descriptor_data[i][63:48], descriptor_data[i][31:0]));
+      end
+    end
+    if (seen != 8) begin
+      fail($sformatf("%0d descriptors for the 8 op 3 events", seen));
+    end
+  endtask
+
+  function automatic int masked_outside(input int slice);
+    return 21 + 64 * slice;
+  endfunction
+
+  function automatic int masked_inside(input int slice);
+    return 22 + 64 * slice;
+  endfunction
 
   function automatic int rewrite_first(input int slice);
     return 17 + 64 * slice;

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst: table of implementation runs
+.. ============================================================================
+
+=================
+Moat-Egret runs
+=================
+
+Every run that decided something is listed below, failed ones too. Timing is
+at the slow corner (ASAP7 SS) with 5% OCV, in the functional mode, with ideal
+clocks before the clock tree. Overflow and DRC count are given once a run has
+reached global and detailed routing, and no run has yet. Area is standard-cell
+area, with the utilization of the core less macros.
+
+=====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
+Run    Level        Stage         WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC       LANES  Area (um2), utilization     Record
+=====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
+1      match_slice  synthesis     \         \          \         \          \         4      3,388                       first_synthesis.rst
+1      match_slice  synthesis     \         \          \         \          \         3      3,140                       first_synthesis.rst
+1      delivery     synthesis     \         \          \         \          \         \      \                           first_synthesis.rst
+2      match_slice  placement     -15.1     -2,347     \         \          \         4      57.9%                       placement.rst
+2      delivery     placement     +4.5      0          \         \          \         4      53.9%                       placement.rst
+2      moat_egret   placement     +143.6    0          -6.0      \          \         4      estimate on abstracts       placement.rst
+3      match_slice  placement     -2.6      -9.6       \         \          \         3      55.7%                       placement.rst
+4      match_slice  placement     -2.0      -2.0       -6.5      \          \         3      3,958, 58.6%                placement.rst
+4      delivery     placement     +82.9     0          -6.9      \          \         3      1,819, 53.8%                placement.rst
+4      moat_egret   placement     -104.6    -104.6     -5.9      \          \         3      1,408, on abstracts         placement.rst
+5      match_slice  clock tree    -208      \          \         \          \         3      stopped in repair           slice_clock_tree_trial.rst
+=====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
+
+Hold is not repaired before the clock tree, so the placed hold figures are
+the port-to-register paths that the tree stage will repair.
