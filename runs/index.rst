@@ -6,7 +6,8 @@
 Moat-Egret runs
 =================
 
-Every run that decided something is listed below, failed ones too. Timing is
+Every run that decided something is listed below, failed ones too. The WNS
+column gives the worst slack, positive where timing is met. Timing is
 at the slow corner (ASAP7 SS) with 5% OCV, in the functional mode, with ideal
 clocks before the clock tree. Overflow and DRC count are given once a run has
 reached global and detailed routing, and no run has yet. Area is standard-cell
@@ -25,6 +26,9 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC 
 4      match_slice  placement     -2.0      -2.0       -6.5      \          \         3      3,958, 58.6%                placement.rst
 4      delivery     placement     +82.9     0          -6.9      \          \         3      1,819, 53.8%                placement.rst
 4      moat_egret   placement     -104.6    -104.6     -5.9      \          \         3      1,408, on abstracts         placement.rst
+6      match_slice  placement     +0.7      0          -6.5      \          \         3      3,958, 58.6%                placement.rst
+6      delivery     placement     +82.9     0          -6.9      \          \         3      1,819, 53.8%                placement.rst
+6      moat_egret   placement     +6.6      0          -5.9      \          \         3      1,411, on abstracts         placement.rst
 5      match_slice  clock tree    -208      \          \         \          \         3      stopped in repair           slice_clock_tree_trial.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 

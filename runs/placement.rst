@@ -66,3 +66,30 @@ west strip through the gate that holds ``desc_valid`` low in reset to the east
 edge. A fresh session with the test pins held repaired it with three resizes to
 +6.6 ps, but the placement script's own repair pass did not see the violation,
 so the placed database keeps it. This is open.
+
+Run 6, timing after legalization
+================================
+
+The top's miss came from legalization, not from the repair. The repair pass
+met timing on the global placement (+8.6 ps on the ``desc_valid`` path), but
+detailed placement then moved cells by up to 42.8 um, among them a repeater on
+the net from the west strip to the east edge. The wire before it grew from 14.8
+to 29.3 fF and its delay from 58.6 to 120.6 ps, and nothing timed the design
+again. ``flow/scripts/place.tcl`` now estimates parasitics after legalization,
+repairs setup once more with the test pins held and legalizes again.
+
+=============  ==================  ==================
+Level          Run 4 worst slack   Run 6 worst slack
+=============  ==================  ==================
+match_slice    -2.0 ps             +0.7 ps
+delivery       +82.9 ps            +82.9 ps
+moat_egret     -104.6 ps           +6.6 ps
+=============  ==================  ==================
+
+The top's five worst endpoints are ``desc_valid`` (+6.6 ps, from the core reset
+synchronizer) and ``desc_data`` bits from delivery (+92.9 ps and more). The
+``desc_valid`` margin rests on poorly spaced repeaters (62.6 ps of wire with a
+192 ps slew into one of them) and may not survive real clock arrivals. One
+repeater input misses the slew limit by 37.8 ps (358 against 320 ps). Hold is
+not repaired before the tree, and its worst figures are the port inputs into the
+pin registers.

@@ -36,6 +36,13 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 detailed_placement
+
+# Setup on the legal placement, then legalize the resized cells. Legalizing
+# can carry a long wire's repeaters tens of microns from where the repair
+# above timed them, which cost the top's desc_valid over 100 ps.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # Supplies of the new cells
