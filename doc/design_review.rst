@@ -139,3 +139,23 @@ The findings, their fixes and their coverage are listed below.
      - medium
      - Op 3 is specified as ``(field AND upper) == lower``, with ``lower`` unmasked. Before the change op 3 never hits.
      - tb ``test=rewrite`` (op 3 predicates with a value inside and outside the mask never hit); the masked-equality test joins the change
+
+2 Runs shown to fail without their fix
+======================================
+
+A run covers its finding fully only if it fails on a design without the fix.
+This was shown for the following, on copies of the design with the fix taken
+out:
+
+- R4 and R21: with the reset gate on ``evt_ready`` or on ``desc_valid`` removed,
+  tb ``test=resets`` fails ("event beat accepted on core edge 3 of reset",
+  "descriptor taken on core edge 4 of reset").
+- The hit queue's end marker (runs/bench_end_marker.rst): slice ``test=backpressure``
+  and tb ``test=backpressure``, ``test=host`` and ``test=limits`` fail on the
+  queue without it.
+- R18 and R1 (word age): slice mutants that let one word escape its age, or
+  restart it on a write of another word, fail slice ``test=wrap``.
+
+For the other findings the runs were written to the failing cases of the plan
+and pass on the design, but a version of the design without each fix was not
+built and run, so it is not shown that they would fail.

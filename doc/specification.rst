@@ -222,6 +222,26 @@ Address          Name              Access  Meaning
 
 Other addresses read as 0 and ignore writes.
 
+3.4 Port budgets
+----------------
+
+Every functional port of a partition is registered at its pin, and the top's
+register for it is placed next to the pin, so one set of partition constraints
+holds in every placement. The 941 ps period is shared as below, counting from
+the mean clock arrival at the registers.
+
+==================================  ==============  ==============  ==================================
+Ports                               Outside (ps)    Inside (ps)     Reason
+==================================  ==============  ==============  ==================================
+slice and delivery, functional      660             281             the top's register, rail wire and repeaters outside, a pin buffer inside
+delivery ``desc_*``                 500             441             the top's 470 ps east budget and 30 ps of wire to the east pins
+every port in ``shift``             2,500           7,500           10 ns shift clock
+==================================  ==============  ==============  ==================================
+
+Paths between ``core_clk`` and ``fabric_clk``, and from the reset pins, are
+bounded by a maximum delay of 941 ps with no hold check, because every such
+path ends in a two-flop synchronizer or on data held stable by the handshake.
+
 4 Sizes and margins
 ===================
 
@@ -323,7 +343,7 @@ register tree. ``fabric_clk`` has its own tree in the west strip.
 6 Floorplan
 ===========
 
-The die is a 2:1 rectangle along the west-to-east flow.
+The die is a 2:1 rectangle along the west-to-east flow, 444.96 um by 222.48 um.
 
 - West strip. Event pins along the west edge, the four FIFO register files
   stacked with their pins facing the event pins, the broadcast source, and the
@@ -338,10 +358,28 @@ The die is a 2:1 rectangle along the west-to-east flow.
 - Delivery at the east, full height, with bitmap SRAM 0 at its north end next to
   the north rail and SRAM 1 at its south end. Descriptor pins are on the east
   edge at mid height.
-- Inside a slice, the four predicate SRAMs sit in a row along the inner edge in
-  two facing pairs (MY and R0), each pair sharing a logic column for its two
-  lanes. The event registers, hit queues, counter banks and match order unit sit
+- Inside a slice, the three predicate SRAMs sit in a row along the inner edge.
+  Lanes 0 and 1 are a facing pair (MY and R0) sharing one logic column, and
+  lane 2 (MY) has its own column at the east edge. The event registers, hit queues, counter banks and match order unit sit
   in the band between the SRAM row and the pin edge.
+
+The outlines are derived from the cell area after scan insertion and the
+macro area. The slice's height is set by its macro stack (a 46.8 um predicate
+SRAM, a 2 um keep-out and a 28 um counter register file, rounded up to the row
+grid), and its width by 54% utilization of the core less macros. Delivery takes
+the top's core height at 52%. The top is twice as wide as it is high, and its
+west strip takes the width that is left. The outlines are listed below.
+
+=============  ====================  ====================  ==========================
+Level          Die (um)              Core (um)             Derived from
+=============  ====================  ====================  ==========================
+match_slice    155.520 x 82.080      152.928 x 77.760      3,634.8 um2 of cells, 5,136.5 um2 of macros
+delivery       31.536 x 218.160      28.944 x 213.840      1,724.8 um2 of cells, 2,809.0 um2 of macros
+moat_egret     444.960 x 222.480     \                     two slice rows, a 10.8 um channel, two 21.6 um rails
+=============  ====================  ====================  ==========================
+
+The channels are 11.664 um between the slice columns and before delivery, and
+10.8 um between the rows. The west strip is 76.464 um wide.
 
 Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the top's
 power. Each partition's grid ends on M6 and is joined from the top by M7 straps.
