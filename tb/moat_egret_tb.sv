@@ -1549,6 +1549,12 @@ module moat_egret_tb;
 
     // Every event matches, so the DMA stop backs up to the FIFO
     write_predicate(3, 0, 10, always_hit(0, 7), always_hit(1, 9));
+
+    // Three more odd hits with no target give bank 1 five entries an event.
+    // Five is prime to the six slots, so the event ends that pile up in the
+    // hit queue during the stop land on every slot.
+    write_predicate(3, 1 % LANES, 10, always_hit(2, 11), always_hit(3, 13));
+    write_predicate(3, 2 % LANES, 10, always_hit(4, 15), 128'h0);
     write_target(3, 7, 1);
     write_target(3, 9, 1);
     write_bitmap(global_sub(3, 7), 32'h0000_0010);
@@ -2578,6 +2584,11 @@ module moat_egret_tb;
     write_predicate(1, 0, 0, equal(3, 32'hD, 20), 128'h0);
     write_target(1, 21, 1);
     write_target(1, 20, 1);
+
+    // Two odd hits in word 62 leave bank 1 a backlog when word 63 brings a
+    // hit and the event end in the same cycle. Subscriptions 23 and 25 have
+    // no target.
+    write_predicate(1, 0, 62, equal(2, 32'hC, 23), equal(2, 32'hC, 25));
     write_bitmap(global_sub(1, 20), 32'h0010_0000);
     write_bitmap(global_sub(1, 21), 32'h0020_0000);
 

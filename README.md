@@ -45,11 +45,12 @@ listed below. "Open" marks a target that no run has measured yet.
 | Delivery cells | about 19,000 | 10,385 | runs/first_synthesis.rst |
 | Top logic cells | about 12,000 | 6,537 | CI synthesis |
 | Scan chains | 24 | 4 per partition, 3 + 1 at the top, stitched | runs/placement.rst |
-| Bench mutants | 85% of 30, 70% of 20 in control | slice and top pass; delivery 80% (open) | CI, `signoff/pending` |
+| Bench mutants | 85% of 30, 70% of 20 in control | slice pass; top 29 of 30 and 19 of 20; delivery 24 of 30 (open) | CI, `signoff/pending` |
 | Coverage | 90% of lines and branches | 100% lines in the slice; coverage check passes at every level | sign-off `coverage` runs, not yet in CI |
 | Masked-equality ECO | under 5% of slice instances | not started | |
 
-The bench and mutant figures come from commit 11f7997. The placement figures
+The bench and mutant figures come from the commit that adds this table (the
+benches last changed there). The placement figures
 come from run 6, on the RTL of commit 87fe029 (unchanged since in every level)
 and the flow scripts of the commit that adds this table.
 
@@ -68,8 +69,10 @@ and the flow scripts of the commit that adds this table.
   opposite ends of the sweep, may run slower than 64 cycles per event,
   because a table looks up nothing of the next event until both slices have
   ended the current one. This was found by reasoning and has not been run.
-- Mutant 107 of the slice (a staging register loaded in idle cycles) survives
-  and is equivalent at the ports.
+- Surviving mutants, each argued equivalent at the pins but not proved: slice
+  107 (a staging register loaded in idle cycles), top 109 (a bitmap-write
+  completion test that only a write can reach) and top 19 (one hit-queue row's
+  clock gate on the opposite edge, which only a timed gate-level run can show).
 
 ## Test command
 
