@@ -258,6 +258,9 @@ module moat_egret_tb;
   int           core_low_edges;
   int           core_high_edges;
 
+  // Set from time zero until the power-up reset ends
+  logic         power_up = 1'b1;
+
   initial begin
     moat_egret_model first;
     first = new();
@@ -354,7 +357,17 @@ module moat_egret_tb;
       end
       @(posedge core_clk);
       #(DRIVE_DELAY_NS);
-      if (taken) begin
+      if (taken && power_up) begin
+        // From power-up the registers hold random values, so a descriptor
+        // taken on the first edges of the power-up reset, before it has
+        // taken hold, carries no event and is not checked
+        if (!core_handshake_allowed()) begin
+          fail($sformatf("descriptor taken on core edge %0d of the power-up reset", core_low_edges));
+        end
+        if (trace) begin
+          note($sformatf("descriptor %h taken before the power-up reset took hold", data));
+        end
+      end else if (taken) begin
         if (!core_handshake_allowed()) begin
           fail($sformatf("descriptor taken on core edge %0d of reset", core_low_edges));
         end
@@ -965,6 +978,7 @@ module moat_egret_tb;
     fabric_rst_n = 1'b0;
     #(30.0);
     start_core_epoch();
+    power_up     = 1'b0;
     core_rst_n   = 1'b1;
     #(1.3);
     fabric_rst_n = 1'b1;

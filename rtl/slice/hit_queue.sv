@@ -268,10 +268,21 @@ module hit_queue
   end
 
   // Overflow means the front issued a word while sweep_go was low
+`ifndef SYNTHESIS
+  // Checks start at the first reset: a gate-level run begins from random
+  // register values, and the reset reaches this module through registers,
+  // some cycles after the pin.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (32'(count) + 32'(place_count) <= 32'(DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -138,13 +138,24 @@ module broadcast_source
   end
 
   // Credit bounds
+`ifndef SYNTHESIS
+  // Checks start at the first reset: a gate-level run begins from random
+  // register values, and the reset reaches this module through registers,
+  // some cycles after the pin.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (event_credit[slice] <= EVENT_CREDITS);
         assert (!(write_credit[slice] & write_credit_return[slice]));
       end
     end
   end
+`endif
 
 endmodule

@@ -93,11 +93,22 @@ module event_fifo
   end
 
   // Never read an empty FIFO or overfill it
+`ifndef SYNTHESIS
+  // Checks start at the first reset: a gate-level run begins from random
+  // register values, and the reset reaches this module through registers,
+  // some cycles after the pin.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!head_read || head_present);
       assert (count <= 7'd64);
     end
   end
+`endif
 
 endmodule
