@@ -28,12 +28,20 @@ PYTHON   := python3
 common = $(SCRIPTS)/settings.tcl flow/$(1)/config.tcl
 loaded = $(call common,$(1)) $(SCRIPTS)/load.tcl constraints/$(1).sdc flow/$(1)/pins.tcl
 
-# The top is built on the routed partitions' views, and its GDS takes in
-# theirs
-views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_slow.lib)
+# The top is laid out on the partitions' early views, written from their
+# built trees (views_early), so that it can start before they are routed.
+# Their LEF is the routed one's: the obstruction covers the whole outline
+# on every layer the partition uses. From its ECO on, the top is timed and
+# repaired on the routed partitions' views, and its GDS takes in theirs.
+views_early = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views_early/$(level).lef $(BUILD)/$(level)/views_early/$(level)_slow.lib)
 blocks_match_slice :=
 blocks_delivery    :=
-blocks_moat_egret  := $(views)
+blocks_moat_egret  := $(views_early)
+
+# Stages up to detailed routing read the early views
+early_env_match_slice :=
+early_env_delivery    :=
+early_env_moat_egret  := BLOCK_VIEWS=views_early
 gds_match_slice    :=
 gds_delivery       :=
 gds_moat_egret     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
@@ -42,6 +50,17 @@ gds_moat_egret     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 blocks_all_match_slice :=
 blocks_all_delivery    :=
 blocks_all_moat_egret  := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+# Scripts that only one kind of level runs
+floorplan_scripts_match_slice := $(SCRIPTS)/pdn.tcl
+floorplan_scripts_delivery    := $(SCRIPTS)/pdn.tcl
+floorplan_scripts_moat_egret  := $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/pdn_top.tcl
+cts_scripts_match_slice       :=
+cts_scripts_delivery          :=
+cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl
+eco_scripts_match_slice       :=
+eco_scripts_delivery          :=
+eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl
 
 # Early sign-off reads the placed partitions and the top's netlist
 early_match_slice := $(BUILD)/match_slice/3_place.odb
@@ -56,7 +75,7 @@ run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 .PHONY: $(foreach level,$(LEVELS),ci-signoff-$(level))
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-cts $(level)-early)
 .PHONY: $(foreach level,$(LEVELS),$(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-gds $(level)-signoff)
-.PHONY: $(foreach level,$(PARTITIONS),$(level)-abstract)
+.PHONY: $(foreach level,$(PARTITIONS),$(level)-abstract $(level)-abstract-early)
 
 all: synth place
 
@@ -87,40 +106,39 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
 	cat $(BUILD)/$(1)/synth_cells.txt
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE | $(BUILD)/$(1)/1_synth.v $(blocks_$(1))
-	@$(STAMP) $$@ $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/pdn.tcl \
-	  $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/pdn_top.tcl \
+	@$(STAMP) $$@ $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(floorplan_scripts_$(1)) \
 	  $(call loaded,$(1)) $(BUILD)/$(1)/1_synth.v $(blocks_$(1))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
-	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log)
+	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log)
 
 $(BUILD)/$(1)/place.stamp: FORCE | $(BUILD)/$(1)/2_floorplan.odb
 	@$(STAMP) $$@ $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/spares.tcl \
 	  $(call loaded,$(1)) $(BUILD)/$(1)/2_floorplan.odb
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
-	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/place.tcl,$(BUILD)/$(1)/3_place.log)
+	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/place.tcl,$(BUILD)/$(1)/3_place.log)
 
 $(BUILD)/$(1)/report.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
 	@$(STAMP) $$@ $(SCRIPTS)/report.tcl $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
 
 $(BUILD)/$(1)/3_place_report/summary.txt: $(BUILD)/$(1)/report.stamp
-	$(call run,LEVEL=$(1) STAGE=3_place $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/3_place_report.log)
+	$(call run,LEVEL=$(1) STAGE=3_place $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/3_place_report.log)
 	cat $$@
 
 $(1)-cts: $(BUILD)/$(1)/4_cts_report/summary.txt
 
 $(BUILD)/$(1)/cts.stamp: FORCE | $(BUILD)/$(1)/3_place.odb
-	@$(STAMP) $$@ $(SCRIPTS)/cts.tcl $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
+	@$(STAMP) $$@ $(SCRIPTS)/cts.tcl $(cts_scripts_$(1)) $(call loaded,$(1)) $(BUILD)/$(1)/3_place.odb
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
-	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/cts.tcl,$(BUILD)/$(1)/4_cts.log)
+	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/cts.tcl,$(BUILD)/$(1)/4_cts.log)
 
 $(BUILD)/$(1)/cts_report.stamp: FORCE | $(BUILD)/$(1)/4_cts.odb
 	@$(STAMP) $$@ $(SCRIPTS)/report.tcl $(call loaded,$(1)) $(BUILD)/$(1)/4_cts.odb
 
 $(BUILD)/$(1)/4_cts_report/summary.txt: $(BUILD)/$(1)/cts_report.stamp
-	$(call run,LEVEL=$(1) STAGE=4_cts $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/4_cts_report.log)
+	$(call run,LEVEL=$(1) STAGE=4_cts $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/report.tcl,$(BUILD)/$(1)/4_cts_report.log)
 	cat $$@
 
 $(1)-grt:   $(BUILD)/$(1)/5_1_grt.odb
@@ -133,16 +151,17 @@ $(BUILD)/$(1)/grt.stamp: FORCE | $(BUILD)/$(1)/4_cts.odb
 	@$(STAMP) $$@ $(SCRIPTS)/global_route.tcl $(call loaded,$(1)) $(BUILD)/$(1)/4_cts.odb
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
-	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/global_route.tcl,$(BUILD)/$(1)/5_1_grt.log)
+	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/global_route.tcl,$(BUILD)/$(1)/5_1_grt.log)
 
 $(BUILD)/$(1)/route.stamp: FORCE | $(BUILD)/$(1)/5_1_grt.odb
 	@$(STAMP) $$@ $(SCRIPTS)/detail_route.tcl $(call loaded,$(1)) $(BUILD)/$(1)/5_1_grt.odb
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
-	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/detail_route.tcl,$(BUILD)/$(1)/5_route.log)
+	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/detail_route.tcl,$(BUILD)/$(1)/5_route.log)
 
 $(BUILD)/$(1)/eco.stamp: FORCE | $(BUILD)/$(1)/5_route.odb
-	@$(STAMP) $$@ $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill.tcl $(call loaded,$(1)) $(BUILD)/$(1)/5_route.odb $(blocks_all_$(1))
+	@$(STAMP) $$@ $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill.tcl $(eco_scripts_$(1)) $(call loaded,$(1)) $(BUILD)/$(1)/5_route.odb \
+	  $(blocks_all_$(1)) $(foreach level,$(if $(blocks_all_$(1)),$(PARTITIONS)),$(BUILD)/$(level)/views/$(level).lef)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/eco.tcl,$(BUILD)/$(1)/5_3_eco.log)
@@ -160,6 +179,15 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	$(call run,LEVEL=$(1) bash $(SCRIPTS)/gds.sh,$(BUILD)/$(1)/6_gds.log)
 
 $(1)-abstract: $(BUILD)/$(1)/views/$(1).lef
+$(1)-abstract-early: $(BUILD)/$(1)/views_early/$(1).lef
+
+$(BUILD)/$(1)/abstract_early.stamp: FORCE | $(BUILD)/$(1)/4_cts.odb
+	@$(STAMP) $$@ $(SCRIPTS)/abstract.tcl $(call loaded,$(1)) $(BUILD)/$(1)/4_cts.odb
+
+$(BUILD)/$(1)/views_early/$(1).lef $(BUILD)/$(1)/views_early/$(1)_slow.lib &: $(BUILD)/$(1)/abstract_early.stamp
+	$(call run,LEVEL=$(1) STAGE=4_cts VIEWS=$(BUILD)/$(1)/views_early CORNER=SS $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_early_slow.log)
+	$(call run,LEVEL=$(1) STAGE=4_cts VIEWS=$(BUILD)/$(1)/views_early CORNER=TT $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_early_typical.log)
+	$(call run,LEVEL=$(1) STAGE=4_cts VIEWS=$(BUILD)/$(1)/views_early CORNER=FF $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_early_fast.log)
 
 $(BUILD)/$(1)/abstract.stamp: FORCE | $(BUILD)/$(1)/final.odb
 	@$(STAMP) $$@ $(SCRIPTS)/abstract.tcl $(call loaded,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/6_final.spef

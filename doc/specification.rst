@@ -414,7 +414,8 @@ moat_egret     444.960 x 222.480     \                     two slice rows, a 10.
 =============  ====================  ====================  ==========================
 
 The channels are 11.664 um between the slice columns and before delivery, and
-10.8 um between the rows. The west strip is 76.464 um wide.
+10.8 um between the rows. A 5.184 um strip east of delivery holds the buffers
+of the descriptor ports, and the west strip is 71.28 um wide.
 
 Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the top's
 power. Each partition's grid ends on M6 and is joined from the top by M7 straps.

@@ -22,9 +22,10 @@ set sync_first_stage  *first_stage*
 #                 between the slice rows of 82.08)
 #   die           (218.16 + 2 x 2.16) x 2 = 222.48 x 444.96 um, 2:1
 #   core width    444.96 - 2 x 1.296 = 442.368
-#   columns       delivery at the east edge, slice columns west of it
-#                 with 11.664 um channels on the 0.432 um grid
-#   west strip    442.368 - 31.536 - 2 x 155.52 - 2 x 11.664 = 76.464
+#   columns       delivery at the east edge, short of it by a 5.184 um
+#                 strip for the descriptor ports' buffers, slice columns
+#                 west of it with 11.664 um channels on the 0.432 um grid
+#   west strip    442.368 - 5.184 - 31.536 - 2 x 155.52 - 2 x 11.664 = 71.28
 set utilization 0.50
 set kind        top
 set channel     12.0
@@ -42,13 +43,16 @@ set tied_outputs {
 # Routing
 set max_layer   M7
 
-# Partitions from their placed abstracts
+# Partitions from their views: the routed partitions' (views), or up to
+# detailed routing those written from their built trees (BLOCK_VIEWS set to
+# views_early by make)
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "views"}]
 set block_lefs  {}
 set block_libs  {}
 foreach partition {match_slice delivery} {
-  lappend block_lefs build/$partition/views/$partition.lef
-  lappend block_libs build/$partition/views/${partition}_$corner_name.lib
+  lappend block_lefs build/$partition/$block_views/$partition.lef
+  lappend block_libs build/$partition/$block_views/${partition}_$corner_name.lib
 }
 
 # Spare gates

@@ -5,7 +5,8 @@
 # One corner a session: with several loaded, a model takes the slow
 # corner's clock-to-output at the fast corner too.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-set views build/$::env(LEVEL)/views
+# Views go to build/LEVEL/views, or to VIEWS
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/$::env(LEVEL)/views"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # Functional case analysis, so the model holds functional arcs only
@@ -52,6 +53,26 @@ set_drive 0 [get_ports core_clk]
 
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name ${level}_$corner_name $views/${level}_$corner_name.lib
+# The obstruction covers the whole outline on each layer in use, so that the
+# LEF of the built tree and of the routed partition are the same: the top
+# is laid out on the first and finished on the second.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  0 0 %g %g ;" \
+    [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+    [expr {[$die dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  set handle [open $views/$level.lef]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "abstract: no obstruction in $views/$level.lef"
+  }
+  set head [string range $text 0 $start]
+  set tail [string range $text [expr {$start + 1}] end]
+  regsub -all -line {^     RECT .*;$} $tail "     $outline" tail
+  set handle [open $views/$level.lef w]
+  puts -nonewline $handle "$head$tail"
+  close $handle
 }

@@ -68,9 +68,12 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# A root buffer just inside the core above the clock pin, and a buffer
-# beside each partition's pin, so that each partition has a branch of its
-# own to delay
+# A root buffer just inside the core above the clock pin. From it, each
+# partition has a branch of its own: repeaters along the broadcast rails and
+# the channel between the slice columns, where no block stands, and a last
+# buffer beside the partition's pin, which the balance below delays. A
+# single net to all five pins read 304 ps at the north slices' pins, and
+# repeaters without the first beside the root 284 ps.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core_box [$block getCoreArea]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -81,8 +84,62 @@ set trunk [odb::dbNet_create $block partition_clock_trunk]
 $trunk setSigType CLOCK
 [$root findITerm Y] connect $trunk
 
-# The pins sit on the partitions' south or north edges, so each buffer
-# goes just outside that edge
+# Rails and the middle channel, from the slices' outlines
+set slice_boxes {}
+foreach entry $partition_clock_pins {
+  lassign $entry iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "match_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set south_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set north_top [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+set west_right [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMin] == $west_edge ? [$box xMax] : 0}}]]
+set east_left  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] == $west_edge ? 1e12 : [$box xMin]}}]]
+set south_rail [expr {([$core_box yMin] + $south_top) / 2}]
+set north_rail [expr {($north_top + [$core_box yMax]) / 2}]
+set middle_x   [expr {($west_right + $east_left) / 2}]
+
+# Repeater spacing: about the optimum for a BUFx12f driving M5 (19 ohm
+# and 0.17 fF a micron) at the slow corner, where a stage takes about
+# 20 ps: sqrt(2 x 20 / (0.019 x 0.17)) = 110 um. At 80 um a stage read
+# 39 ps, 0.49 ps a micron.
+set spacing [expr {round(110.0 * $dbu)}]
+
+# Points every spacing along a path of corners, from its first corner to
+# its last. The first repeater stands beside the root, so that the root
+# drives five short stubs rather than a net that spans the die.
+proc path_points {corners spacing} {
+  set points [list [lrange $corners 0 1]]
+  set carry 0
+  set count [expr {[llength $corners] / 2}]
+  for {set i 1} {$i < $count} {incr i} {
+    lassign [lrange $corners [expr {2 * $i - 2}] [expr {2 * $i + 1}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set along [expr {$spacing - $carry}]
+    while {$along < $length} {
+      set t [expr {double($along) / $length}]
+      lappend points [list [expr {round($x0 + $t * ($x1 - $x0))}] [expr {round($y0 + $t * ($y1 - $y0))}]]
+      incr along $spacing
+    }
+    set carry [expr {$length - ($along - $spacing)}]
+  }
+  lappend points [lrange $corners end-1 end]
+  return $points
+}
+
+proc path_length {corners} {
+  set length 0
+  set count [expr {[llength $corners] / 2}]
+  for {set i 1} {$i < $count} {incr i} {
+    lassign [lrange $corners [expr {2 * $i - 2}] [expr {2 * $i + 1}]] x0 y0 x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
 set partition_buffers {}
 foreach entry $partition_clock_pins {
   lassign $entry iterm
@@ -90,14 +147,43 @@ foreach entry $partition_clock_pins {
   set box  [$inst getBBox]
   lassign [$iterm getAvgXY] found x y
   set step [expr {round(3.0 * $dbu)}]
-  set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $step : [$box yMax] + $step}]
-  set buffer [place_new partition_clock_[$inst getName] BUFx12f_ASAP7_75t_SL $x $y]
-  [$buffer findITerm A] connect $trunk
+  # Beside the pin, just outside the partition's edge; where that edge is
+  # the core's (delivery spans its height), west of the partition
+  set south [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+  set end_x $x
+  set end_y [expr {$south ? [$box yMin] - $step : [$box yMax] + $step}]
+  if {$end_y < [$core_box yMin] + $step || $end_y > [$core_box yMax] - $step} {
+    set end_x [expr {[$box xMin] - $step}]
+    set end_y [expr {$south ? [$core_box yMin] + $step : [$core_box yMax] - $step}]
+  }
+  # South pins along the south rail; north pins up the middle channel
+  # and along the north rail
+  if {$end_y < $south_top} {
+    set corners [list $root_x $root_y $root_x $south_rail $end_x $south_rail $end_x $end_y]
+  } else {
+    set corners [list $root_x $root_y $middle_x $root_y $middle_x $north_rail $end_x $north_rail $end_x $end_y]
+  }
+  set points [path_points $corners $spacing]
+  set driver $trunk
+  set index 0
+  foreach point [lrange $points 0 end-1] {
+    lassign $point px py
+    set repeater [place_new partition_clock_repeater_[$inst getName]_$index BUFx12f_ASAP7_75t_SL $px $py]
+    [$repeater findITerm A] connect $driver
+    set driver [odb::dbNet_create $block partition_clock_wire_[$inst getName]_$index]
+    $driver setSigType CLOCK
+    [$repeater findITerm Y] connect $driver
+    incr index
+  }
+  set buffer [place_new partition_clock_[$inst getName] BUFx12f_ASAP7_75t_SL $end_x $end_y]
+  [$buffer findITerm A] connect $driver
   set net [odb::dbNet_create $block partition_clock_net_[$inst getName]]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lappend partition_buffers [list $iterm [[$inst getMaster] getName]]
+  puts [format "clock_top: %s branch of %.0f um with %d repeaters" [$inst getName] \
+    [expr {[path_length $corners] / double($dbu)}] $index]
 }
 detailed_placement -max_displacement {160 80}
 estimate_parasitics -placement

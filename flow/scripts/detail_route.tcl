@@ -8,7 +8,7 @@ set ::free_test_pins 0
 source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # Route
 file mkdir build/$level/5_route_report

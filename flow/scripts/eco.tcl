@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl: port buffers, slew and hold at every corner on the routed level
+# eco.tcl: port buffers, slew, setup and hold at every corner on the routed level
 # ============================================================================
 
 # The stages before time the slow corner only. This one loads all three,
 # so that hold is repaired where it binds (the fast corner, and the SRAMs'
-# inputs at every corner), then routes the changed nets again.
+# inputs at every corner), and routes the changed nets again. A second
+# round then repairs what the new wires cost, on their own extraction.
 source flow/scripts/settings.tcl
 set_thread_count $threads
 source $platform/liberty_suppressions.tcl
@@ -24,6 +25,7 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {
 }
 read_db build/$level/5_route.odb
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 foreach pattern $dont_use_cells {
   set cells [get_lib_cells -quiet */$pattern]
@@ -33,6 +35,7 @@ foreach pattern $dont_use_cells {
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # Functional mode with the test pins free, so that shift paths and the
 # scan enable's own net are repaired too
@@ -41,96 +44,244 @@ set ::clock_tree_built 1
 set ::free_test_pins 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-
-# The routed wires' parasitics at every corner. Nets that the repair
-# creates have none, which lengthens no path, so hold buffers err long.
-foreach name {slow typical fast} {
-  read_spef -corner $name build/$level/5_route.spef
-}
-remove_fillers
-global_route -start_incremental
-
-# A buffer at every port that switches
-buffer_ports -inputs -outputs
-
-# Slew, then setup with the test pins held, as sign-off times func, and
-# with 5 ps in hand for the hold buffers that follow. Buffer removal is
-# left out, since it stops on nets that have detailed wires only.
-# The test pins are held by case analysis rather than by reading the SDC
-# again, which would set the output loads after the parasitics.
-repair_design -slew_margin 20 -cap_margin 20
 set test_pins [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
 
-# Hold at every corner, with the test pins free again. The buffers are
-# capped at a tenth of the cells, since the slice's SRAM data pins and scan
-# paths asked for over 5,700 and the congested slice cannot route them. What
-# the cap leaves is reported by sign-off.
-unset_case_analysis $test_pins
-if {[catch {repair_timing -hold -hold_margin 12.0 -max_buffer_percent 10} message]} {
-  puts "eco: hold repair stopped at its buffer limit: $message"
-}
-detailed_placement -max_displacement {160 80}
+# Hold margin over the SDC's uncertainty. Flat timing reads hold inside a
+# partition a few picoseconds worse than the partition alone.
+set hold_margin 8.0
 
-# ----------------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------------
-
-# Nets of every new or moved cell lose their wires and are routed again
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed_nets] nets routed again"
-
-global_route -end_incremental \
-  -congestion_report_file build/$level/5_route_report/congestion_eco.rpt
-
-# In the slice, the new cells left pins of untouched nets without an access
-# point (DRT-1231 after ten minutes of routing), so every signal wire there is
-# routed again from new guides.
-if {$kind eq "slice"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route \
-    -congestion_iterations 50 \
-    -allow_congestion \
-    -congestion_report_file build/$level/5_route_report/congestion_eco_full.rpt
-}
-
-detailed_route \
-  -output_drc build/$level/5_route_report/route_drc_eco.rpt \
+set route_args [list \
   -droute_end_iter 64 \
   -or_seed 1 \
-  -verbose 1
+  -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc read_parasitics {spef} {
+  foreach name {slow typical fast} {
+    read_spef -corner $name $spef
+  }
+}
+
+# Location and master of every instance, to find what a repair changed
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Nets of every new, moved or resized cell, and of cells now gone
+proc changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every signal wire but the clock tree's, whose routes set the skew
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Tie nets with many loads, such as the spare gates' inputs, get one tie
+# cell for each group of nearby loads, so that no constant net spans a
+# logic column (935 ps of slew on a net of 461 pins).
+proc split_tie_nets {limit} {
+  set block [ord::get_db_block]
+  set made 0
+  set kept_ties {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match "TIE*" [$master getName]] && [$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set tie_inst   [$driver getInst]
+    set tie_master [$tie_inst getMaster]
+    set out_name   [[$driver getMTerm] getName]
+    # Row by row, west to east
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    set group 0
+    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+      incr group
+      set members [lrange $loads $first [expr {$first + $limit - 1}]]
+      set name "[$tie_inst getName]_split_$group"
+      set tie [odb::dbInst_create $block $tie_master $name]
+      set tie_net [odb::dbNet_create $block "[$net getName]_split_$group"]
+      [$tie findITerm $out_name] connect $tie_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        # Spares are dont_touch, which bars a new connection
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $tie_net
+        $inst setDoNotTouch $kept
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $tie setPlacementStatus PLACED
+      if {[$tie_inst isDoNotTouch]} {
+        lappend kept_ties $tie
+      }
+      incr made
+    }
+  }
+  # Supplies first: global_connect skips cells marked dont_touch
+  global_connect
+  foreach tie $kept_ties {
+    $tie setDoNotTouch 1
+  }
+  puts "eco: $made tie cells added to split tie nets over $limit loads"
+}
+
+# Repairs of one round: slew, setup with the test pins held (sign-off
+# times func that way; reading the SDC again would set the output loads
+# after the parasitics), then hold at every corner with the test pins free.
+# Buffer removal stops on nets with detailed wires only, so it is skipped.
+proc repair_round {round} {
+  global test_pins hold_margin
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $test_pins
+  repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
+  unset_case_analysis $test_pins
+  # The slice asked for over 5,700 hold buffers on its first routed
+  # tree; the cap keeps a congested level routable, and sign-off reports
+  # what it leaves.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15} message]} {
+    puts "eco: round $round hold repair stopped at its buffer limit: $message"
+  }
+  detailed_placement -max_displacement {160 80}
+  check_placement -verbose
+}
+
+proc report_round {label} {
+  global test_pins
+  puts "eco: $label"
+  set_case_analysis 0 $test_pins
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  unset_case_analysis $test_pins
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Detailed route of what lost its wires. Should the router find a pin
+# without an access point (DRT-1231, seen on nets the repair never
+# touched), every signal wire but the clock tree's is taken off, and the
+# level is routed again from the guides it has.
+proc route_again {round} {
+  global route_args level
+  set args [concat $route_args [list -output_drc build/$level/5_route_report/route_drc_eco$round.rpt]]
+  if {![catch {detailed_route {*}$args} message]} {
+    return
+  }
+  puts "eco: round $round detailed route stopped: $message"
+  puts "eco: [destroy_wires [signal_nets]] signal nets routed again from their guides"
+  detailed_route {*}$args
+}
+
+# ----------------------------------------------------------------------------
+# Round 1: on the detailed route's extraction
+# ----------------------------------------------------------------------------
+
+read_parasitics build/$level/5_route.spef
+report_round "before repair"
+remove_fillers
+global_route -start_incremental
+set before [snapshot]
+
+split_tie_nets 24
+if {$kind eq "top"} {
+  source flow/scripts/clock_top_eco.tcl
+}
+buffer_ports -inputs -outputs
+repair_round 1
+
+set nets [dict values [changed_nets $before]]
+puts "eco: round 1 took [destroy_wires $nets] nets off their wires"
+global_route -end_incremental
+
+# In the slice, over two thousand new cells left pins of untouched nets
+# without an access point (DRT-1231, ten minutes into the route). Every
+# signal wire but the clock tree's is taken off there, and routed again
+# from the guides, which keep the old routes' topology.
+if {$kind eq "slice"} {
+  puts "eco: [destroy_wires [signal_nets]] signal nets routed again from their guides"
+}
+route_again 1
+
+# ----------------------------------------------------------------------------
+# Round 2: on the new wires' own extraction
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/5_3_eco_round1.spef
+read_parasitics build/$level/5_3_eco_round1.spef
+report_round "after round 1"
+
+global_route -start_incremental
+set before [snapshot]
+repair_round 2
+set changed [changed_nets $before]
+if {[dict size $changed]} {
+  puts "eco: round 2 took [destroy_wires [dict values $changed]] nets off their wires"
+  global_route -end_incremental
+  route_again 2
+} else {
+  global_route -end_incremental
+  puts "eco: round 2 changed nothing"
+}
 
 source flow/scripts/fill.tcl
 

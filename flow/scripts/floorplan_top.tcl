@@ -60,10 +60,15 @@ set rails_area  [expr {2 * $rail_height * (2 * $slice_width + $channel)}]
 set needed_area [expr {$top_area / $utilization + $fifo_area}]
 set strip_least [expr {max($fifo_width + 2 * $channel, ($needed_area - $rails_area) / $core_height)}]
 set core_width  [expr {floor((2 * $die_height - 2 * $margin_x) / $grid_x + 1e-6) * $grid_x}]
-set strip_width [expr {$core_width - 3 * $channel - 2 * $slice_width - $delivery_width}]
+# A strip of rows east of delivery holds the buffers of the descriptor
+# ports on the east edge. With delivery flush against the core's edge,
+# those buffers stood west of it, and the router took the port nets across
+# delivery (14 shorts at desc_valid).
+set east_gap    [expr {12 * $grid_x}]
+set strip_width [expr {$core_width - 3 * $channel - 2 * $slice_width - $delivery_width - $east_gap}]
 if {$strip_width < $strip_least} {
   set strip_width [expr {ceil($strip_least / $grid_x) * $grid_x}]
-  set core_width  [expr {ceil(($strip_width + 3 * $channel + 2 * $slice_width + $delivery_width) / $grid_x) * $grid_x}]
+  set core_width  [expr {ceil(($strip_width + 3 * $channel + 2 * $slice_width + $delivery_width + $east_gap) / $grid_x) * $grid_x}]
 }
 set die_width   [expr {$core_width + 2 * $margin_x}]
 puts [format "floorplan: top logic %.1f um2, rails %.2f um high, west strip %.2f um wide" \
@@ -91,14 +96,15 @@ proc on_grid {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Delivery at the east edge, full height, and the slice columns west of
-# it; gaps round down to the grid so that no channel exceeds its width.
+# Delivery at the east edge, full height, short of it by the port strip,
+# and the slice columns west of it; gaps round down to the grid so that no
+# channel exceeds its width.
 # Slices 0 and 1 form the north row (MX, pins facing the north rail),
 # slices 2 and 3 the south row (R0, pins facing the south rail).
 set core_left   $margin_x
 set core_bottom $margin_y
 set core_top    [expr {$margin_y + $core_height}]
-set delivery_x  [expr {floor(($margin_x + $core_width - $delivery_width) / $grid_x) * $grid_x}]
+set delivery_x  [expr {floor(($margin_x + $core_width - $delivery_width - $east_gap) / $grid_x) * $grid_x}]
 set east_x      [expr {ceil(($delivery_x - $channel - $slice_width) / $grid_x) * $grid_x}]
 set west_x      [expr {ceil(($east_x - $channel - $slice_width) / $grid_x) * $grid_x}]
 set south_y     [on_grid [expr {$core_bottom + $rail_height}] $grid_y]

@@ -8,7 +8,11 @@ source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
 
 # Layers
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+# Clock nets keep to M4 and above, as the tree stage estimates them on M5.
+# With M2 and M3 open to them (46 and 36 ohm/um in the platform's RC table,
+# against 20 and 19 on M4 and M5), the slice's routed tree read 152 ps of
+# skew and 376 ps of slew at a leaf buffer, where the tree stage had 78 ps.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 set_macro_extension 2
 
