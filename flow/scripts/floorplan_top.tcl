@@ -146,6 +146,27 @@ foreach inst [concat $slices [list $delivery] $fifos] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The channels between partitions hold no top logic. Left open, the one
+# between the slice rows took the broadcast source and the host's staging
+# registers, midway between the two rails' taps, and their buses then
+# crossed the slices, where the top has M7 alone and only north to south:
+# global routing ended with 39,564 overflowing edges. With that channel
+# closed, the placer moved them into the channel between the slice columns.
+# The blockages are soft, so that the global placer leaves the channels
+# empty while the clock trunk's repeaters and repair buffers may still be
+# legalized there (a hard one left the buffers nowhere to go, DPL-0036).
+proc soft_blockage {x0 y0 x1 y1} {
+  set keep_out [odb::dbBlockage_create $::block \
+    [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  $keep_out setSoft
+}
+foreach x [list $west_x $east_x] {
+  soft_blockage $x [expr {$south_y + $slice_height}] [expr {$x + $slice_width}] $north_y
+}
+soft_blockage [expr {$west_x + $slice_width}] $south_y $east_x [expr {$north_y + $slice_height}]
+soft_blockage [expr {$east_x + $slice_width}] $south_y $delivery_x [expr {$north_y + $slice_height}]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
