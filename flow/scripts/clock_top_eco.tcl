@@ -102,17 +102,23 @@ foreach pin $partition_pins {
 
 # The top's registers: ahead of the tree, on the port's net, beside the
 # loads other than the partitions' root buffer
-set port_net [get_nets -of_objects [get_ports core_clk]]
+set port_db_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+set port_net [get_nets [$port_db_net getName]]
 set tree_pins {}
 foreach pin [get_pins -of_objects $port_net -filter "direction==input"] {
-  if {[get_name [$pin instance]] ne "partition_clock_root"} {
+  set name [get_full_name $pin]
+  if {[string first / $name] > 0 && ![string match partition_clock_root/* $name]} {
     lappend tree_pins $pin
   }
 }
 set index 0
 while {[register_mean] < $target - $tolerance && $index < 20} {
   delay_in_front $tree_pins register_clock_eco_delay_$index
-  set tree_pins [get_pins register_clock_eco_delay_$index/A]
+  # The next buffer goes in front of this one, whose name insert_buffer
+  # has given a number: it now drives the loads' net
+  set net [get_nets -of_objects [lindex $tree_pins 0]]
+  set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
+  set tree_pins [get_pins [string range $driver 0 [string last / $driver]]A]
   incr index
 }
 puts [format "clock_top_eco: %d delay buffers ahead of the register tree, mean %.1f ps" $index [register_mean]]
