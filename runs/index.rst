@@ -16,7 +16,7 @@ global and detailed routing. Area is standard-cell
 area, with the utilization of the core less macros.
 
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
-Run    Level        Stage         WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC       LANES  Area (um2), utilization     Record
+Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC       LANES  Area (um2), utilization     Record
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 1      match_slice  synthesis     \         \          \         \          \         4      3,388                       first_synthesis.rst
 1      match_slice  synthesis     \         \          \         \          \         3      3,140                       first_synthesis.rst
@@ -42,6 +42,13 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC 
 8      match_slice  ECO           +5.3      \          -100.4    \          \         3      DRT-1231, stopped           routing.rst
 9      moat_egret   clock tree    -175.1    -301       +0.2      \          \         3      on the slice's tree views   top_level.rst
 9      moat_egret   detailed rte  +1.9      0          -62.3     132        14        3      32,359, placement RC        top_level.rst
+10     delivery     detailed rte  +66.6     0          -30.7     0          0         3      extracted, before the ECO   second_pass.rst
+10     delivery     sign-off      +31.7     0          +4.4      \          0         3      SIGNOFF PASS                second_pass.rst
+10     match_slice  global route  -1.1      -2.0       +6.0      31         \         3      clocks on M4 to M6          second_pass.rst
+10     match_slice  detailed rte  -145.2    -34,710    -53.2     \          0         3      extracted, before the ECO   second_pass.rst
+10     match_slice  ECO           -293.8    -37,095    +21.7     \          0         3      final report, SS            second_pass.rst
+11     moat_egret   global route  \         \          \         39,564     \         3      logic in channels, stopped  second_pass.rst
+11     moat_egret   detailed rte  0.0       0          -26.2     0          0         3      channels blocked (soft)     second_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -38,3 +38,23 @@ moat_egret     444.960 x 222.480     442.368 x 218.160     \             2:1 out
 
 The top has no utilization target of its own. Its outline is set by two slice
 rows, a 10.8 um channel and two 21.6 um rails, and by the 2:1 ratio.
+
+Changes after the freeze
+========================
+
+Commit fe5fe78 changed RTL after the freeze, for a failing test. The top's
+gate-level runs from random and all-ones start states (sign-off ``gatesim``
+on the synthesized netlist) failed at 2.1 ns: the hit queue's, the event
+FIFO's and the broadcast source's assertions fired on the first clock edge,
+before the reset had reached them through its registers. Each assertion now
+waits for a first reset (``reset_seen``), in code that synthesis does not
+read (``ifndef SYNTHESIS``), so every level's netlist is unchanged. The same
+commit makes the top bench drop a descriptor that the top offers on the
+first edges of its power-up reset, before the reset holds. ``signoff run
+signoff/moat_egret.toml --only gatesim`` then passed the ten runs on the
+synthesized netlist (the final netlist of run 9 could not be read, see
+``signoff/pending``).
+
+The top's outline is unchanged, but its floorplan now leaves a strip of
+rows 5.184 um wide east of delivery for the descriptor ports' buffers
+(commit 866bd9a), so the west strip is 71.28 um wide.

@@ -1,30 +1,30 @@
 name,figure,value
 delivery,bench_event_cycles,64
-delivery,cell_area_um2,2071.07
+delivery,cell_area_um2,2032.36
 delivery,core_area_um2,6189.38
 delivery,die_area_um2,6879.89
 delivery,excepted_endpoints,0
 delivery,exceptions,2
-delivery,hold_slack_ns,0.006641
+delivery,hold_slack_ns,0.004446
 delivery,period_ns,0.941
-delivery,power_mw,14.5043
-delivery,setup_slack_ns,0.007646
+delivery,power_mw,14.4333
+delivery,setup_slack_ns,0.031666
 delivery,synth_cells,10541
 delivery,timed_endpoints,13884
-delivery,wire_length_um,97836.7
+delivery,wire_length_um,94809.9
 match_slice,bench_latency_cycles,73
 match_slice,bench_skewed_event_cycles,80
 match_slice,bench_slice_event_cycles,64
 match_slice,bench_slice_write_event_cycles,65.6
-match_slice,cell_area_um2,4725.31
+match_slice,cell_area_um2,4846.14
 match_slice,core_area_um2,11891.7
 match_slice,die_area_um2,12765.1
 match_slice,excepted_endpoints,0
 match_slice,exceptions,2
-match_slice,hold_slack_ns,-0.117041
+match_slice,hold_slack_ns,-0.004491
 match_slice,period_ns,0.941
-match_slice,power_mw,38.7634
-match_slice,setup_slack_ns,-0.376415
+match_slice,power_mw,38.8838
+match_slice,setup_slack_ns,-0.279137
 match_slice,synth_cells,21247
 match_slice,timed_endpoints,31316
-match_slice,wire_length_um,224588
+match_slice,wire_length_um,251113
