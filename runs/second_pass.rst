@@ -194,12 +194,12 @@ carries a counter register file's clock pin 30.6 um away. IR drop 2.55% and
 
 The project's own measurements on the same layout:
 
-==========================  ==================  ==================  ==================
-Figure                      SS                  TT                  FF
-==========================  ==================  ==================  ==================
-Insertion delay             351.9 ps            284.9 ps            251.1 ps
-Skew                        105.0 ps            94.9 ps             89.7 ps
-==========================  ==================  ==================  ==================
+===============  ========  ========  ========
+Figure           SS        TT        FF
+===============  ========  ========  ========
+Insertion delay  351.9 ps  284.9 ps  251.1 ps
+Skew             105.0 ps  94.9 ps   89.7 ps
+===============  ========  ========  ========
 
 Insertion fails its 350 ps limit at SS and skew its 80 ps limit at every
 corner. The four chains shift through the final netlist. Utilization is
@@ -250,3 +250,31 @@ slice's 334 ps in its early view. The top's ECO balances the branches again on
 the routed views (``clock_top_eco.tcl``); it was tried on the tree database
 with the slice's views of run 8, where it added one to three delay buffers a
 branch and two ahead of the register tree and left the totals within 18 ps.
+
+The top's ECO (``make moat_egret-gds``) started on the routed partitions'
+views of run 10. Its clock balance read the branches as follows (late, SS,
+on the top's routed wires and the routed views; the slice's view gives 358 ps
+inside, its early view 334):
+
+==========  =================  ===================  ================
+Branch      Total before (ps)  Delay buffers added  Total after (ps)
+==========  =================  ===================  ================
+u_slice0    675.4              0                    675.4
+u_slice1    623.1              2                    687.4
+u_slice2    605.0              2                    669.5
+u_slice3    638.6              1                    669.6
+u_delivery  614.8              2                    677.9
+registers   660.9              1                    687.4
+==========  =================  ===================  ================
+
+So the balanced totals (a branch's pin arrival plus its view's insertion
+delay) lie at 670 to 687 ps at SS, against the 595 ps flat limit: the north-west slice's branch
+alone takes 317 ps on the routed wires. Its first repair round found setup at
++19.6 ps, repaired 285 slew violations with 268 buffers, and found 1,353 hold
+endpoints at up to -91.2 ps, led by scan inputs of the broadcast taps
+(``bcast_data``), where the 15% cap stopped it at -17.9 ps after 3,018 hold
+buffers. Its detailed route stopped on DRT-1231 after 7,138 and then 210
+violations, and the script took every signal wire but the
+clock tree's off, as it does for the slice, and routed again. That route was
+still running when this record was written, so the top has no final database,
+GDS, sign-off run or flat timing from this pass.

@@ -46,8 +46,8 @@ commit 87fe029 (the later RTL change only moves simulation assertions,
   67 s and detailed routing without violations, once soft blockages keep top
   logic out of the channels. Its ECO on the routed views, final database,
   sign-off and the flat timing across the hierarchy had not finished when
-  this was written; the last recorded sign-off of the top is run 9's
-  (`runs/signoff_partitions.rst`).
+  this was written (`runs/second_pass.rst`); the last recorded sign-off of
+  the top is run 9's (`runs/signoff_partitions.rst`).
 
 The targets of the specification against what has been measured are listed
 below, each with the run behind it.
@@ -90,11 +90,13 @@ below, each with the run behind it.
   buffer at the centroid of such a branch after the tree, denser M5 straps
   over the register files and in the core, hold repair with buffer removal
   before the routed rounds, and a database written after each ECO round.
-- **moat_egret** (run 11): the ECO, final database, GDS, sign-off and flat
-  timing on the routed partitions are not yet recorded. The tree stage's
-  totals are 602 to 629 ps late at SS, over the 595 ps flat limit: the longest
-  branch takes 277 ps to the north-west slice's pin, and the routed slice's
-  view adds 358 ps (early view 334).
+- **moat_egret** (run 11): the ECO on the routed views balanced the clock
+  branches at 670 to 687 ps late at SS, over the 595 ps flat limit (the
+  north-west slice's branch takes 317 ps, the routed slice's view adds 358),
+  stopped its hold repair at its 15% cap at -17.9 ps on the broadcast taps'
+  scan inputs, and met DRT-1231 in its routing, so it routes every signal
+  wire again. Its final database, GDS, sign-off and the flat timing across
+  the hierarchy are not yet recorded; run 9's sign-off of the top stands.
 - The slice's hit-queue row enables reach clock gates that are clocked about
   90 ps ahead of their registers, so setup is met only by repair.
 - `make -k signoff` from a clean checkout has not been run; runs 10 and 11
