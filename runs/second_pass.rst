@@ -185,7 +185,16 @@ been taken out of ``runs/signoff.csv``)::
 
 The one failure of ``electrical`` is the pending row of run 8 for the spare
 gates' tie net, which now passes (the ECO gave those nets 51 tie cells), so
-the row is gone. Slack: setup -279.1 ps at SS on 1,744 of 12,586 endpoints
+the row is gone. ``signoff run signoff/match_slice.toml`` again on the same
+layout, with the pending rows of run 10, ended::
+
+    OPEN  slack        31 of 36 items passed, 178 s
+    OPEN  ir           0 of 2 items passed, 788 s
+    OPEN  clocks       8 of 10 items passed, 800 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN match_slice (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ Slack: setup -279.1 ps at SS on 1,744 of 12,586 endpoints
 and -97.1 ps at TT on 4, output setup -5.0 ps at SS on ``match_valid``,
 and hold -4.5 ps at FF on two scan inputs (run 8: -117.0 ps on 1,336).
 Clocks: pin slew 152.7 ps at TT on 29 pins, the worst on the leaf that

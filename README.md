@@ -32,15 +32,14 @@ commit 87fe029 (the later RTL change only moves simulation assertions,
 - **delivery is signed off**: SIGNOFF PASS in func and shift (run 10, with
   clocks routed on M4 and up and the two-round ECO), setup +31.7 ps at SS,
   hold +4.4 ps at FF.
-- **match_slice is not signed off** (run 10, SIGNOFF FAIL, 24 checks
-  passed). It was routed again with its clocks on M4 and up and a two-round
+- **match_slice is not signed off** (run 10, SIGNOFF OPEN, 26 checks
+  passed; open: slack, clocks, ir). It was routed again with its clocks on M4 and up and a two-round
   ECO: hold is now -4.5 ps at FF (was -117.0) and the spares' tie nets pass,
   but setup is -279.1 ps at SS, where the input ports' hold buffers, five in
   a row, ended up far apart after two rounds of placement and routing, and
   setup repair cannot remove buffers on a routed database. Skew (105.0 ps),
-  clock-pin slew and IR drop still fail. The one failed check, `electrical`,
-  failed only on its stale pending row, now removed; every other miss is a
-  row of `signoff/pending`.
+  clock-pin slew and IR drop still fail. Every miss is a row of
+  `signoff/pending`.
 - **moat_egret is not signed off.** Run 11 built it by make for the first
   time, on the partitions' post-tree views: global routing without overflow in
   67 s and detailed routing without violations, once soft blockages keep top
