@@ -194,7 +194,7 @@ layout, with the pending rows of run 10, ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF OPEN match_slice (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
- Slack: setup -279.1 ps at SS on 1,744 of 12,586 endpoints
+Slack: setup -279.1 ps at SS on 1,744 of 12,586 endpoints
 and -97.1 ps at TT on 4, output setup -5.0 ps at SS on ``match_valid``,
 and hold -4.5 ps at FF on two scan inputs (run 8: -117.0 ps on 1,336).
 Clocks: pin slew 152.7 ps at TT on 29 pins, the worst on the leaf that
