@@ -260,6 +260,10 @@ if {$kind eq "slice"} {
 }
 route_again 1
 
+# A database after each routed round, so that a stop in the second keeps
+# the first
+write_db build/$level/5_3_eco_round1.odb
+
 # ----------------------------------------------------------------------------
 # Round 2: on the new wires' own extraction
 # ----------------------------------------------------------------------------
