@@ -57,10 +57,10 @@ floorplan_scripts_delivery    := $(SCRIPTS)/pdn.tcl
 floorplan_scripts_moat_egret  := $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/pdn_top.tcl
 cts_scripts_match_slice       :=
 cts_scripts_delivery          :=
-cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl
+cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl $(SCRIPTS)/clock_regions_top.tcl
 eco_scripts_match_slice       :=
 eco_scripts_delivery          :=
-eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl
+eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_regions_top.tcl
 
 # Early sign-off reads the placed partitions and the top's netlist
 early_match_slice := $(BUILD)/match_slice/3_place.odb

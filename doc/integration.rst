@@ -18,18 +18,18 @@ doc/interface.rst.
 Each level is built from a clean checkout by ``make``. The views below are
 written under ``build/LEVEL/``.
 
-==================  ======================================  =====================================
-View                File                                    Written by
-==================  ======================================  =====================================
-Synthesized netlist ``1_synth.v``                           ``make LEVEL-synth``
-Final database      ``final.odb``                           ``make LEVEL-final``
-Final netlist       ``6_final.v``                           ``make LEVEL-final``
-Parasitics          ``6_final.spef``                        ``make LEVEL-final``
-GDS                 ``final.gds``                           ``make LEVEL-gds``
-Abstract            ``views/LEVEL.lef``                     ``make LEVEL-abstract`` (partitions)
-Timing models       ``views/LEVEL_{slow,typical,fast}.lib`` ``make LEVEL-abstract`` (partitions)
-Constraints         ``constraints/LEVEL.sdc``               committed
-==================  ======================================  =====================================
+===================  =======================================  ====================================
+View                 File                                     Written by
+===================  =======================================  ====================================
+Synthesized netlist  ``1_synth.v``                            ``make LEVEL-synth``
+Final database       ``final.odb``                            ``make LEVEL-final``
+Final netlist        ``6_final.v``                            ``make LEVEL-final``
+Parasitics           ``6_final.spef``                         ``make LEVEL-final``
+GDS                  ``final.gds``                            ``make LEVEL-gds``
+Abstract             ``views/LEVEL.lef``                      ``make LEVEL-abstract`` (partitions)
+Timing models        ``views/LEVEL_{slow,typical,fast}.lib``  ``make LEVEL-abstract`` (partitions)
+Constraints          ``constraints/LEVEL.sdc``                committed
+===================  =======================================  ====================================
 
 The timing model of a partition is written from the routed database and its
 extracted parasitics, in a session with one corner loaded, so that the fast
@@ -50,7 +50,7 @@ Side       Pins
 West       ``evt_valid``, ``evt_ready``, ``evt_data[255:0]``
 East       ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, at mid height
 North      AHB-Lite slave ``ahb_*``, at the west end
-South      ``core_clk`` (below the channel between the slice columns), ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+South      ``core_clk`` (below the south-west slice), ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
 =========  ==========================================================================
 
 Signal routing inside the macro uses M2 to M7. M8 and M9 carry the power grid

@@ -362,11 +362,14 @@ register tree. ``fabric_clk`` has its own tree in the west strip.
 Inside a partition, every clock gate with more than 24 registers is split into
 clones over compact groups of its registers, and every gate sits at the centroid
 of its registers, so that each gated branch is the root tree and one gate. At the
-top, ``core_clk`` enters on the south edge below the channel between the slice
-columns. A trunk of its own takes it to a buffer beside each partition's clock
-pin, and delay buffers ahead of the top's own register tree and ahead of each
-early partition bring every register of the chip to one total, counting each
-partition's inside insertion delay from its timing view.
+top, ``core_clk`` enters on the south edge below the south-west slice. A trunk
+of its own takes it along the rails, the west strip and the channel between the
+slice columns to a buffer beside each partition's clock pin. The top's own
+registers are split into regions (the west strip, each rail and each channel),
+each with a tree of its own whose root the trunk also feeds, so that no branch of
+the top's tree crosses a partition. Delay buffers ahead of each region's root and
+ahead of each early partition bring every register of the chip to one total,
+counting each partition's inside insertion delay from its timing view.
 
 The clock figures are measured by ``scripts/clock_report.tcl`` (inside a level)
 and ``scripts/flat_sta.tcl`` (flat), on the extracted layout at each corner and

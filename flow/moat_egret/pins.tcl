@@ -32,6 +32,8 @@ set_io_pin_constraint -region top:0-[expr {0.3 * $width}] -pin_names [port_names
 set_io_pin_constraint -region bottom:* -pin_names [concat \
   [port_names fabric_clk] [port_names *_rst_n] [port_names scan_*] [port_names test_mode]]
 
-# core_clk below the channel between the slice columns, from where its
-# trunk reaches both slice rows and delivery with the least wire
-set_io_pin_constraint -region bottom:[expr {0.52 * $width}]-[expr {0.55 * $width}] -pin_names core_clk
+# core_clk below the south-west slice. The slices' clock pins sit at their
+# west ends, so from there the trunk reaches the north-west slice up the
+# west strip and the north-east one up the channel between the columns,
+# each in about 290 um (375 um from below that channel).
+set_io_pin_constraint -region bottom:[expr {0.34 * $width}]-[expr {0.35 * $width}] -pin_names core_clk

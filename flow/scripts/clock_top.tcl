@@ -36,17 +36,6 @@ proc partition_insertion {master} {
   error "clock_top: no clock tree path in the view of $master"
 }
 
-# Mean late arrival over the top's own core_clk registers and SRAMs
-proc register_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin $::register_clock_pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
 # ----------------------------------------------------------------------------
 # Trunk to the partitions
 # ----------------------------------------------------------------------------
@@ -59,7 +48,7 @@ proc place_new {name master x y} {
   return $inst
 }
 
-# The register tree's root pins, before the trunk joins the port's net
+# The register regions' root pins, before the trunk joins the port's net
 set port_net [[$block findBTerm core_clk] getNet]
 set root_iterms {}
 foreach iterm [$port_net getITerms] {
@@ -101,6 +90,7 @@ set east_left  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] 
 set south_rail [expr {([$core_box yMin] + $south_top) / 2}]
 set north_rail [expr {($north_top + [$core_box yMax]) / 2}]
 set middle_x   [expr {($west_right + $east_left) / 2}]
+set west_x     [expr {$west_edge - round(3.0 * $dbu)}]
 
 # Repeater spacing: about the optimum for a BUFx12f driving M5 (19 ohm
 # and 0.17 fF a micron) at the slow corner, where a stage takes about
@@ -156,12 +146,17 @@ foreach entry $partition_clock_pins {
     set end_x [expr {[$box xMin] - $step}]
     set end_y [expr {$south ? [$core_box yMin] + $step : [$core_box yMax] - $step}]
   }
-  # South pins along the south rail; north pins up the middle channel
-  # and along the north rail
+  # South pins along the south rail; north pins up the middle channel or
+  # the west strip, whichever is shorter, and along the north rail
   if {$end_y < $south_top} {
     set corners [list $root_x $root_y $root_x $south_rail $end_x $south_rail $end_x $end_y]
   } else {
     set corners [list $root_x $root_y $middle_x $root_y $middle_x $north_rail $end_x $north_rail $end_x $end_y]
+    set west [list $root_x $root_y $root_x $south_rail $west_x $south_rail $west_x $north_rail \
+      $end_x $north_rail $end_x $end_y]
+    if {[path_length $west] < [path_length $corners]} {
+      set corners $west
+    }
   }
   set points [path_points $corners $spacing]
   set driver $trunk
@@ -185,6 +180,37 @@ foreach entry $partition_clock_pins {
   puts [format "clock_top: %s branch of %.0f um with %d repeaters" [$inst getName] \
     [expr {[path_length $corners] / double($dbu)}] $index]
 }
+
+# Branches to the roots of the top's register regions, along the same rails
+# and channels
+set region_roots {}
+foreach iterm $root_iterms {
+  set inst [$iterm getInst]
+  set region [string range [$inst getName] [string length region_clock_root_] end]
+  lassign [$inst getLocation] x y
+  switch $region {
+    north   {set corners [list $root_x $root_y $middle_x $root_y $middle_x $north_rail $x $north_rail $x $y]}
+    middle  {set corners [list $root_x $root_y $middle_x $root_y $middle_x $y $x $y]}
+    default {set corners [list $root_x $root_y $root_x $south_rail $x $south_rail $x $y]}
+  }
+  $iterm disconnect
+  set driver $trunk
+  set index 0
+  foreach point [lrange [path_points $corners $spacing] 0 end-1] {
+    lassign $point px py
+    set repeater [place_new region_clock_repeater_${region}_$index BUFx12f_ASAP7_75t_SL $px $py]
+    [$repeater findITerm A] connect $driver
+    set driver [odb::dbNet_create $block region_clock_wire_${region}_$index]
+    $driver setSigType CLOCK
+    [$repeater findITerm Y] connect $driver
+    incr index
+  }
+  $iterm connect $driver
+  lappend region_roots [list $iterm $region]
+  puts [format "clock_top: %s register region branch of %.0f um with %d repeaters" $region \
+    [expr {[path_length $corners] / double($dbu)}] $index]
+}
+
 detailed_placement -max_displacement {160 80}
 estimate_parasitics -placement
 repair_clock_nets
@@ -217,8 +243,23 @@ foreach pin [get_pins -hierarchical */* -filter "is_clock==1 && direction==input
   }
 }
 
-# Every eighth register serves for the mean
-set ::register_clock_pins [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $core_clock_pins {set pin}]
+# Registers by region
+set ::region_clock_pins {}
+foreach pin $core_clock_pins {
+  set region [clock_region_of [sta::sta_to_db_pin $pin]]
+  if {$region ne ""} {
+    dict lappend ::region_clock_pins $region $pin
+  }
+}
+
+proc region_arrival {region} {
+  set sum 0.0
+  set pins [dict get $::region_clock_pins $region]
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
 
 proc partition_totals {} {
   set totals {}
@@ -240,17 +281,25 @@ proc delay_in_front {iterms name} {
 }
 
 set totals [partition_totals]
-set target [tcl::mathfunc::max {*}$totals [register_arrival]]
-puts [format "clock_top: partition totals %s, registers %.1f, target %.1f ps" \
-  [lmap total $totals {format %.1f $total}] [register_arrival] $target]
+set region_roots [lmap entry $region_roots {
+  expr {[dict exists $::region_clock_pins [lindex $entry 1]] ? $entry : [continue]}
+}]
+set region_means [lmap entry $region_roots {region_arrival [lindex $entry 1]}]
+set target [tcl::mathfunc::max {*}$totals {*}$region_means]
+puts [format "clock_top: partition totals %s, register regions %s, target %.1f ps" \
+  [lmap total $totals {format %.1f $total}] [lmap mean $region_means {format %.1f $mean}] $target]
 
-# Registers of the top: delay between the port and their tree
-set index 0
-while {[register_arrival] < $target - $tolerance && $index < 40} {
-  delay_in_front $root_iterms register_clock_delay_$index
-  incr index
+# Each register region: delay in front of its root
+foreach entry $region_roots {
+  lassign $entry iterm region
+  set index 0
+  while {[region_arrival $region] < $target - $tolerance && $index < 40} {
+    delay_in_front [list $iterm] region_clock_delay_${region}_$index
+    incr index
+  }
+  puts [format "clock_top: %s register region %d delay buffers, mean arrival %.1f ps" $region $index \
+    [region_arrival $region]]
 }
-puts [format "clock_top: %d delay buffers ahead of the register tree, mean arrival %.1f ps" $index [register_arrival]]
 
 # Each partition that is early
 foreach entry $partition_buffers {

@@ -6,9 +6,9 @@
 # The tree stage balanced each partition's branch against the insertion
 # delay of the partition's early view (its built tree on placement
 # parasitics). The routed partition's view gives another figure, so every
-# branch that is now early gets delay buffers in front of its pin, and the
-# top's registers get them ahead of their tree, until all are within a
-# step of the latest at the slow corner.
+# branch that is now early gets delay buffers in front of its pin, and each
+# register region in front of its root, until all are within a step of the
+# latest at the slow corner.
 
 set step_cell BUFx4_ASAP7_75t_R
 set tolerance 10.0
@@ -60,14 +60,25 @@ foreach pin [get_pins -hierarchical */* -filter "is_clock==1 && direction==input
 if {[llength $partition_pins] != 5 || [llength $register_pins] == 0} {
   error "clock_top_eco: found [llength $partition_pins] partition clock pins and [llength $register_pins] registers"
 }
-set register_sample [lmap {pin s1 s2 s3 s4 s5 s6 s7} $register_pins {set pin}]
+source flow/scripts/clock_regions_top.tcl
+set region_pins {}
+foreach pin $register_pins {
+  set region [clock_region_of [sta::sta_to_db_pin $pin]]
+  if {$region ne ""} {
+    dict lappend region_pins $region $pin
+  }
+}
+if {![dict size $region_pins]} {
+  error "clock_top_eco: no register is clocked from a region root"
+}
 
-proc register_mean {} {
+proc region_mean {region} {
   set sum 0.0
-  foreach pin $::register_sample {
+  set pins [dict get $::region_pins $region]
+  foreach pin $pins {
     set sum [expr {$sum + [slow_arrival $pin]}]
   }
-  return [expr {$sum / [llength $::register_sample]}]
+  return [expr {$sum / [llength $pins]}]
 }
 
 proc partition_total {pin} {
@@ -78,17 +89,19 @@ proc partition_total {pin} {
 # A delay buffer in front of some load pins, beside the first of them
 proc delay_in_front {pins name} {
   set net [get_nets -of_objects [lindex $pins 0]]
-  set iterm [[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]]
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
   lassign [$iterm getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $::step_cell -net $net -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
 }
 
+set regions [lsort [dict keys $region_pins]]
 set totals [lmap pin $partition_pins {partition_total $pin}]
-set target [tcl::mathfunc::max {*}$totals [register_mean]]
-puts [format "clock_top_eco: partition totals %s, registers %.1f, target %.1f ps" \
-  [lmap total $totals {format %.1f $total}] [register_mean] $target]
+set means [lmap region $regions {region_mean $region}]
+set target [tcl::mathfunc::max {*}$totals {*}$means]
+puts [format "clock_top_eco: partition totals %s, register regions %s %s, target %.1f ps" \
+  [lmap total $totals {format %.1f $total}] $regions [lmap mean $means {format %.1f $mean}] $target]
 
 foreach pin $partition_pins {
   set name [get_name [$pin instance]]
@@ -100,25 +113,13 @@ foreach pin $partition_pins {
   puts [format "clock_top_eco: %s %d delay buffers added, total %.1f ps" $name $index [partition_total $pin]]
 }
 
-# The top's registers: ahead of the tree, on the port's net, beside the
-# loads other than the partitions' root buffer
-set port_db_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-set port_net [get_nets [$port_db_net getName]]
-set tree_pins {}
-foreach pin [get_pins -of_objects $port_net -filter "direction==input"] {
-  set name [get_full_name $pin]
-  if {[string first / $name] > 0 && ![string match partition_clock_root/* $name]} {
-    lappend tree_pins $pin
+# Each register region: in front of its root
+foreach region $regions {
+  set index 0
+  while {[region_mean $region] < $target - $tolerance && $index < 20} {
+    delay_in_front [get_pins region_clock_root_$region/A] region_clock_eco_delay_${region}_$index
+    incr index
   }
+  puts [format "clock_top_eco: %s register region %d delay buffers added, mean %.1f ps" $region $index \
+    [region_mean $region]]
 }
-set index 0
-while {[register_mean] < $target - $tolerance && $index < 20} {
-  delay_in_front $tree_pins register_clock_eco_delay_$index
-  # The next buffer goes in front of this one, whose name insert_buffer
-  # has given a number: it now drives the loads' net
-  set net [get_nets -of_objects [lindex $tree_pins 0]]
-  set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
-  set tree_pins [get_pins [string range $driver 0 [string last / $driver]]A]
-  incr index
-}
-puts [format "clock_top_eco: %d delay buffers ahead of the register tree, mean %.1f ps" $index [register_mean]]

@@ -130,13 +130,32 @@ detailed_placement
 # Tree
 # ----------------------------------------------------------------------------
 
+# Top register regions. The tree builder then works on the listed nets
+# only, so every gate's output and the fabric clock are listed too.
+set tree_nets {}
+if {[llength $partition_clock_pins]} {
+  source flow/scripts/clock_regions_top.tcl
+  set tree_nets [build_clock_regions $block [[$block findBTerm core_clk] getNet]]
+  lappend tree_nets [[$block findBTerm fabric_clk] getNet]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+set net_args {}
+if {[llength $tree_nets]} {
+  set net_args [list -clk_nets [join [lmap net $tree_nets {$net getName}] " "]]
+}
+
 # Clock wires on M5, whose resistance is far below the platform's estimate
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$net_args
 
 # Tree buffers can land on an SRAM or in a full logic column, far from the
 # nearest free site, so they may move across the whole partition
