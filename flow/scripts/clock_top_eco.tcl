@@ -103,11 +103,32 @@ set target [tcl::mathfunc::max {*}$totals {*}$means]
 puts [format "clock_top_eco: partition totals %s, register regions %s %s, target %.1f ps" \
   [lmap total $totals {format %.1f $total}] $regions [lmap mean $means {format %.1f $mean}] $target]
 
+# A step that leaves a branch further from the target is taken back, since
+# one delay buffer in front of a partition's pin can add 50 ps
+proc take_back {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 foreach pin $partition_pins {
   set name [get_name [$pin instance]]
   set index 0
-  while {[partition_total $pin] < $target - $tolerance && $index < 20} {
+  while {[set total [partition_total $pin]] < $target - $tolerance && $index < 20} {
     delay_in_front [list $pin] partition_clock_eco_delay_${name}_$index
+    if {abs([partition_total $pin] - $target) > abs($total - $target)} {
+      take_back partition_clock_eco_delay_${name}_$index
+      break
+    }
     incr index
   }
   puts [format "clock_top_eco: %s %d delay buffers added, total %.1f ps" $name $index [partition_total $pin]]
@@ -116,8 +137,12 @@ foreach pin $partition_pins {
 # Each register region: in front of its root
 foreach region $regions {
   set index 0
-  while {[region_mean $region] < $target - $tolerance && $index < 20} {
+  while {[set mean [region_mean $region]] < $target - $tolerance && $index < 20} {
     delay_in_front [get_pins region_clock_root_$region/A] region_clock_eco_delay_${region}_$index
+    if {abs([region_mean $region] - $target) > abs($mean - $target)} {
+      take_back region_clock_eco_delay_${region}_$index
+      break
+    }
     incr index
   }
   puts [format "clock_top_eco: %s register region %d delay buffers added, mean %.1f ps" $region $index \
