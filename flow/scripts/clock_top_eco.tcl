@@ -104,12 +104,16 @@ puts [format "clock_top_eco: partition totals %s, register regions %s %s, target
   [lmap total $totals {format %.1f $total}] $regions [lmap mean $means {format %.1f $mean}] $target]
 
 # A step that leaves a branch further from the target is taken back, since
-# one delay buffer in front of a partition's pin can add 50 ps
-proc take_back {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
+# one delay buffer in front of a partition's pin can add 50 ps. The step's
+# buffer is the driver of the load pin's net.
+proc take_back {pin} {
+  set output [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
   set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
       $iterm disconnect
@@ -126,7 +130,7 @@ foreach pin $partition_pins {
   while {[set total [partition_total $pin]] < $target - $tolerance && $index < 20} {
     delay_in_front [list $pin] partition_clock_eco_delay_${name}_$index
     if {abs([partition_total $pin] - $target) > abs($total - $target)} {
-      take_back partition_clock_eco_delay_${name}_$index
+      take_back $pin
       break
     }
     incr index
@@ -140,7 +144,7 @@ foreach region $regions {
   while {[set mean [region_mean $region]] < $target - $tolerance && $index < 20} {
     delay_in_front [get_pins region_clock_root_$region/A] region_clock_eco_delay_${region}_$index
     if {abs([region_mean $region] - $target) > abs($mean - $target)} {
-      take_back region_clock_eco_delay_${region}_$index
+      take_back [get_pins region_clock_root_$region/A]
       break
     }
     incr index
