@@ -28,6 +28,10 @@ set kind           slice
 set pin_edge       bottom
 set macro_gap      2.0
 
+# Power grid: M5 straps at half the core pitch, and over the register files
+set m5_strap_pitch 2.7
+set sram_m5_straps 1
+
 # Routing
 set max_layer      M6
 
