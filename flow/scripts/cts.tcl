@@ -143,9 +143,17 @@ if {[llength $partition_clock_pins]} {
     }
   }
 }
-set net_args {}
+set tree_args {}
 if {[llength $tree_nets]} {
-  set net_args [list -clk_nets [join [lmap net $tree_nets {$net getName}] " "]]
+  set tree_args [list -clk_nets [join [lmap net $tree_nets {$net getName}] " "]]
+}
+
+# In the slice the builder's own moves off the SRAMs are turned off: they
+# carried the branch buffers of the east half into the middle column, up to
+# 100 um from the leaves that they drive. Its tree buffers are set on free
+# sites below.
+if {$kind eq "slice"} {
+  lappend tree_args -no_obstruction_aware
 }
 
 # Clock wires on M5, whose resistance is far below the platform's estimate
@@ -155,11 +163,20 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -apply_ndr none \
-  {*}$net_args
+  {*}$tree_args
 
-# Tree buffers can land on an SRAM or in a full logic column, far from the
-# nearest free site, so they may move across the whole partition
-detailed_placement -max_displacement {160 80}
+# The builder's places in the slice. Elsewhere tree buffers that land on an
+# SRAM or in a full logic column may move across the whole level.
+set tree_places {}
+if {$kind eq "slice"} {
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend tree_places [list $inst {*}[$inst getLocation]]
+    }
+  }
+} else {
+  detailed_placement -max_displacement {160 80}
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on register leaves
@@ -205,27 +222,211 @@ proc tree_leaves {roots} {
   return $leaves
 }
 
-foreach entry $sram_clock_pins {
-  lassign $entry iterm root
-  set roots [list $root]
-  if {[dict exists $gate_clones [$root getName]]} {
-    set roots [dict get $gate_clones [$root getName]]
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best $root
-  set best_distance -1
-  foreach leaf [tree_leaves $roots] {
-    lassign $leaf driver net
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# In the slice each SRAM gets a leaf buffer of its own beside its clock
+# pins, driven from the net that drives the leaf whose pins lie nearest.
+# Hung on a register leaf itself, an SRAM's pins (25 fF each) and wire made
+# that leaf the latest of the slice's tree.
+if {$kind eq "slice"} {
+  # An SRAM clock pin loads 25 fF, so the buffer is the largest in the list
+  set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set sram_nets [dict create]
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    set sram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    if {![dict exists $sram_nets $sram]} {
+      set roots [list $root]
+      if {[dict exists $gate_clones [$root getName]]} {
+        set roots [dict get $gate_clones [$root getName]]
+      }
+      set best_driver ""
+      set best_distance -1
+      foreach leaf [tree_leaves $roots] {
+        lassign $leaf driver net
+        foreach pin [$net getITerms] {
+          lassign [$pin getAvgXY] found pin_x pin_y
+          set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best_driver $driver
+            set best_net $net
+            set best_distance $distance
+          }
+        }
+      }
+      set parent $best_net
+      if {![string match ICG* [[$best_driver getMaster] getName]]} {
+        set parent [[$best_driver findITerm A] getNet]
+      }
+      set name clkbuf_sram_[dict size $sram_nets]
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      [$buffer findITerm A] connect $parent
+      set net [odb::dbNet_create $block clknet_sram_[dict size $sram_nets]]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend tree_places [list $buffer $x $y]
+      dict set sram_nets $sram $net
+      puts [format "cts: %s on %s, level with %s, whose pins are %.1f um away" $sram $name \
+        [$best_driver getName] [expr {$best_distance / double($dbu)}]]
     }
+    $iterm connect [dict get $sram_nets $sram]
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+} else {
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    set roots [list $root]
+    if {[dict exists $gate_clones [$root getName]]} {
+      set roots [dict get $gate_clones [$root getName]]
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best $root
+    set best_distance -1
+    foreach leaf [tree_leaves $roots] {
+      lassign $leaf driver net
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree buffers on free sites
+# ----------------------------------------------------------------------------
+
+if {$kind eq "slice"} {
+  # Each tree buffer goes to the nearest row site that no macro halo, tap or
+  # other tree buffer covers, and is held there while the logic cells around
+  # it make room. A buffer that the builder left on an SRAM thus lands at the
+  # SRAM's edge, never in a far column.
+  proc row_obstacles {block rows halo} {
+    set obstacles [dict create]
+    foreach inst [$block getInsts] {
+      set macro [[$inst getMaster] isBlock]
+      set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
+      if {!$macro && !$fixed && [[$inst getMaster] getName] ne $::tap_cell} {
+        continue
+      }
+      set box [$inst getBBox]
+      set margin [expr {$macro ? $halo : 0}]
+      set low [expr {[$box yMin] - $margin}]
+      set high [expr {[$box yMax] + $margin}]
+      foreach row $rows {
+        lassign $row index x_low y_low x_high y_high
+        if {$low < $y_high && $high > $y_low} {
+          dict lappend obstacles $index [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+      }
+    }
+    return $obstacles
+  }
+
+  proc nearest_free_x {x width low high intervals site} {
+    set best ""
+    set spans [list [list $low $high]]
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval start end
+      set next {}
+      foreach span $spans {
+        lassign $span span_low span_high
+        if {$end <= $span_low || $start >= $span_high} {
+          lappend next $span
+          continue
+        }
+        if {$start > $span_low} {
+          lappend next [list $span_low $start]
+        }
+        if {$end < $span_high} {
+          lappend next [list $end $span_high]
+        }
+      }
+      set spans $next
+    }
+    foreach span $spans {
+      lassign $span span_low span_high
+      set first [expr {$low + (($span_low - $low + $site - 1) / $site) * $site}]
+      set last  [expr {$low + (($span_high - $width - $low) / $site) * $site}]
+      if {$last < $first} {
+        continue
+      }
+      set snapped [expr {$low + round(double($x - $low) / $site) * $site}]
+      set candidate [expr {min(max($snapped, $first), $last)}]
+      if {$best eq "" || abs($candidate - $x) < abs($best - $x)} {
+        set best $candidate
+      }
+    }
+    return $best
+  }
+
+  # Rows and what covers them
+  set rows {}
+  set index 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list $index [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    incr index
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set obstacles [row_obstacles $block $rows [expr {round($macro_halo * $dbu)}]]
+
+  # Nearest free site of each buffer
+  set held {}
+  foreach entry $tree_places {
+    lassign $entry inst x y
+    set width [[$inst getMaster] getWidth]
+    set best_cost -1
+    set near [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 2] - $y)}] {*}$row}]]
+    foreach row $near {
+      lassign $row dy index x_low y_low x_high y_high orient
+      if {$best_cost >= 0 && $dy >= $best_cost} {
+        break
+      }
+      set intervals [expr {[dict exists $obstacles $index] ? [dict get $obstacles $index] : {}}]
+      set free_x [nearest_free_x $x $width $x_low $x_high $intervals $site]
+      if {$free_x ne ""} {
+        set cost [expr {abs($free_x - $x) + $dy}]
+        if {$best_cost < 0 || $cost < $best_cost} {
+          set best_cost $cost
+          set best [list $index $free_x $y_low $orient]
+        }
+      }
+    }
+    lassign $best index free_x free_y orient
+    $inst setOrient $orient
+    $inst setLocation $free_x $free_y
+    $inst setPlacementStatus FIRM
+    dict lappend obstacles $index [list $free_x [expr {$free_x + $width}]]
+    lappend held $inst
+  }
+
+  # Logic cells out of the way
+  detailed_placement -max_displacement {160 80}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Tree buffer moves off the builder's places
+  file mkdir build/$level/4_cts_report
+  set moves {}
+  foreach entry $tree_places {
+    lassign $entry inst x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    lappend moves [list [$inst getName] $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
+  }
+  set report [open build/$level/4_cts_report/tree_moves.txt w]
+  foreach move [lsort -real -decreasing -index 1 $moves] {
+    puts $report [format "%-36s %6.1f um  (%6.1f, %5.1f) to (%6.1f, %5.1f)" {*}$move]
+  }
+  close $report
 }
 
 # ----------------------------------------------------------------------------
