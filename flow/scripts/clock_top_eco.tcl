@@ -3,12 +3,11 @@
 # ============================================================================
 
 # Sourced by eco.tcl at the top, with the routed wires' parasitics read.
-# The tree stage balanced each partition's branch against the insertion
-# delay of the partition's early view (its built tree on placement
-# parasitics). The routed partition's view gives another figure, so every
-# branch that is now early gets delay buffers in front of its pin, and each
-# register region in front of its root, until all are within a step of the
-# latest at the slow corner.
+# The tree stage balanced the branches on the partitions' early views (their
+# built trees on placement parasitics). Here the delay buffers of that
+# balance are taken out, and every branch is brought again to the latest one
+# at the slow corner, a partition by its pin arrival plus its routed view's
+# mean insertion delay and a register region by its registers' mean arrival.
 
 set step_cell BUFx4_ASAP7_75t_R
 set tolerance 10.0
@@ -24,16 +23,23 @@ proc slow_arrival {pin} {
   return $late
 }
 
-# Insertion delay inside a partition, from its routed slow view
+# Mean insertion delay inside a partition, from its routed slow view: the
+# middle of its shortest and longest clock tree paths, which compares with
+# the top registers' mean arrival. Balanced on the longest path, the top's
+# registers came out 75 ps later than the slices' mean in flat timing.
 proc view_insertion {master} {
   set lib build/$master/views/${master}_slow.lib
   set handle [open $lib]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> value]} {
-    error "clock_top_eco: no clock tree path in $lib"
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock_top_eco: no $kind clock tree path in $lib"
+    }
+    set path($kind) $value
   }
-  return $value
+  return [expr {($path(min) + $path(max)) / 2.0}]
 }
 
 # Partition clock pins and the top's own core_clk register clock pins
@@ -96,16 +102,9 @@ proc delay_in_front {pins name} {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
 }
 
-set regions [lsort [dict keys $region_pins]]
-set totals [lmap pin $partition_pins {partition_total $pin}]
-set means [lmap region $regions {region_mean $region}]
-set target [tcl::mathfunc::max {*}$totals {*}$means]
-puts [format "clock_top_eco: partition totals %s, register regions %s %s, target %.1f ps" \
-  [lmap total $totals {format %.1f $total}] $regions [lmap mean $means {format %.1f $mean}] $target]
-
 # A step that leaves a branch further from the target is taken back, since
 # one delay buffer in front of a partition's pin can add 50 ps. The step's
-# buffer is the driver of the load pin's net.
+# buffer is the driver of the load pin's net, whose routes are taken off.
 proc take_back {pin} {
   set output [[sta::sta_to_db_pin $pin] getNet]
   foreach iterm [$output getITerms] {
@@ -122,7 +121,45 @@ proc take_back {pin} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+  set wire [$input getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
+
+# The tree stage's delay buffers in front of a pin, taken out, so that the
+# balance starts from the bare branches and can also go down
+proc strip_delays {pin pattern} {
+  set count 0
+  while {1} {
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {![string match $pattern $driver]} {
+      return $count
+    }
+    take_back $pin
+    incr count
+  }
+}
+
+set regions [lsort [dict keys $region_pins]]
+foreach pin $partition_pins {
+  puts [format "clock_top_eco: %s %d delay buffers of the tree stage taken out" \
+    [get_name [$pin instance]] [strip_delays $pin partition_clock_delay_*]]
+}
+foreach region $regions {
+  puts [format "clock_top_eco: %s register region %d delay buffers of the tree stage taken out" \
+    $region [strip_delays [get_pins region_clock_root_$region/A] region_clock_delay_*]]
+}
+set totals [lmap pin $partition_pins {partition_total $pin}]
+set means [lmap region $regions {region_mean $region}]
+set target [tcl::mathfunc::max {*}$totals {*}$means]
+puts [format "clock_top_eco: partition totals %s, register regions %s %s, target %.1f ps" \
+  [lmap total $totals {format %.1f $total}] $regions [lmap mean $means {format %.1f $mean}] $target]
 
 foreach pin $partition_pins {
   set name [get_name [$pin instance]]
