@@ -218,11 +218,11 @@ MODES   := func shift
 define level_measure
 $(1)-measure: $(BUILD)/$(1)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(1)
-	for corner in $(CORNERS); do for mode in $(MODES); do \
+	status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
 	  LEVEL=$(1) CORNER=$$$$corner MODE=$$$$mode REPORT_DIR=$(BUILD)/$(1)/clock_report \
 	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/$(1)/clock_report_$$$${corner}_$$$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/clock_report_$$$${corner}_$$$$mode.log; exit 1; }; \
-	done; done
+	    || { tail -20 $(BUILD)/$(1)/clock_report_$$$${corner}_$$$$mode.log; status=1; }; \
+	done; done; exit $$$$status
 	LEVEL=$(1) STAGE=start DB=$(BUILD)/$(1)/2_floorplan.odb REPORT_DIR=$(BUILD)/$(1)/layout_report_start \
 	  $(OPENROAD) scripts/layout_report.tcl > $(BUILD)/$(1)/layout_report_start.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/layout_report_start.log; exit 1; }
@@ -232,11 +232,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_measure,$(level))))
 
 flat-sta: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
-	for corner in slow fast; do for mode in $(MODES); do \
+	status=0; for corner in slow fast; do for mode in $(MODES); do \
 	  CORNER=$$corner MODE=$$mode REPORT_DIR=$(BUILD)/flat_sta/$${corner}_$$mode \
 	    taskset -c $(CPUS) sta -exit -no_init -threads $(THREADS) scripts/flat_sta.tcl \
-	    > $(BUILD)/flat_sta_$${corner}_$$mode.log 2>&1 || { tail -20 $(BUILD)/flat_sta_$${corner}_$$mode.log; exit 1; }; \
-	done; done
+	    > $(BUILD)/flat_sta_$${corner}_$$mode.log 2>&1 || { tail -20 $(BUILD)/flat_sta_$${corner}_$$mode.log; status=1; }; \
+	done; done; exit $$status
 
 # Each own measurement fails on its planted bad input
 measure-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
