@@ -173,7 +173,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/final.tcl,$(BUILD)/$(1)/6_final.log)
 
 $(BUILD)/$(1)/gds.stamp: FORCE | $(BUILD)/$(1)/final.odb $(gds_$(1))
-	@$(STAMP) $$@ $(SCRIPTS)/gds.sh $(BUILD)/$(1)/6_final.def $(gds_$(1))
+	@$(STAMP) $$@ $(SCRIPTS)/gds.sh $(SCRIPTS)/stream.py $(BUILD)/$(1)/6_final.def $(gds_$(1))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	$(call run,LEVEL=$(1) bash $(SCRIPTS)/gds.sh,$(BUILD)/$(1)/6_gds.log)

@@ -33,13 +33,11 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --reference-dir "$build"
 
 # The SRAM models have no layout of their own
-export GDS_ALLOW_EMPTY='fake.*'
 klayout -zz \
   -rd design_name="$level" \
   -rd in_def="$build/6_final.def" \
   -rd in_files="$gds" \
-  -rd seal_file="" \
   -rd out_file="$build/final.gds" \
   -rd tech_file="$build/klayout.lyt" \
-  -rd layer_map="" \
-  -r "$FLOW_HOME/util/def2stream.py"
+  -rd allow_empty='fake.*' \
+  -r flow/scripts/stream.py
