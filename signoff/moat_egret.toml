@@ -66,8 +66,28 @@ from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset pins bypass their synchronizers, and the tester drives them in step with the scan clock"
 
-# Constant ports
+[[crossing]]
+scheme = "synchroniser"
+from   = ["host_ready", "u_host.acknowledge", "u_host.alive", "u_host.engaged", "u_host.holding_full", "u_host.request"]
+reason = "the table-write handshake's request and acknowledge, and the core's status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.request_commit", "u_host.request_write_point", "u_host.request_register", "u_host.stage_data", "u_host.stage_table"]
+reason = "held in the fabric domain from the request until the acknowledge; the core takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.refused", "u_host.read_hold"]
+reason = "held in the core domain until the request falls; the fabric side takes them when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held at 0 in operation and at 1 through a whole test, so it never changes within a mode"
+
+# Unread ports
 [[allow]]
-what   = "constant_output"
-names  = ["desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]"]
-reason = "the descriptor's 16-bit match count never exceeds 2,048, so its top four bits are 0"
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "only word transfers are taken, a transfer is told by HTRANS[1] alone, and bursts, protection and locks are ignored, as the interface specification states"
