@@ -16,8 +16,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -28,14 +28,18 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {match_slic
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# FIFO register files: M5 straps over their M4 rails, and M6 straps
-# across them, since M5 and M7 run the same way and meet only by chance
+# FIFO register files: M5 straps over their M4 rails, M6 straps across
+# them, since M5 and M7 run the same way and meet only by chance, and M7
+# straps of their own, since the register file is narrower than the core
+# M7 pitch. Each draws 1.5 mW from 8.36 um rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7  -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
