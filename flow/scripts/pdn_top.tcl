@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top cells: M1 and M2 rails, joined straight to M7 straps, which cross
 # everything and meet the partitions' M6 straps. M8 and M9 carry power.
 # The top has no M5 straps, since the partitions block M5 across most of
-# the core. The via pitches keep V6 and V8 cuts at the deck's spacing.
+# the core. The via pitches keep V6 and V8 cuts at the deck's spacing
+# (the M2 to M7 stacks without one broke V6.S.1-2-3 26,274 times).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +20,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
