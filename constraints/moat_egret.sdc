@@ -80,13 +80,14 @@ set_load 10.0 [get_ports {desc_valid desc_data[*]}]
 # core_clk and fabric_clk are asynchronous. Every crossing goes through a
 # two-flop synchronizer or is held stable by the four-phase handshake, so
 # each is bounded to one core period for the handshake's latency and has
-# no hold check. The same holds in shift: every chain keeps to one clock,
-# and with scan_en at 1 no register samples the data between the domains.
-# There the bound is the shift period, since scan_en and test_mode, timed
-# against core_clk, reach the fabric domain's registers and scan output.
-set crossing_bound [expr {$mode eq "shift" ? $core_period : 941.0}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# no hold check. In shift both clocks come from the tester's one scan clock,
+# so paths between them keep their setup check at the shift period, and
+# hold is not checked: every chain keeps to one clock, and with scan_en at 1
+# no register samples data from the other domain.
+if {$mode eq "func"} {
+  set_max_delay 941.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  set_max_delay 941.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
