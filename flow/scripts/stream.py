@@ -22,6 +22,19 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 
+# The DEF's vias keep their geometry: a partition's layout may define a via
+# of the same name with another enclosure (pdngen's VIA45_1_2_58_58 has a
+# wider M4 cut enclosure at the top than in the slice), so a clash renames
+# the design's own
+names = set()
+for path in in_files.split():  # noqa: F821
+    other = pya.Layout()
+    other.read(path)
+    names.update(cell.name for cell in other.each_cell())
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_") and cell.name in names:
+        cell.name = f"{design_name}_{cell.name}"  # noqa: F821
+
 # A partition's layout holds its own copy of every standard cell it uses.
 # Read with the default conflict mode, each copy added its shapes to the
 # cell of the same name (three times over at the top), so a cell read again
