@@ -184,6 +184,55 @@ proc split_tie_nets {limit} {
   puts "eco: $made tie cells added to split tie nets over $limit loads"
 }
 
+# Output ports tied to one constant share the tie net that synthesis made,
+# so the partition's layout joins them, and at the top the ports' nets were
+# shorted through it (delivery's desc_data[47:44]). Each port but the one
+# that names the net gets a tie cell and a net of its own.
+proc split_tied_ports {} {
+  set block [ord::get_db_block]
+  set made 0
+  foreach net [$block getNets] {
+    set ports [$net getBTerms]
+    if {[$net isSpecial] || [llength $ports] < 2} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[string match "TIE*" [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set out_name [[$driver getMTerm] getName]
+    foreach port $ports {
+      if {[$port getName] eq [$net getName]} {
+        continue
+      }
+      set tie [odb::dbInst_create $block $master "[$port getName]_tie"]
+      set tie_net [odb::dbNet_create $block [$port getName]]
+      if {$tie_net eq "NULL"} {
+        set tie_net [odb::dbNet_create $block "[$port getName]_tie"]
+      }
+      [$tie findITerm $out_name] connect $tie_net
+      $port disconnect
+      $port connect $tie_net
+      set box [[lindex [$port getBPins] 0] getBBox]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+      incr made
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  puts "eco: $made tie cells added for output ports that shared a tie net"
+}
+
 # Repairs of one round: slew, setup with the test pins held (sign-off
 # times func that way; reading the SDC again would set the output loads
 # after the parasitics), then hold at every corner with the test pins free.
@@ -241,6 +290,7 @@ global_route -start_incremental
 set before [snapshot]
 
 split_tie_nets 24
+split_tied_ports
 if {$kind eq "top"} {
   source flow/scripts/clock_top_eco.tcl
 }
