@@ -43,7 +43,7 @@ The findings, their fixes and their coverage are listed below.
      - A reset of one domain during a commit writes a cleared or half-old entry, or returns mixed read data with OKAY.
      - high
      - Staging and read-hold registers have no reset. A request seen by the core completes with its data. Each side waits for the other's handshake to be idle after its reset.
-     - tb ``test=resets +seed=1`` (commit crossing), tb ``test=resets +seed=2 +crossing=read``
+     - tb ``test=resets +seed=1`` (commit crossing), tb ``test=resets +seed=2 +crossing=read``; sign-off ``crossings`` of the top's final netlist (run 13), which holds the handshake's synchronizers and the qualified data to their structure
    * - R4
      - ``evt_ready`` stays high on the edge where a raw reset clears the FIFO, so a beat is counted and lost.
      - medium

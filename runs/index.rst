@@ -49,6 +49,15 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 10     match_slice  ECO           -293.8    -37,095    +21.7     \          0         3      final report, SS            second_pass.rst
 11     moat_egret   global route  \         \          \         39,564     \         3      logic in channels, stopped  second_pass.rst
 11     moat_egret   detailed rte  0.0       0          -26.2     0          0         3      channels blocked (soft)     second_pass.rst
+11     moat_egret   ECO           -7.1      -7.1       +23.2     \          213       3      final report SS, 526c79d    third_pass.rst
+12     moat_egret   global route  0.0       0          +4.4      0          \         3      register regions            third_pass.rst
+12     moat_egret   detailed rte  \         \          \         \          0         3      before the ECO              third_pass.rst
+12     moat_egret   ECO           -167.5    -4,726     +9.9      \          170       3      final report SS             third_pass.rst
+12     moat_egret   sign-off      -167.5    -4,726     -0.8      \          \         3      SIGNOFF FAIL                third_pass.rst
+13     moat_egret   ECO           -152.1    -2,697     +10.8     \          185       3      balance on mean views       third_pass.rst
+13     moat_egret   sign-off      -152.1    -2,697     -11.0     \          \         3      SIGNOFF FAIL                third_pass.rst
+12     delivery     sign-off      +31.7     0          +4.4      \          0         3      run 10, SIGNOFF PASS        third_pass.rst
+12     match_slice  sign-off      -279.1    \          -4.5      \          0         3      run 10, SIGNOFF OPEN        third_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are
