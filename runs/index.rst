@@ -58,6 +58,7 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 13     moat_egret   sign-off      -152.1    -2,697     -11.0     \          \         3      SIGNOFF FAIL                third_pass.rst
 12     delivery     sign-off      +31.7     0          +4.4      \          0         3      run 10, SIGNOFF PASS        third_pass.rst
 12     match_slice  sign-off      -279.1    \          -4.5      \          0         3      run 10, SIGNOFF OPEN        third_pass.rst
+14     match_slice  global route  -0.6      -0.6       +4.3      30         \         3      next build, placement RC    third_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -359,11 +359,33 @@ top. The next build's ECO gives each tied port its own tie cell.
 ``levels`` failed since run 13 ran where no sign-off run of the partitions
 was kept, and the slice has not passed one.
 
-9 Not run
-=========
+With the pending rows of ``signoff/pending`` written, run 13's layout was
+checked in the main working tree (``signoff run --only
+slack,electrical,clocks,ir,lvs,levels``). Each read OPEN, and ``levels`` now
+passes for delivery::
+
+    OPEN  electrical   7 of 13 items passed, 68 s
+    OPEN  slack        33 of 36 items passed, 71 s
+    OPEN  clocks       13 of 16 items passed, 222 s
+    OPEN  lvs          6 of 7 items passed, 449 s
+    OPEN  ir           0 of 2 items passed, 727 s
+    OPEN  levels       1 of 2 items passed, 0 s
+
+9 Slice, next build (run 14, started)
+=====================================
+
+The slice's next build (commit 5426b82, with the tree of section 3 and the
+grid of section 2) was started by ``make match_slice-grt`` after these
+records and reached global routing: setup -0.1 ps and hold +6.0 ps after the
+tree stage's repair, and after global routing 30 overflowing edges (run 10:
+31), setup -0.6 ps and hold +4.3 ps on placement estimates at SS. It has not
+been routed further.
+
+10 Not run
+==========
 
 - ``make -k signoff`` from a clean checkout.
 - The next build's changes (sections 2, 3 and 5, and the tied ports) through
-  routing and sign-off.
-- A sign-off run of run 13 with the pending rows written after it, so the
-  rows have not been seen to match its items.
+  detailed routing and sign-off.
+- A whole sign-off run of run 13 with its pending rows, and ``drc`` on the
+  GDS streamed by commit cb1e495.
