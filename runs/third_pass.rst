@@ -35,7 +35,9 @@ the top (they need partition clock pins), and the one to ``eco.tcl`` only
 writes a database, so the partitions' ``cts`` and ``eco`` stamps were
 rewritten by hand (``make build/LEVEL/cts.stamp``, then ``touch`` of the
 stage's database) rather than routing both partitions again for no change
-of content.
+of content. The same was done for their ``gds`` stamps when
+``flow/scripts/stream.py`` replaced the platform's merge, after a trial
+stream of each partition gave the same cells and shapes.
 
 2 Slice power grid trial
 ========================
