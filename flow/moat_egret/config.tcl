@@ -29,6 +29,11 @@ set sync_first_stage  *first_stage*
 set utilization 0.50
 set kind        top
 set channel     12.0
+# Register bus relay registers by end, held beside their neighbours through
+# global placement (floorplan_top.tcl)
+set relay_ends [dict create \
+  host     {host_cfg_* u_cfg_relay.host_end_*} \
+  delivery {delivery_cfg_* u_cfg_relay.delivery_end_*}]
 
 # Outputs tied to a constant
 # The descriptor's match count field is 16 bits wide, but an event can

@@ -239,3 +239,35 @@ foreach repeater $repeaters {
 }
 global_connect
 puts "broadcast: [llength $broadcast] nets, [llength $repeaters] repeaters at [expr {$repeater_spacing / double($dbu)}] um"
+
+# ----------------------------------------------------------------------------
+# Relay ends, port buffers and long wires
+# ----------------------------------------------------------------------------
+
+# The register bus relay's ends, held beside their neighbours through
+# global placement (floorplan_top.tcl), are legalized and repaired with
+# the rest.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern [concat {*}[dict values $relay_ends]] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr released
+      break
+    }
+  }
+}
+puts "broadcast: $released relay registers released for legalization"
+
+# Port buffers here, where the repair below sees their nets on placement
+# estimates. Added in the ECO (run 15), the net from the old driver to the
+# new buffer kept no parasitics there, and a 470 um scan-out wire went
+# unbuffered to 1,418 ps of slew. Wires over 150 um get repeaters: the
+# placement estimates passed that one at 74 fF, which its routed wires
+# turned into over four times the 320 ps limit.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -max_wire_length 150 -slew_margin 20

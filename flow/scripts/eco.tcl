@@ -51,7 +51,7 @@ set test_pins [get_ports {scan_en test_mode}]
 set hold_margin 8.0
 
 set route_args [list \
-  -droute_end_iter 64 \
+  -droute_end_iter 24 \
   -or_seed 1 \
   -verbose 1]
 
@@ -228,11 +228,13 @@ proc split_tied_ports {} {
 # times func that way; reading the SDC again would set the output loads
 # after the parasitics), then hold at every corner with the test pins free.
 # Buffer removal stops on nets with detailed wires only, so it is skipped.
+# The setup margin was 5 ps until run 15, whose slice sign-off read one
+# scan input 1.0 ps short.
 proc repair_round {round before} {
   global test_pins hold_margin
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
-  repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 10.0 -repair_tns 100 -skip_buffer_removal
   unset_case_analysis $test_pins
   # The slice asked for over 5,700 hold buffers on its first routed
   # tree; the cap keeps a congested level routable, and sign-off reports
@@ -294,37 +296,88 @@ proc report_round {label} {
 # Detailed route of what lost its wires. The router can stop on a pin
 # without an access point (DRT-1231) whose net the repair never touched.
 # That pin's cell then has every net taken off its wires, and the route
-# starts again, up to a limit.
+# starts again, up to a limit. A route that ends with violations has the
+# signal nets named in them taken off their wires and routed again, up to
+# three times: the top's first round (run 15) kept the same 87 violations,
+# most of them M3 shorts to the grid's via stacks, through its last 20 of
+# 64 iterations.
+proc drc_report {file} {
+  if {![file exists $file]} {
+    error "eco: no route violation report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all {violation type:} $text]
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} {
+      dict set names $name 1
+    }
+  }
+  return [list $count [dict keys $names]]
+}
+
 proc route_again {round} {
   global route_args level
   set block [ord::get_db_block]
   set log build/$level/5_route_report/route_eco$round.log
-  set args [concat $route_args [list -output_drc build/$level/5_route_report/route_drc_eco$round.rpt]]
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    file delete $log
-    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+  set drc build/$level/5_route_report/route_drc_eco$round.rpt
+  set args [concat $route_args [list -output_drc $drc]]
+  set access_attempts 0
+  set violation_passes 0
+  while {1} {
+    file delete $log $drc
+    if {[catch {tee -file $log [list detailed_route {*}$args]} message]} {
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+      if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name term_name]} {
+        error "eco: round $round detailed route stopped: $message"
+      }
+      incr access_attempts
+      if {$access_attempts > 10} {
+        error "eco: round $round: pins without access point after 10 attempts"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: round $round: no instance $inst_name behind DRT-1231"
+      }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      puts "eco: round $round attempt $access_attempts: $inst_name/$term_name had no access point, [destroy_wires $nets] of its nets routed again"
+      continue
+    }
+    lassign [drc_report $drc] count names
+    if {$count == 0} {
+      puts "eco: round $round routed without violations"
       return
     }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name term_name]} {
-      error "eco: round $round detailed route stopped: $message"
+    if {$violation_passes >= 3} {
+      puts "eco: round $round: $count route violations left after $violation_passes passes"
+      return
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: round $round: no instance $inst_name behind DRT-1231"
-    }
+    incr violation_passes
     set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: round $round: no net $name in the route violations"
+      }
+      if {![$net isSpecial]} {
         lappend nets $net
       }
     }
-    puts "eco: round $round attempt $attempt: $inst_name/$term_name had no access point, [destroy_wires $nets] of its nets routed again"
+    puts "eco: round $round pass $violation_passes: $count route violations, [destroy_wires $nets] of their [llength $names] nets routed again"
   }
-  error "eco: round $round: pins without access point after 10 attempts"
 }
 
 # ----------------------------------------------------------------------------
@@ -350,7 +403,10 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-buffer_ports -inputs -outputs
+# The top's ports were buffered on its placement (broadcast_top.tcl)
+if {$kind ne "top"} {
+  buffer_ports -inputs -outputs
+}
 repair_round 1 $before
 
 set nets [dict values [changed_nets $before]]

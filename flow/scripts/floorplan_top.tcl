@@ -166,6 +166,92 @@ foreach x [list $west_x $east_x] {
 }
 soft_blockage [expr {$west_x + $slice_width}] $south_y $east_x [expr {$north_y + $slice_height}]
 soft_blockage [expr {$east_x + $slice_width}] $south_y $delivery_x [expr {$north_y + $slice_height}]
+# The port strip east of delivery is for the descriptor ports' buffers
+# only. Left open, it took the register bus relay's request registers
+# (delivery_cfg_wdata, run 15), whose clock and scan-enable nets then ran
+# round delivery from the west: 510 ps of clock-pin slew and 821 ps on the
+# scan enables.
+soft_blockage [expr {$delivery_x + $delivery_width}] $core_bottom \
+  [expr {$margin_x + $core_width}] $core_top
+
+# ----------------------------------------------------------------------------
+# Register bus relay
+# ----------------------------------------------------------------------------
+
+# The relay has a host end and a delivery end, a cycle between them each
+# way. Left to the placer, the host end's answer registers stood midway
+# (host_cfg_rdata at x = 246 um, run 15), the host's read multiplexer went
+# with them, and the path from the host's request to its read-hold register
+# crossed the north rail twice: -85.4 ps at SS after the ECO's first round.
+# Each end is held in rows beside its neighbour through global placement,
+# and released for legalization and repair (broadcast_top.tcl). The host
+# end goes where the host bridge settled in run 15 (its cells' centroid at
+# 58.3, 132.0 um: 14 um west and 15 um north of the north-west slice's
+# south-west corner); the delivery end goes into the channel west of
+# delivery, level with delivery's register bus pins.
+proc relay_registers {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match {*DFF*} $name]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return [lsort -command $::by_name $found]
+}
+
+# Rows of held cells from (x_lo, y_low) upwards, each row filled to x_hi
+proc hold_in_rows {insts x_lo x_hi y_low} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set site_width [expr {[$site getWidth] / double($::dbu)}]
+  set row_height [expr {[$site getHeight] / double($::dbu)}]
+  set x_lo [expr {ceil($x_lo / $site_width) * $site_width}]
+  set y [expr {$::core_bottom + ceil(($y_low - $::core_bottom) / $row_height) * $row_height}]
+  set x $x_lo
+  foreach inst $insts {
+    set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+    if {$x + $width > $x_hi} {
+      set x $x_lo
+      set y [expr {$y + $row_height}]
+    }
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+  return [expr {$y + $row_height}]
+}
+
+set relay_host     [relay_registers [dict get $relay_ends host]]
+set relay_delivery [relay_registers [dict get $relay_ends delivery]]
+if {![llength $relay_host] || ![llength $relay_delivery]} {
+  error "floorplan: relay registers not found ([llength $relay_host] host end, [llength $relay_delivery] delivery end)"
+}
+set host_x_hi [expr {$west_x - $macro_halo}]
+set host_top  [hold_in_rows $relay_host [expr {$host_x_hi - 14.0}] $host_x_hi [expr {$north_y + 13.0}]]
+
+set pin_sum 0.0
+set pin_count 0
+foreach iterm [$delivery getITerms] {
+  if {[string match cfg_* [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    set pin_sum [expr {$pin_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr pin_count
+  }
+}
+if {$pin_count == 0} {
+  error "floorplan: delivery has no cfg_* pins"
+}
+set delivery_x_lo [expr {$east_x + $slice_width + $macro_halo}]
+set delivery_top  [hold_in_rows $relay_delivery $delivery_x_lo [expr {$delivery_x - $macro_halo}] \
+  [expr {$pin_sum / $pin_count - 2.0}]]
+puts [format "floorplan: relay host end %d registers below y = %.2f um, delivery end %d below y = %.2f um" \
+  [llength $relay_host] $host_top [llength $relay_delivery] $delivery_top]
 
 # ----------------------------------------------------------------------------
 # Pins
