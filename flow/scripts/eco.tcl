@@ -49,6 +49,9 @@ set test_pins [get_ports {scan_en test_mode}]
 # Hold margin over the SDC's uncertainty. Flat timing reads hold inside a
 # partition a few picoseconds worse than the partition alone.
 set hold_margin 8.0
+# Setup margin of the repairs. It was 5 ps until run 15, whose slice
+# sign-off read one scan input 1.0 ps short.
+set setup_margin 10.0
 
 set route_args [list \
   -droute_end_iter 24 \
@@ -228,13 +231,11 @@ proc split_tied_ports {} {
 # times func that way; reading the SDC again would set the output loads
 # after the parasitics), then hold at every corner with the test pins free.
 # Buffer removal stops on nets with detailed wires only, so it is skipped.
-# The setup margin was 5 ps until run 15, whose slice sign-off read one
-# scan input 1.0 ps short.
 proc repair_round {round before} {
-  global test_pins hold_margin
+  global test_pins hold_margin setup_margin
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
-  repair_timing -setup -setup_margin 10.0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   unset_case_analysis $test_pins
   # The slice asked for over 5,700 hold buffers on its first routed
   # tree; the cap keeps a congested level routable, and sign-off reports
@@ -255,13 +256,35 @@ proc repair_round {round before} {
       lappend short $pin
     }
   }
+  # Each gets the smallest delay cell, grown a size at a time while hold
+  # is short and setup keeps the margin. A fixed HB4xp67 cost a scan input
+  # behind a slow input buffer 155 ps at SS, and its setup ended 1.0 ps
+  # short at sign-off (run 15).
+  set ladder [lmap size {1 2 3 4} {lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_L] 0}]
   set mended 0
+  set sizes {0 0 0 0}
+  set still_short 0
   foreach pin $short {
-    insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0] -load_pins $pin \
-      -buffer_name hold_mend_${round}_$mended -net_name hold_mend_${round}_${mended}_net
+    set name hold_mend_${round}_$mended
+    insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -buffer_name $name -net_name ${name}_net
+    # The buffer's name gets a number appended: find it as the pin's driver
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set size 0
+    while {[get_property $pin slack_min] < $hold_margin && $size < 3} {
+      replace_cell $cell [lindex $ladder [expr {$size + 1}]]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        replace_cell $cell [lindex $ladder $size]
+        break
+      }
+      incr size
+    }
+    lset sizes $size [expr {[lindex $sizes $size] + 1}]
+    if {[get_property $pin slack_min] < 0.0} {
+      incr still_short
+    }
     incr mended
   }
-  puts "eco: round $round mended $mended hold endpoints with a delay cell"
+  puts "eco: round $round mended $mended hold endpoints with a delay cell (HB1 to HB4: $sizes), $still_short still short"
 
   # Only new and resized cells move. A routed neighbour that the legalizer
   # shifts keeps its wires but can lose its pins' access points.
