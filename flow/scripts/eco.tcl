@@ -54,7 +54,7 @@ set hold_margin 8.0
 set setup_margin 10.0
 
 set route_args [list \
-  -droute_end_iter 24 \
+  -droute_end_iter 64 \
   -or_seed 1 \
   -verbose 1]
 
@@ -323,7 +323,11 @@ proc report_round {label} {
 # signal nets named in them taken off their wires and routed again, up to
 # three times: the top's first round (run 15) kept the same 87 violations,
 # most of them M3 shorts to the grid's via stacks, through its last 20 of
-# 64 iterations.
+# 64 iterations. The router's limit stays at 64 iterations: at 24 it ran
+# only its optimization iterations, and the slice's and the top's first
+# rounds of run 16 stood at 132 and 1,740 violations from the fourth to the
+# last, where at 64 the router turns to its guide and stubborn-tile
+# iterations once the count stalls. Each pass keeps its violation report.
 proc drc_report {file} {
   if {![file exists $file]} {
     error "eco: no route violation report $file"
@@ -386,6 +390,7 @@ proc route_again {round} {
       return
     }
     incr violation_passes
+    file copy -force $drc $drc.pass$violation_passes
     set nets {}
     foreach name $names {
       set net [$block findNet $name]
