@@ -110,7 +110,12 @@ proc destroy_wires {nets} {
 
 # Tie nets with many loads, such as the spare gates' inputs, get one tie
 # cell for each group of nearby loads, so that no constant net spans a
-# logic column (935 ps of slew on a net of 461 pins).
+# logic column (935 ps of slew on a net of 461 pins). A macro's pins stay
+# on the first tie cell's net: split among groups, the SRAM's neighbouring
+# pins took vias of different nets side by side, and the slice's first ECO
+# round of run 16 ended with V3 to V5 cut-spacing violations along the
+# predicate SRAM's pin edge that no router iteration cleared. The split
+# net loses its wires, whose branches still reached the pins it gave up.
 proc split_tie_nets {limit} {
   set block [ord::get_db_block]
   set made 0
@@ -125,7 +130,7 @@ proc split_tie_nets {limit} {
       set master [[$iterm getInst] getMaster]
       if {[string match "TIE*" [$master getName]] && [$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
         lassign [$iterm getAvgXY] ok x y
         lappend loads [list $iterm $x $y]
       }
@@ -166,6 +171,9 @@ proc split_tie_nets {limit} {
         lappend kept_ties $tie
       }
       incr made
+    }
+    if {$group > 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   # Supplies first: global_connect skips cells marked dont_touch

@@ -404,6 +404,11 @@ dict for {key parts} $compares {
   set matches {}
   for {set bit 0} {$bit < 32} {incr bit} {
     set field       [dict get $field_nets "$key $bit"]
+    # The field bit's frozen net gets one load beside its driver, a buffer
+    # that drives the change. Tapped directly by a gate tens of microns
+    # away, one such net reached 89 fF and cost 756 ps (run 10's slice).
+    set field_copy  [new_net "${prefix}_field_$bit"]
+    add_gate BUFx2_ASAP7_75t_L [list A $field] $field_copy [near_of $field]
     set upper_n     [net_of [dict get $parts upper $bit]]
     set lower_n     [net_of [dict get $parts lower $bit]]
     set upper       [new_net "${prefix}_upper_$bit"]
@@ -411,7 +416,7 @@ dict for {key parts} $compares {
     set match       [new_net "${prefix}_match_$bit"]
     set near [mean_location [list [near_of $field] [near_of $upper_n] [near_of $lower_n]]]
     add_gate INVx1_ASAP7_75t_L  [list A $upper_n] $upper $near
-    add_gate AND2x2_ASAP7_75t_L [list A $field B $upper] $masked $near
+    add_gate AND2x2_ASAP7_75t_L [list A $field_copy B $upper] $masked $near
     add_gate XOR2x1_ASAP7_75t_L [list A $masked B $lower_n] $match $near
     lappend matches $match
     lappend touched_nets $field $upper_n $lower_n
@@ -566,6 +571,89 @@ if {[catch {detailed_route {*}$route_args} message]} {
     }
   }
   puts "eco_masked: $destroyed signal nets routed again from their guides"
+  detailed_route {*}$route_args
+}
+
+# ----------------------------------------------------------------------------
+# Repair round on the change's own extraction
+# ----------------------------------------------------------------------------
+
+# The change is timed on its routed wires. Repair may size the change's
+# gates only: every other start cell is kept from it (dont_touch), so that
+# none moves or changes, and no net is buffered, since a buffer before a
+# kept load (RSZ-3006) or a move on a kept net (ODB-0372) stops the tool.
+# Without this round the change on run 10's slice missed setup by
+# 1010.8 ps at SS.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/eco_masked_route.spef
+read_spef build/$level/eco_masked_route.spef
+puts "eco_masked: routed, before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+set change [dict create]
+foreach inst [concat $new_gates $used_spares] {
+  dict set change [$inst getName] 1
+}
+set kept {}
+foreach inst [$block getInsts] {
+  if {![dict exists $change [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+puts "eco_masked: repair kept from [llength $kept] start cells"
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_timing -setup -setup_margin 10.0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
+# Nets of every cell that repair added or changed; the start cells stay
+# locked while those are legalized
+set repaired [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set repaired [$net getName] $net
+    }
+  }
+}
+detailed_placement -max_displacement {40 20}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set destroyed 0
+dict for {name net} $repaired {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_masked: repair changed the cells of [dict size $repaired] nets, $destroyed of them taken off their wires"
+global_route -end_incremental
+if {[dict size $repaired]} {
   detailed_route {*}$route_args
 }
 
