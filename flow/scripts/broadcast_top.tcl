@@ -234,10 +234,13 @@ foreach driver $broadcast {
   }
   incr bit
 }
+# Supplies first: global_connect skips cells marked dont_touch, which left
+# every repeater's VDD and VSS open from placement to the ECO (4,766 pins at
+# the tree stage of run 16)
+global_connect
 foreach repeater $repeaters {
   $repeater setDoNotTouch 1
 }
-global_connect
 puts "broadcast: [llength $broadcast] nets, [llength $repeaters] repeaters at [expr {$repeater_spacing / double($dbu)}] um"
 
 # ----------------------------------------------------------------------------
