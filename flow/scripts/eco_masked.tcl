@@ -189,6 +189,19 @@ proc add_gate {master_name inputs output near} {
   return $inst
 }
 
+# Takes the nets of a name-to-net dict off their wires; returns how many had one
+proc destroy_wires {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 proc new_net {name} {
   global block
   return [odb::dbNet_create $block $name]
@@ -545,14 +558,7 @@ foreach inst [concat $new_gates $used_spares] {
 foreach net $touched_nets {
   dict set rerouted [$net getName] $net
 }
-set destroyed 0
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [destroy_wires $rerouted]
 puts "eco_masked: [dict size $rerouted] nets of the change, $destroyed of them taken off their wires"
 global_route -end_incremental
 write_db build/$level/eco_masked_placed.odb
@@ -643,14 +649,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set destroyed 0
-dict for {name net} $repaired {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [destroy_wires $repaired]
 puts "eco_masked: repair changed the cells of [dict size $repaired] nets, $destroyed of them taken off their wires"
 global_route -end_incremental
 if {[dict size $repaired]} {
