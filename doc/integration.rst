@@ -15,16 +15,20 @@ north edge, and clocks, resets and test pins are on the south edge. The ports
 and registers are specified in doc/interface.rst.
 
 Delivery is signed off, the slice is open and the top fails, so the macro is
-not signed off. The views below come from the best routed databases so far,
-and every figure names the run that made it.
+not signed off. Every figure names the run that made it; the levels' last
+sign-off runs are listed below.
 
 ===  ===========  =================================================================
 Run  Level        Layout
 ===  ===========  =================================================================
-10   match_slice  flow of commit 866bd9a, signed off again as run 12 (SIGNOFF OPEN)
-10   delivery     flow of commit 866bd9a, signed off again as run 12 (SIGNOFF PASS)
+15   match_slice  flow of commit ab52b61 (SIGNOFF OPEN, one setup miss of 1.0 ps)
+16   delivery     flow of commit ab52b61, ECO of commit e0a242b (SIGNOFF PASS)
 13   moat_egret   laid out by commit 7a889eb, ECO of commit ebe9934 (SIGNOFF FAIL)
 ===  ===========  =================================================================
+
+The pin positions and the hand-off views described below were written from
+run 10's partitions (commit 4fb1a76) and have not been written again from
+runs 15 and 16; the figures of sections 2 to 4 name their runs.
 
 1 Pins
 ======
@@ -104,17 +108,18 @@ Flat insertion, ``core_clk`` pin to any sink  595    526.0  \      365.4  run 13
 Flat skew                                     100    144.1  \      122.0  run 13, ``scripts/flat_sta.tcl``
 Top's own registers, insertion                595    526.0  405.7  339.9  run 13, ``scripts/clock_report.tcl``
 Top's own registers, skew                     100    115.8  103.1  96.4   run 13, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    351.9  284.9  251.1  run 10, ``make match_slice-measure``
-Slice skew                                    80     105.0  94.9   89.7   run 10, ``make match_slice-measure``
+Slice insertion from its clock pin            350    247.7  188.3  158.1  run 15, ``make match_slice-measure``
+Slice skew                                    80     46.9   36.4   30.5   run 15, ``make match_slice-measure``
 Slice mean arrival                            \      289.1  \      \      run 10, ``make match_slice-views``, 4fb1a76
-Delivery insertion from its clock pin         350    238.5  187.8  163.8  run 10, ``make delivery-measure``
-Delivery skew                                 80     32.1   27.3   25.7   run 10, ``make delivery-measure``
+Delivery insertion from its clock pin         350    226.9  178.1  154.8  run 16, ``make delivery-measure``
+Delivery skew                                 80     32.5   28.0   26.2   run 16, ``make delivery-measure``
 Delivery mean arrival                         \      225.2  \      \      run 10, ``make delivery-views``, 4fb1a76
 ============================================  =====  =====  =====  =====  ===============================================
 
-All values are in ps. Flat insertion meets its limit, and flat skew does not,
-led by the slices' own trees. The slice misses its insertion limit at SS by
-1.9 ps and its skew limit at every corner.
+All values are in ps. Flat insertion meets its limit, and flat skew does not
+(run 13, on run 10's slices, whose trees missed the partition limits). The
+slice's tree of run 15 and delivery's of run 16 meet their partition limits
+at every corner; flat timing has not been run on them.
 
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, so they hold when the neighbours' port registers are
@@ -196,16 +201,17 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path, SS, func            setup -279.1 ps on the input ports' paths  run 10, sign-off run 12
-Slice, every path, FF                  hold -4.5 ps on two scan inputs            run 10, sign-off run 12
-Delivery, every path and corner        setup +31.7 ps (SS), hold +4.4 ps (FF)     run 10, sign-off run 12
+Slice, every path, SS, func            setup -1.0 ps on one scan input            run 15, sign-off
+Slice, every path, hold                hold +7.3 ps (worst corner)                run 15, sign-off
+Delivery, every path and corner        setup +21.6 ps (SS), hold +2.9 ps          run 16, sign-off
 Flat, four slice placements, SS, func  setup -169.2 ps, inside the slices         run 13, ``scripts/flat_sta.tcl``
 Flat, hold                             -4.0 ps at SS, -13.6 ps at FF              run 13, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
-The slice's input-port paths run through chains of five hold buffers that
-two rounds of repair and routing spread apart. They take 435 ps of the 281 ps
-inside share, and the fix belongs to the slice's next build. The flat miss
+The slice's one miss of run 15 is the path from ``scan_in[3]`` to the scan
+input of ``forward_word[30]``, through an HB4xp67 that the ECO put there for
+hold; the ECO now sizes each such cell to its pin. Run 10's input-port paths,
+through chains of five hold buffers, missed by 279.1 ps. The flat miss
 lies inside the slices, between the hit-queue end flag and the hit-queue rows,
 and is no boundary path.
 
@@ -224,17 +230,17 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.9        1%          2.55% / 2.57%       run 10, sign-off run 12
-delivery     1       14.4        1%          0.72% (worst rail)  run 10, sign-off run 12
+match_slice  4       37.2        1%          0.57% / 0.56%       run 15, sign-off
+delivery     1       14.3        1%          0.67% / 0.62%       run 16, sign-off
 moat_egret   1       33.6        2%          4.33% / 4.59%       run 13, sign-off run 13
 ===========  ======  ==========  ==========  ==================  ===========================
 
 The partitions' timing models carry no power, so the top's figure is its own
-logic and register files. The sum, 203.6 mW, is an estimate only, because
-each level runs its own workload. The slice and the top miss their drop
-shares at their register files. The grids of the next build read 0.76% and
-0.79% for the slice and 0.79% and 1.16% for the top in the project's own
-estimate (``runs/third_pass.rst``), which is not sign-off's.
+logic and register files. The sum, 196.5 mW, is an estimate only, because
+each level runs its own workload and the levels come from different runs.
+The partitions meet their drop shares; the top of run 13 misses its share at
+its register files, and its next build's grid read 0.79% and 1.16% in the
+project's own estimate (``runs/third_pass.rst``), which is not sign-off's.
 
 5 Resets and scan
 =================

@@ -71,6 +71,14 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 15     moat_egret   global route  0.0       0          +8.2      0          \         3      on the early views          fourth_pass.rst
 15     moat_egret   detailed rte  -240.0    -2,335     -40.2     \          0         3      extracted, final views      fourth_pass.rst
 15     moat_egret   ECO           -85.4     -325       -9.7      \          87        3      round 1, stopped in 2       fourth_pass.rst
+16     match_slice  global route  0.0       0          -7.3      0          \         3      placement RC, new RTL       fifth_pass.rst
+16     match_slice  detailed rte  -13.9     -399       -22.8     \          0         3      extracted, before the ECO   fifth_pass.rst
+16     match_slice  ECO           \         \          \         \          132       3      round 1, 24 and 64 iter.    fifth_pass.rst
+16     match_slice  ECO           \         \          \         \          65        3      tie nets fixed, stopped     fifth_pass.rst
+16     delivery     sign-off      +21.6     0          +2.9      \          0         3      2,009.3, SIGNOFF PASS       fifth_pass.rst
+16     moat_egret   global route  0.0       0          +7.7      0          \         3      relay ends held             fifth_pass.rst
+16     moat_egret   detailed rte  +15.6     0          -42.9     \          0         3      extracted, run 15 slice     fifth_pass.rst
+16     moat_egret   ECO           \         \          \         \          1,740     3      trial, round 1, stopped     fifth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

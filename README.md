@@ -24,33 +24,39 @@ are in `doc/images/` too.
 
 ## Status
 
-Run 15 built every level again from its floorplan on the RTL frozen at
-commit 87fe029 (`runs/rtl_freeze.rst`) and the flow of commit ab52b61, whose
-changes `runs/fourth_pass.rst` lists, and took delivery and the slice through
-sign-off. The top's ECO ran on commit 6331e56, which frees the broadcast
-repeaters for its repair. Each level ran by make in one working tree, but not
-as one `make -k signoff` from a clean checkout, so these runs are evidence of
-each change, not of closure. The hit queue change of this commit (section
-"Open items") came after run 15 and has not been laid out.
+Run 16 (`runs/fifth_pass.rst`) built the slice again from synthesis, with
+the hit queue's row enables from registers (`runs/hit_queue_enable.rst`),
+the top from synthesis with the register bus relay's ends held beside the
+host and delivery, and delivery from its ECO, on the flow of commits
+d219887 to e0a242b. Each level ran by make in one working tree, not as one
+`make -k signoff` from a clean checkout, so these runs are evidence of each
+change, not of closure.
 
-- **delivery is signed off**: SIGNOFF PASS in func and shift (run 15),
-  setup +16.7 ps at SS, hold +2.0 ps.
-- **match_slice is not signed off**: SIGNOFF OPEN (run 15), with one miss in
-  `signoff/pending`, setup -1.0 ps at SS on one scan input behind the port
-  `scan_in[3]`. Every other check passes: clocks (insertion 247.7 ps, skew
-  46.9 ps at SS, clock-pin slew 31.4 ps at TT), IR drop 0.57%, DRC and LVS.
-  Run 10's slice missed setup by 279.1 ps on 1,744 endpoints.
-- **moat_egret is not signed off**: run 15 was placed with planned broadcast
-  repeaters and routed with no overflow and no violation. On its extraction
-  with the partitions' final views, before its ECO, setup read -240.0 ps and
-  hold -40.2 ps. Its ECO stopped on a repeater kept from repair (RSZ-3006).
-  Run again with that fixed, its first round added 487 hold buffers (runs 11
-  to 13 took 1,836 to 3,018) and read setup -85.4 ps (TNS -324.8 ps) and hold
-  -9.7 ps on its own extraction, with slew up to 1,418 ps at an output port's
-  buffer; its route left 87 violations. The run was stopped in its second
-  round, so the top has neither an ECO database nor a sign-off run of this
-  pass. Run 13's sign-off
-  (SIGNOFF FAIL, 22 checks pass) is the last of the top.
+- **delivery is signed off**: SIGNOFF PASS in func and shift (run 16),
+  setup +21.6 ps at SS, hold +2.9 ps. Its ECO ran on commits 3c7f8b2,
+  a91ed7f and e0a242b and wrote the same database each time; sign-off ran
+  after the last.
+- **match_slice is not signed off**. Its last sign-off is run 15's (SIGNOFF
+  OPEN), with one miss in `signoff/pending`, setup -1.0 ps at SS on the scan
+  input behind `scan_in[3]`, and every other check passing: clocks
+  (insertion 247.7 ps, skew 46.9 ps at SS, clock-pin slew 31.4 ps at TT), IR
+  drop 0.57%, DRC and LVS. Run 16's slice, on the hit queue's new row
+  enables, routed with no violation and read setup -13.9 ps and hold
+  -22.8 ps at SS on its extraction before the ECO, but its ECO's route ended
+  with 65 violations that neither the router's iterations nor a reroute of
+  the named nets cleared (132 before the tie-net fix of commit e0a242b).
+  Its ECO was stopped in its first round's last route, after three such
+  passes, so that this record could land; the slice has no final database,
+  GDS or sign-off run of this pass.
+- **moat_egret is not signed off**: run 16 was placed with the relay ends
+  held, routed with no overflow and no violation, and read setup +15.6 ps
+  and hold -42.9 ps at SS on its extraction before the ECO (run 15: -240.0
+  ps and -40.2 ps), with run 15's slice views. Its ECO was tried on those
+  views (commits 3c7f8b2 and a91ed7f) and stopped: its route ended with
+  1,740 violations, not traced to a cause; a third try on commit e0a242b was
+  stopped in its first router iteration to free its cores. It has no ECO database, GDS or sign-off run of this pass; run 13's
+  sign-off (SIGNOFF FAIL, 22 checks pass) is its last. Commit 59b7d63 (the
+  broadcast repeaters' supply connection) came after its placement.
 
 The targets of the specification against what has been measured are listed
 below, each with the run behind it.
@@ -60,29 +66,29 @@ below, each with the run behind it.
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | delivery +16.7 ps setup (SS), +2.0 ps hold; slice -1.0 ps setup (SS) on one endpoint, hold met (run 15); top -152.1 ps setup, -11.0 ps hold (run 13) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | delivery +21.6 ps setup (SS), +2.9 ps hold (run 16); slice -1.0 ps setup (SS) on one endpoint, hold met (run 15); top -152.1 ps setup, -11.0 ps hold (run 13) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met (run 13) | sign-off `slack` |
-| Insertion delay in a partition | at most 350 ps | delivery 238.0 / 187.8 / 163.6 ps at SS / TT / FF; slice 247.7 / 188.3 / 158.1 ps (run 15) | `scripts/clock_report.tcl` |
-| Skew in a partition | at most 80 ps | delivery 32.5 / 28.0 / 26.2 ps; slice 46.9 / 36.4 / 30.5 ps (run 15) | `scripts/clock_report.tcl` |
+| Insertion delay in a partition | at most 350 ps | delivery 226.9 / 178.1 / 154.8 ps at SS / TT / FF (run 16); slice 247.7 / 188.3 / 158.1 ps (run 15) | `scripts/clock_report.tcl` |
+| Skew in a partition | at most 80 ps | delivery 32.5 / 28.0 / 26.2 ps (run 16); slice 46.9 / 36.4 / 30.5 ps (run 15) | `scripts/clock_report.tcl` |
 | Flat insertion delay | at most 595 ps | 526.0 ps at SS, 365.4 ps at FF (run 13) | `scripts/flat_sta.tcl` |
 | Flat skew | at most 100 ps | 144.1 ps at SS, 122.0 ps at FF (fails; run 13, on run 10's slices) | `scripts/flat_sta.tcl` |
 | Flat timing, four slice placements | no negative slack | setup -169.2 ps at SS inside the slices, hold -4.0 ps at SS and -13.6 ps at FF (run 13, on run 10's slices) | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | delivery and slice pass (run 15); top 154.0 ps (run 13, fails) | sign-off `clocks` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | delivery passes (run 16), slice passes (run 15); top 154.0 ps (run 13, fails) | sign-off `clocks` |
 | Starting utilization | 54% slice, 52% delivery | 53.8% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
-| Final utilization (reported only) | | delivery 68.3%, slice 76.7% of the core less macros and halos (run 15) | `scripts/layout_report.tcl` |
+| Final utilization (reported only) | | delivery 68.3% (run 16), slice 76.7% (run 15) of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.664 um and 10.8 um (run 13) | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | delivery 4.8%, slice 8.9% (run 15), top 6.3% (run 13) | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | delivery 0.62%, slice 0.57% (run 15); top 4.33% on VDD (fails, run 12) | sign-off `ir` |
-| DRC and LVS of the GDS | clean | delivery and slice clean (run 15 sign-off); top fails (run 13) | sign-off `drc`, `lvs` |
+| SLVT share | at most 35% of cells | delivery 4.8% (run 16), slice 8.9% (run 15), top 6.3% (run 13) | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | delivery 0.67% (run 16), slice 0.57% (run 15); top 4.33% on VDD (fails, run 12) | sign-off `ir` |
+| DRC and LVS of the GDS | clean | delivery clean (run 16), slice clean (run 15); top fails (run 13) | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,365 synthesized (LANES = 3); 27,363 placed with the tree, hold cells and spares (run 15) | `runs/first_synthesis.rst`, `scripts/layout_report.tcl` |
 | Placed instances of the engine | about 115,000 | 132,756 standard cells besides fill and tap cells: the top's 10,968 (run 15, before its ECO), four slices of 27,363 and delivery's 12,336 (run 15). The slice is 30% over its estimate, with its tree, 1,637 hold delay cells at the SRAM inputs and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
-| Scan chains | 24, shifted by an own simulation | 24 stitched; every chain of the partitions shifts through its run 15 netlist, the top's through run 13's | `scripts/scan_shift.py` |
+| Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's last final netlist: delivery's of run 16, the slice's of run 15, the top's of run 13 | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100% (96.7% by its own bench, without the extra `test=carry` run), top 96.7% and 100% | CI on commit 7615edf |
 | Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0% | CI on commit 7615edf |
-| Masked-equality ECO | under 5% of slice instances | 2.33% on a trial (735 new gates, 63 spares); timing fails on the trial, -1010.8 ps at SS | `scripts/eco_touch.py`, `flow/scripts/eco_masked.tcl` |
+| Masked-equality ECO | under 5% of slice instances | 3.40% on a trial on run 15's slice (911 new gates, 79 spares; run 16); timing fails on the trial, -182.4 ps at SS | `scripts/eco_touch.py`, `flow/scripts/eco_masked.tcl` |
 
 The event rate of 64 cycles is stated for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
@@ -98,26 +104,31 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **match_slice** (run 15): one scan input behind `scan_in[3]` misses setup
-  by 1.0 ps at SS.
-- **moat_egret**: run 15 awaits its ECO, GDS and sign-off. After the ECO's
-  first round, setup -85.4 ps and hold -9.7 ps on its own extraction, slew up
-  to 1,418 ps at output port buffers and 821 ps on a scan enable net, and 87
-  routing violations; which paths lead the setup miss has not been read. Flat timing, flat insertion and skew have not been
-  run on the slices and delivery of run 15. Run 13's misses (broadcast setup
-  and slew, IR drop at the FIFO register files, V6 spacing, the tied ports'
-  LVS) stand in `signoff/pending` until a sign-off run of the top reads them
-  again; the grid, the cut pitch, the tie cells and the broadcast repeaters
-  that address them are in run 15's layout.
-- `make -k signoff` from a clean checkout has not been run. The runs of this
-  pass ran by make in one working tree whose stamps follow content; the
-  delivery and slice sign-off runs of run 15 are on layouts of this pass's
-  flow, the top's last sign-off (run 13) is not.
-- The masked-equality ECO's layout change (`flow/scripts/eco_masked.tcl`)
-  has been tried only on run 10's slice, where its new comparator paths miss
-  setup by up to 1010.8 ps at SS: the new gates are added without a timing
-  repair round, and a tapped field-bit net of 89 fF costs 756 ps. Its
-  sign-off (`signoff/match_slice_eco.toml`) has not been run in full.
+- **match_slice**: run 16's ECO (see Status). Run 15's one miss, the scan
+  input behind `scan_in[3]`, came from the ECO's fixed HB4xp67 hold-mend
+  cell (155.5 ps at SS behind a slow input buffer); the ECO now sizes each
+  mend cell to its pin (commit 3c7f8b2).
+- **moat_egret**: the ECO's route violations (1,740 on the trial of run 16)
+  are not traced; the top needs its ECO, GDS and sign-off on the slice of
+  this pass. Flat timing, flat insertion and skew have not been run since
+  run 13. Run 13's misses (broadcast setup and slew, IR drop at the FIFO
+  register files, V6 spacing, the tied ports' LVS) stand in
+  `signoff/pending` until a sign-off run of the top reads them again.
+- The ECO's detailed route stops on pins without an access point
+  (DRT-1231) on cells that it did not change; each stop costs a restart of
+  the router (about 20 minutes on the slice).
+- `make -k signoff` from a clean checkout has not been run. On run 16's
+  stage times (slice ECO about 80 minutes, top detailed route 46) it needs
+  about five hours, which leaves no room in a session for a level whose
+  route fails.
+- The masked-equality ECO (`flow/scripts/eco_masked.tcl`) has been tried on
+  run 15's slice (run 16, commit e0a242b): with a buffer on each field bit
+  and a repair round that sizes only the change's gates it touches 3.40% of
+  the instances and misses setup by 182.4 ps at SS (246.3 ps without the
+  buffers and the round); the worst path is now a frozen compare path whose
+  field-bit net grew from 12.7 to 32.5 fF, as the legalizer set the new
+  buffer away from its driver. Its sign-off (`signoff/match_slice_eco.toml`)
+  has not been run in full.
 - Surviving mutants that no test catches: slice 107 (a staging register
   loaded in idle cycles) and top 19 (one hit-queue row's clock gate on the
   opposite edge) each have an equivalence harness in `formal/`, whose proof
@@ -133,8 +144,9 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   cycle, holding it off only within five entries of full, so that a gate's
   enable decodes registers alone (`rtl/slice/hit_queue.sv`,
   `runs/hit_queue_enable.rst`). On a placement trial of the slice the gates'
-  enables went from -0.1 ps to +166.0 ps of setup after the tree; the change
-  has not been routed, and flat timing has not been run on it. It clocks 120
+  enables went from -0.1 ps to +166.0 ps of setup after the tree; run 16's
+  slice carries it through detailed routing, and flat timing has not been
+  run on it. It clocks 120
   more registers a cycle in each slice, whose power was not measured, and
   queue fills of 155 and 156 entries, which the bench does not reach, leave
   two of its hold-off terms untested.
@@ -156,8 +168,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, the four-state simulation of the top, synthesis and placement of
 `match_slice` with the project's constraint, floorplan and planted-fault
 checks, and `signoff run --early` on every level. It passed on commit
-7615edf, which holds everything that CI reads of this commit, in a clean
-clone with an empty `HOME`, in 25 minutes on four cores while other runs
+59b7d63, which holds everything that CI reads of this commit, in a clean
+clone with an empty `HOME`, in 18 minutes on eight cores while other runs
 held the rest.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
@@ -167,10 +179,12 @@ utilization, channels and SLVT share, flat timing across the hierarchy at the
 slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`) and runs its sign-off and instance count. It runs outside CI
-and has not yet been run from a clean checkout. In run 15 the slice took
-about three hours from floorplan to its sign-off on four threads (detailed
-route 38 minutes, ECO 86), delivery a little over an hour, and the top's
-detailed route 39 minutes.
+and has not yet been run from a clean checkout. In run 16, on four threads a
+level, the slice took 11 minutes from synthesis through its tree stage and
+50 minutes for global and detailed routing with extraction, and its ECO over
+80 minutes with its router restarts; the top took 7 minutes from synthesis
+through global routing and 49 minutes for detailed routing; a sign-off run
+of delivery took about 18 minutes.
 
 ## Tools
 
