@@ -295,21 +295,34 @@ proc repair_round {round before} {
   puts "eco: round $round mended $mended hold endpoints with a delay cell (HB1 to HB4: $sizes), $still_short still short"
 
   # Only new and resized cells move. A routed neighbour that the legalizer
-  # shifts keeps its wires but can lose its pins' access points.
+  # shifts keeps its wires but can lose its pins' access points. New cells
+  # keep a site free on each side: abutting a routed cell, a new buffer took
+  # the access point of its neighbour's pin (DRT-1231 on the same scan
+  # input at every restart of the slice's run-16 ECO route).
   set locked {}
+  set new_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {![dict exists $before $name]} {
+      lappend new_cells $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict get $before $name] eq $now} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  if {[llength $new_cells]} {
+    set new_cells [get_cells [lmap name $new_cells {string map {[ \\[ ] \\]} $name}]]
+    set_placement_padding -instances $new_cells -left 1 -right 1
+  }
   detailed_placement -max_displacement {160 80}
+  if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: round $round legalized with [llength $locked] unchanged cells held"
+  puts "eco: round $round legalized [llength $new_cells] new cells with a site on each side, [llength $locked] unchanged cells held"
   check_placement -verbose
 }
 
@@ -350,7 +363,47 @@ proc drc_report {file} {
       dict set names $name 1
     }
   }
-  return [list $count [dict keys $names]]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  set boxes [lmap {all x0 y0 x1 y1} $boxes {list $x0 $y0 $x1 $y1}]
+  if {[llength $boxes] != $count} {
+    error "eco: $file: [llength $boxes] boxes for $count violations"
+  }
+  return [list $count [dict keys $names] $boxes]
+}
+
+# Signal nets of every cell within a halo of a violation. A violation that
+# a reroute of its own nets repeats exactly (the slice's 65 of run 16, three
+# passes) is boxed in by wires of nets that it does not name. Macros, clock
+# nets and nets of over 16 pins keep their wires.
+proc nets_near {boxes halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set areas [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
+      [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]
+  }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getITermCount] <= 16} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  return $nets
 }
 
 proc route_again {round} {
@@ -388,7 +441,7 @@ proc route_again {round} {
       puts "eco: round $round attempt $access_attempts: $inst_name/$term_name had no access point, [destroy_wires $nets] of its nets routed again"
       continue
     }
-    lassign [drc_report $drc] count names
+    lassign [drc_report $drc] count names boxes
     if {$count == 0} {
       puts "eco: round $round routed without violations"
       return
@@ -399,7 +452,7 @@ proc route_again {round} {
     }
     incr violation_passes
     file copy -force $drc $drc.pass$violation_passes
-    set nets {}
+    set nets [dict create]
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -409,10 +462,13 @@ proc route_again {round} {
         error "eco: round $round: no net $name in the route violations"
       }
       if {![$net isSpecial]} {
-        lappend nets $net
+        dict set nets $name $net
       }
     }
-    puts "eco: round $round pass $violation_passes: $count route violations, [destroy_wires $nets] of their [llength $names] nets routed again"
+    # And the nets of the cells around each violation, within a halo that
+    # grows by half a micron a pass
+    set nets [dict merge $nets [nets_near $boxes [expr {0.5 * $violation_passes}]]]
+    puts "eco: round $round pass $violation_passes: $count route violations, [destroy_wires [dict values $nets]] of [dict size $nets] nets around them routed again"
   }
 }
 
@@ -439,10 +495,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-# The top's ports were buffered on its placement (broadcast_top.tcl)
-if {$kind ne "top"} {
-  buffer_ports -inputs -outputs
-}
+# Ports are buffered on the placement (place.tcl, broadcast_top.tcl)
 repair_round 1 $before
 
 set nets [dict values [changed_nets $before]]

@@ -4,8 +4,29 @@
 
 set stage_input_db build/$::env(LEVEL)/4_cts.odb
 set ::clock_tree_built 1
+# The top is timed at every corner here (see hold below)
+set ::all_corners [expr {$::env(LEVEL) eq "moat_egret"}]
 source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
+
+# Hold of the top at every corner, before routing. Its tree stage times the
+# slow corner only, on which the tree is balanced to the partitions' views,
+# so the fast corner's hold was left to the ECO: run 16's top ECO inserted
+# 697 hold buffers on the routed database for 692 endpoints, 256 of them
+# the event FIFO register files' write data (the register file model asks 50 ps of hold
+# at every corner, and the beat registers' clock-to-output at FF is far
+# less), and its route ended with 1,740 violations among them. Repaired
+# here, the buffers are placed and then routed with everything else. The
+# margins are the partitions' at their tree stage (cts.tcl).
+if {$kind eq "top"} {
+  estimate_parasitics -placement
+  unset_dont_use [get_lib_cells */HB*xp67_*]
+  repair_timing -hold -hold_margin 8.0 -setup_margin 20.0
+  detailed_placement -max_displacement {160 80}
+  check_placement -verbose
+  global_connect
+  report_worst_slack -min -digits 1
+}
 
 # Layers
 # Clock nets keep to M4 and above, as the tree stage estimates them on M5.

@@ -27,6 +27,16 @@ if {$kind eq "top"} {
   set broadcast_repeaters $repeaters
 }
 
+# Port buffers of a partition, here where global routing and the full
+# detailed route take them in (the top buffers its ports in
+# broadcast_top.tcl). Added in the ECO up to run 16, they were legalized
+# into the full rows beside the pin edge, and the slice's first ECO route
+# of run 16 ended with 65 violations there that three reroutes of the
+# named nets repeated exactly.
+if {$kind ne "top"} {
+  buffer_ports -inputs -outputs
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design
