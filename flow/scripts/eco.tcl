@@ -62,10 +62,19 @@ set route_args [list \
 # Procedures
 # ----------------------------------------------------------------------------
 
+# The SDC is read again on the new parasitics, as sign-off reads it after
+# extraction: its port budgets count from the registers' mean clock arrival
+# at each corner, measured when it is read. Measured with no parasitics,
+# the reference register differed from sign-off's, and delivery's run-17
+# ECO left two input ports 4.9 ps short of hold at FF that its own timing
+# read as met.
 proc read_parasitics {spef} {
+  global sdc_file
   foreach name {slow typical fast} {
     read_spef -corner $name $spef
   }
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 # Location and master of every instance, to find what a repair changed
