@@ -237,7 +237,13 @@ Field buffers, sizing round             -182.4 ps   -506.5 ps    3.40%
 
 The worst path is now a frozen compare path, whose field-bit driver
 (``_34703_``, AO21x1) drives 32.5 fF where it drove 12.7 fF before the
-change: the legalizer set the new buffer away from the driver, in a dense
-region. The touched count is ``scripts/eco_touch.py`` against run 15's DEF
+change. An earlier reading of this record put that on the new buffer's
+place; a query of the trial's database (run 17) shows the buffer
+(``eco_masked_135``) 1.1 um from the driver, at (73.2, 23.8) um, while the
+driver's five frozen loads stand about 30 um west and 13 um north, at
+(43.4, 37.5) um. The net was taken off its wires and routed again with the
+change, and its new wires carry the load: 108.5 ps of wire delay at SS from
+the driver to ``_34704_``. Its wire length before the change was not
+measured. The touched count is ``scripts/eco_touch.py`` against run 15's DEF
 (931 of 27,368 instances). The change is not closed, and its sign-off was
 not run.

@@ -126,8 +126,9 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   and a repair round that sizes only the change's gates it touches 3.40% of
   the instances and misses setup by 182.4 ps at SS (246.3 ps without the
   buffers and the round); the worst path is now a frozen compare path whose
-  field-bit net grew from 12.7 to 32.5 fF, as the legalizer set the new
-  buffer away from its driver. Its sign-off (`signoff/match_slice_eco.toml`)
+  field-bit net grew from 12.7 to 32.5 fF when it was routed again with
+  the change (108.5 ps of wire delay at SS; the new buffer stands 1.1 um
+  from the driver, whose frozen loads are about 33 um away). Its sign-off (`signoff/match_slice_eco.toml`)
   has not been run in full.
 - Surviving mutants that no test catches: slice 107 (a staging register
   loaded in idle cycles) and top 19 (one hit-queue row's clock gate on the
