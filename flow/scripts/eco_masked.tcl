@@ -409,6 +409,7 @@ set used_spares  {}
 set new_gates    {}
 set placed_at    [dict create]
 set touched_nets {}
+set gained_nets  [dict create]
 set hit_pins     {}
 dict for {key parts} $compares {
   lassign $key lane pred
@@ -432,7 +433,9 @@ dict for {key parts} $compares {
     add_gate AND2x2_ASAP7_75t_L [list A $field_copy B $upper] $masked $near
     add_gate XOR2x1_ASAP7_75t_L [list A $masked B $lower_n] $match $near
     lappend matches $match
-    lappend touched_nets $field $upper_n $lower_n
+    foreach net [list $field $upper_n $lower_n] {
+      dict set gained_nets [$net getName] 1
+    }
   }
   lassign [reduce_tree $matches $prefix] equal_n levels
   if {$levels % 2 == 0} {
@@ -460,7 +463,10 @@ dict for {key parts} $compares {
   $d_pin disconnect
   add_gate OR2x2_ASAP7_75t_L [list A $frozen_hit B $masked] $hit_in $hit_near
   $d_pin connect $hit_in
-  lappend touched_nets {*}$op_n [net_of $first_gate] [net_of $second_gate] $frozen_hit
+  foreach net [concat $op_n [list [net_of $first_gate] [net_of $second_gate]]] {
+    dict set gained_nets [$net getName] 1
+  }
+  lappend touched_nets $frozen_hit
   dict set hit_pins $key [sta::find_pin [$d_pin getName]]
 }
 global_connect
@@ -545,21 +551,29 @@ foreach inst $held {
 set_placement_padding -instances $new_cells -left 0 -right 0
 check_placement -verbose
 
-# Only the nets of the change lose their wires
+# Only the nets of the change lose their wires. A start net that only
+# gained loads (a field bit, a bound or op register, a gating register)
+# keeps its wires, and the router adds the new branch: taken off its wires
+# and routed again among the change's cells, the field bit net behind run
+# 16's trial's worst path carried 32.5 fF where it carried 12.7 fF.
 set rerouted [dict create]
 foreach inst [concat $new_gates $used_spares] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
     }
+    if {[dict exists $gained_nets [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
   }
 }
 foreach net $touched_nets {
   dict set rerouted [$net getName] $net
 }
 set destroyed [destroy_wires $rerouted]
-puts "eco_masked: [dict size $rerouted] nets of the change, $destroyed of them taken off their wires"
+puts "eco_masked: [dict size $rerouted] nets of the change, $destroyed of them taken off their wires; [dict size $gained_nets] start nets that only gained loads keep theirs"
 global_route -end_incremental
 write_db build/$level/eco_masked_placed.odb
 
