@@ -302,6 +302,10 @@ proc repair_round {round before} {
     incr mended
   }
   puts "eco: round $round mended $mended hold endpoints with a delay cell (HB1 to HB4: $sizes), $still_short still short"
+  # The delay cells are for hold only. Left free, the next round's slew
+  # repair took HB1xp67 as a repeater: the top's run-17 ECO ended with 783 ps
+  # of slew and 38.5 fF on such cells driving 24 um wires (wire7707).
+  set_dont_use [get_lib_cells */HB*xp67_*]
 
   # Only new and resized cells move. A routed neighbour that the legalizer
   # shifts keeps its wires but can lose its pins' access points. New cells
