@@ -79,6 +79,15 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 16     moat_egret   global route  0.0       0          +7.7      0          \         3      relay ends held             fifth_pass.rst
 16     moat_egret   detailed rte  +15.6     0          -42.9     \          0         3      extracted, run 15 slice     fifth_pass.rst
 16     moat_egret   ECO           \         \          \         \          1,740     3      trial, round 1, stopped     fifth_pass.rst
+17     match_slice  global route  0.0       0          +22.7     0          \         3      port buffers placed         sixth_pass.rst
+17     match_slice  detailed rte  -16.3     -204       -35.1     \          0         3      extracted, before the ECO   sixth_pass.rst
+17     match_slice  ECO           +10.7     0          +8.0      \          0         3      both rounds routed clean    sixth_pass.rst
+17     match_slice  sign-off      +10.7     0          +8.0      \          0         3      27,592 cells, SIGNOFF PASS  sixth_pass.rst
+17     delivery     sign-off      +17.2     0          -4.9      \          0         3      SDC before RC, FAIL         sixth_pass.rst
+17     delivery     sign-off      +16.0     0          +2.1      \          0         3      2,013.7, SIGNOFF PASS       sixth_pass.rst
+17     moat_egret   global route  0.0       0          -2.5      0          \         3      409 hold buffers placed     sixth_pass.rst
+17     moat_egret   detailed rte  +64.1     0          -21.6     \          0         3      extracted, run 17 slice     sixth_pass.rst
+17     moat_egret   ECO           +29.2     0          +1.8      \          0         3      round 1, routed clean       sixth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -16,18 +16,18 @@ match_slice,bench_latency_cycles,73
 match_slice,bench_slice_event_cycles,64
 match_slice,bench_slice_write_event_cycles,65.6
 match_slice,bench_uneven_bank_event_cycles,80
-match_slice,cell_area_um2,4568.89
+match_slice,cell_area_um2,4590.03
 match_slice,core_area_um2,11891.7
 match_slice,die_area_um2,12765.1
 match_slice,excepted_endpoints,0
 match_slice,exceptions,2
-match_slice,hold_slack_ns,0.007301
+match_slice,hold_slack_ns,0.008006
 match_slice,period_ns,0.941
-match_slice,power_mw,37.1503
-match_slice,setup_slack_ns,-0.001034
-match_slice,synth_cells,21247
+match_slice,power_mw,37.97
+match_slice,setup_slack_ns,0.010731
+match_slice,synth_cells,21331
 match_slice,timed_endpoints,31316
-match_slice,wire_length_um,184301
+match_slice,wire_length_um,186910
 moat_egret,bench_alternating_event_cycles,64
 moat_egret,bench_event_cycles,64
 moat_egret,bench_event_cycles_with_writes,65.6
