@@ -104,22 +104,24 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    526.0  \      365.4  run 13, ``scripts/flat_sta.tcl``
-Flat skew                                     100    144.1  \      122.0  run 13, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    526.0  405.7  339.9  run 13, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    115.8  103.1  96.4   run 13, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    247.7  188.3  158.1  run 15, ``make match_slice-measure``
-Slice skew                                    80     46.9   36.4   30.5   run 15, ``make match_slice-measure``
+Flat insertion, ``core_clk`` pin to any sink  595    447.2  \      290.5  run 17, ``scripts/flat_sta.tcl``
+Flat skew                                     100    126.9  \      81.7   run 17, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    447.2  342.0  290.5  run 17, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    125.0  91.7   81.7   run 17, ``scripts/clock_report.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 17, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 17, ``make match_slice-measure``
 Slice mean arrival                            \      289.1  \      \      run 10, ``make match_slice-views``, 4fb1a76
-Delivery insertion from its clock pin         350    226.9  178.1  154.8  run 16, ``make delivery-measure``
-Delivery skew                                 80     32.5   28.0   26.2   run 16, ``make delivery-measure``
+Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 17, ``make delivery-measure``
+Delivery skew                                 80     33.2   28.6   26.7   run 17, ``make delivery-measure``
 Delivery mean arrival                         \      225.2  \      \      run 10, ``make delivery-views``, 4fb1a76
 ============================================  =====  =====  =====  =====  ===============================================
 
-All values are in ps. Flat insertion meets its limit, and flat skew does not
-(run 13, on run 10's slices, whose trees missed the partition limits). The
-slice's tree of run 15 and delivery's of run 16 meet their partition limits
-at every corner; flat timing has not been run on them.
+All values are in ps. Flat insertion meets its limit at both corners, and
+flat skew meets it at FF but not at SS (run 17): the top's region trees
+clock the register bus relay's delivery-end registers about 100 ps after
+delivery's own registers. The
+slice's and delivery's trees of run 17 meet their partition limits at every
+corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, so they hold when the neighbours' port registers are
@@ -201,19 +203,23 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path, SS, func            setup -1.0 ps on one scan input            run 15, sign-off
-Slice, every path, hold                hold +7.3 ps (worst corner)                run 15, sign-off
-Delivery, every path and corner        setup +21.6 ps (SS), hold +2.9 ps          run 16, sign-off
-Flat, four slice placements, SS, func  setup -169.2 ps, inside the slices         run 13, ``scripts/flat_sta.tcl``
-Flat, hold                             -4.0 ps at SS, -13.6 ps at FF              run 13, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS)                        run 17, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner)                run 17, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 17, sign-off
+Flat, four slice placements, SS, func  setup met                                  run 17, ``scripts/flat_sta.tcl``
+Flat, hold                             -11.3 ps at SS, -1.8 ps at FF              run 17, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
-The slice's one miss of run 15 is the path from ``scan_in[3]`` to the scan
-input of ``forward_word[30]``, through an HB4xp67 that the ECO put there for
-hold; the ECO now sizes each such cell to its pin. Run 10's input-port paths,
-through chains of five hold buffers, missed by 279.1 ps. The flat miss
-lies inside the slices, between the hit-queue end flag and the hit-queue rows,
-and is no boundary path.
+Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
+scan input of ``forward_word[30]``, through an HB4xp67 that the ECO put
+there for hold; the ECO now sizes each such cell to its pin, and reads the
+SDC on each round's parasitics, so that its port budgets count from the
+same reference register as sign-off's. Run 10's input-port paths,
+through chains of five hold buffers, missed by 279.1 ps. The flat hold
+misses of run 17 are boundary paths into the top's relay registers, from
+delivery's ``cfg_rdata`` registers at SS and from a slice's ``match_sub``
+registers at FF, whose top-side clocks arrive late (``runs/sixth_pass.rst``,
+section 8).
 
 4 Power and IR drop
 ===================
@@ -230,17 +236,17 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       37.2        1%          0.57% / 0.56%       run 15, sign-off
-delivery     1       14.3        1%          0.67% / 0.62%       run 16, sign-off
-moat_egret   1       33.6        2%          4.33% / 4.59%       run 13, sign-off run 13
+match_slice  4       38.0        1%          0.57% / 0.56%       run 17, sign-off
+delivery     1       14.3        1%          0.61% / 0.68%       run 17, sign-off
+moat_egret   1       199.5       2%          4.47% / 4.40%       run 17, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
-The partitions' timing models carry no power, so the top's figure is its own
-logic and register files. The sum, 196.5 mW, is an estimate only, because
-each level runs its own workload and the levels come from different runs.
-The partitions meet their drop shares; the top of run 13 misses its share at
-its register files, and its next build's grid read 0.79% and 1.16% in the
-project's own estimate (``runs/third_pass.rst``), which is not sign-off's.
+The top's sign-off of run 17 counts the partitions' power with its own
+(199.5 mW for the whole engine; run 13's 33.6 mW was the top's own logic
+and register files). The partitions meet their drop shares. The top misses
+its share: the drop peaks at the slices' centres (``u_slice2`` on VDD,
+``u_slice0`` on VSS), so the top's grid over the slices needs more straps
+or vias to their supply pins; that is open (``signoff/pending``).
 
 5 Resets and scan
 =================

@@ -88,6 +88,8 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 17     moat_egret   global route  0.0       0          -2.5      0          \         3      409 hold buffers placed     sixth_pass.rst
 17     moat_egret   detailed rte  +64.1     0          -21.6     \          0         3      extracted, run 17 slice     sixth_pass.rst
 17     moat_egret   ECO           +29.2     0          +1.8      \          0         3      round 1, routed clean       sixth_pass.rst
+17     moat_egret   sign-off      +28.5     0          +7.9      \          0         3      SIGNOFF FAIL: ir, slew      sixth_pass.rst
+17     moat_egret   flat timing   met       0          -11.3     \          \         3      flat skew 126.9 ps at SS    sixth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -13,50 +13,52 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 13, written by
+The picture shows the top level after its ECO (run 17, written by
 `flow/scripts/report.tcl` from `final.odb`): the west strip with the event
 FIFO, the four slices in two rows with the broadcast rails above and below
 them, and delivery at the east edge, with the descriptor ports' strip east of
-it. The slice of run 15, with its counter register files at the two ends of
-the counter band, is `doc/images/match_slice_final.png`; the routed delivery
-partition (run 8) is `doc/images/delivery_final.png`, and the placed levels
-are in `doc/images/` too.
+it. The routed slice and delivery of run 17 are
+`doc/images/match_slice_final.png` and `doc/images/delivery_final.png`, and
+the placed levels are in `doc/images/` too.
 
 ## Status
 
-Run 16 (`runs/fifth_pass.rst`) built the slice again from synthesis, with
-the hit queue's row enables from registers (`runs/hit_queue_enable.rst`),
-the top from synthesis with the register bus relay's ends held beside the
-host and delivery, and delivery from its ECO, on the flow of commits
-d219887 to e0a242b. Each level ran by make in one working tree, not as one
-`make -k signoff` from a clean checkout, so these runs are evidence of each
-change, not of closure.
+Run 17 (`runs/sixth_pass.rst`) built both partitions from placement and the
+top from its floorplan, by make in one working tree, on the flow of commits
+5a3a0ee to 02e022f; synthesis was unchanged. It is not the `make -k signoff`
+from a clean checkout that closure asks for, so its runs are evidence of
+each change, not of closure. The partitions' ECOs ran on commit 724014c; the
+top's on 02e022f, whose change to the ECO (delay cells kept from slew repair)
+would also rebuild the partitions' ECOs. The figures below are from those
+runs; the slice's and delivery's sign-off runs were made in the working
+tree between commits 724014c and b3eb68e (the slice's with its pending row
+removed, as b3eb68e commits it), the top's and the masked ECO's at ad7600e
+with the pending file as it stood then.
 
-- **delivery is signed off**: SIGNOFF PASS in func and shift (run 16),
-  setup +21.6 ps at SS, hold +2.9 ps. Its ECO ran on commits 3c7f8b2,
-  a91ed7f and e0a242b and wrote the same database each time; sign-off ran
-  after the last.
-- **match_slice is not signed off**. Its last sign-off is run 15's (SIGNOFF
-  OPEN), with one miss in `signoff/pending`, setup -1.0 ps at SS on the scan
-  input behind `scan_in[3]`, and every other check passing: clocks
-  (insertion 247.7 ps, skew 46.9 ps at SS, clock-pin slew 31.4 ps at TT), IR
-  drop 0.57%, DRC and LVS. Run 16's slice, on the hit queue's new row
-  enables, routed with no violation and read setup -13.9 ps and hold
-  -22.8 ps at SS on its extraction before the ECO, but its ECO's route ended
-  with 65 violations that neither the router's iterations nor a reroute of
-  the named nets cleared (132 before the tie-net fix of commit e0a242b).
-  Its ECO was stopped in its first round's last route, after three such
-  passes, so that this record could land; the slice has no final database,
-  GDS or sign-off run of this pass.
-- **moat_egret is not signed off**: run 16 was placed with the relay ends
-  held, routed with no overflow and no violation, and read setup +15.6 ps
-  and hold -42.9 ps at SS on its extraction before the ECO (run 15: -240.0
-  ps and -40.2 ps), with run 15's slice views. Its ECO was tried on those
-  views (commits 3c7f8b2 and a91ed7f) and stopped: its route ended with
-  1,740 violations, not traced to a cause; a third try on commit e0a242b was
-  stopped in its first router iteration to free its cores. It has no ECO database, GDS or sign-off run of this pass; run 13's
-  sign-off (SIGNOFF FAIL, 22 checks pass) is its last. Commit 59b7d63 (the
-  broadcast repeaters' supply connection) came after its placement.
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (run 17),
+  setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean. Its
+  ECO routed both rounds with no violation, with the ports now buffered on
+  the placement and a free site beside each new cell.
+- **delivery is signed off**: SIGNOFF PASS (run 17), setup +16.0 ps at SS,
+  hold +2.1 ps, after the ECO reads the SDC on its parasitics as sign-off
+  does (its first run-17 sign-off missed hold at FF by 4.9 ps on two ports).
+- **moat_egret is not signed off**: SIGNOFF FAIL (run 17), 26 checks
+  passing. Its detailed route and both ECO rounds routed with no violation.
+  Setup (+28.5 ps) and hold (+7.9 ps) are met at every corner and mode on
+  the partitions' views, and DRC, LVS, levels, bench, mutants and
+  equivalence pass. It fails static IR drop (4.47% on VDD and 4.40% on VSS
+  at the slices, limit 2%), clock-pin slew at TT (144.8 ps on 83 of 2,659
+  pins, limit 60) and two port registers up to 59.0 ps from the mean
+  arrival at SS (limit 47.1), both from the top's region trees, and slew at SS on 10
+  pins (505.5 ps, limit 320) on nets that cross a slice, where no repeater
+  can stand; its record row is run 13's. Flat timing over the top, the
+  four slice placements and delivery meets setup at SS and FF and misses
+  hold by 11.3 ps at SS and 1.8 ps at FF on the top's relay registers, whose
+  clocks arrive late; flat skew is 126.9 ps at SS (limit 100).
+- The masked-equality ECO on run 17's slice touches 3.33% of its instances
+  and misses setup by 39.6 ps at SS on 14 endpoints; its sign-off passes
+  equivalence, bench, mutants, coverage, LVS and DRC, and fails slack,
+  slew and its missing record row.
 
 The targets of the specification against what has been measured are listed
 below, each with the run behind it.
@@ -66,29 +68,29 @@ below, each with the run behind it.
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | delivery +21.6 ps setup (SS), +2.9 ps hold (run 16); slice -1.0 ps setup (SS) on one endpoint, hold met (run 15); top -152.1 ps setup, -11.0 ps hold (run 13) | sign-off `slack` |
-| Fabric clock | 2.5 ns | met (run 13) | sign-off `slack` |
-| Insertion delay in a partition | at most 350 ps | delivery 226.9 / 178.1 / 154.8 ps at SS / TT / FF (run 16); slice 247.7 / 188.3 / 158.1 ps (run 15) | `scripts/clock_report.tcl` |
-| Skew in a partition | at most 80 ps | delivery 32.5 / 28.0 / 26.2 ps (run 16); slice 46.9 / 36.4 / 30.5 ps (run 15) | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 526.0 ps at SS, 365.4 ps at FF (run 13) | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 144.1 ps at SS, 122.0 ps at FF (fails; run 13, on run 10's slices) | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup -169.2 ps at SS inside the slices, hold -4.0 ps at SS and -13.6 ps at FF (run 13, on run 10's slices) | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | delivery passes (run 16), slice passes (run 15); top 154.0 ps (run 13, fails) | sign-off `clocks` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps setup (SS), +2.1 ps hold; top met (run 17) | sign-off `slack` |
+| Fabric clock | 2.5 ns | met (run 17) | sign-off `slack` |
+| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps (run 17) | `scripts/clock_report.tcl` |
+| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps (run 17) | `scripts/clock_report.tcl` |
+| Flat insertion delay | at most 595 ps | 447.2 ps at SS, 290.5 ps at FF (run 17) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 126.9 ps at SS (fails), 81.7 ps at FF (run 17) | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | setup met at SS and FF; hold -11.3 ps at SS and -1.8 ps at FF, both into the top's relay registers from delivery and a slice (fails, run 17) | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice and delivery pass (run 17); top 144.8 ps on 83 of 2,659 pins (run 17, fails) | sign-off `clocks` |
 | Starting utilization | 54% slice, 52% delivery | 53.8% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
-| Final utilization (reported only) | | delivery 68.3% (run 16), slice 76.7% (run 15) of the core less macros and halos | `scripts/layout_report.tcl` |
+| Final utilization (reported only) | | slice 77.1%, delivery 68.4% (run 17) of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
-| Channels between partitions | at most 12 um | 11.664 um and 10.8 um (run 13) | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | delivery 4.8% (run 16), slice 8.9% (run 15), top 6.3% (run 13) | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | delivery 0.67% (run 16), slice 0.57% (run 15); top 4.33% on VDD (fails, run 12) | sign-off `ir` |
-| DRC and LVS of the GDS | clean | delivery clean (run 16), slice clean (run 15); top fails (run 13) | sign-off `drc`, `lvs` |
-| Slice cells | about 21,000 | 21,365 synthesized (LANES = 3); 27,363 placed with the tree, hold cells and spares (run 15) | `runs/first_synthesis.rst`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 132,756 standard cells besides fill and tap cells: the top's 10,968 (run 15, before its ECO), four slices of 27,363 and delivery's 12,336 (run 15). The slice is 30% over its estimate, with its tree, 1,637 hold delay cells at the SRAM inputs and 400 spare gates | `scripts/layout_report.tcl` |
+| Channels between partitions | at most 12 um | 11.664 um and 10.8 um (run 17) | `scripts/layout_report.tcl` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 8.3% (run 17) | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68% (VDD / VSS, run 17); top 4.47% / 4.40% at the slices (fails, run 17) | sign-off `ir` |
+| DRC and LVS of the GDS | clean | slice, delivery and top clean (run 17) | sign-off `drc`, `lvs` |
+| Slice cells | about 21,000 | 21,331 synthesized (LANES = 3, run 16's RTL); 27,592 placed with the tree, port and hold buffers and spares (run 17) | sign-off `synth_cells`, `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 134,803 standard cells besides fill and tap cells (run 17): the top's 12,034, four slices of 27,592 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
-| Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's last final netlist: delivery's of run 16, the slice's of run 15, the top's of run 13 | `scripts/scan_shift.py` |
+| Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist of run 17 | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100% (96.7% by its own bench, without the extra `test=carry` run), top 96.7% and 100% | CI on commit 7615edf |
 | Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0% | CI on commit 7615edf |
-| Masked-equality ECO | under 5% of slice instances | 3.40% on a trial on run 15's slice (911 new gates, 79 spares; run 16); timing fails on the trial, -182.4 ps at SS | `scripts/eco_touch.py`, `flow/scripts/eco_masked.tcl` |
+| Masked-equality ECO | under 5% of slice instances | 3.33% (919 of 27,597) on run 17's slice (910 new gates, 80 spares); its sign-off fails setup by 39.6 ps at SS | `scripts/eco_touch.py`, `make eco-signoff` |
 
 The event rate of 64 cycles is stated for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
@@ -104,32 +106,38 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **match_slice**: run 16's ECO (see Status). Run 15's one miss, the scan
-  input behind `scan_in[3]`, came from the ECO's fixed HB4xp67 hold-mend
-  cell (155.5 ps at SS behind a slow input buffer); the ECO now sizes each
-  mend cell to its pin (commit 3c7f8b2).
-- **moat_egret**: the ECO's route violations (1,740 on the trial of run 16)
-  are not traced; the top needs its ECO, GDS and sign-off on the slice of
-  this pass. Flat timing, flat insertion and skew have not been run since
-  run 13. Run 13's misses (broadcast setup and slew, IR drop at the FIFO
-  register files, V6 spacing, the tied ports' LVS) stand in
-  `signoff/pending` until a sign-off run of the top reads them again.
-- The ECO's detailed route stops on pins without an access point
-  (DRT-1231) on cells that it did not change; each stop costs a restart of
-  the router (about 20 minutes on the slice).
-- `make -k signoff` from a clean checkout has not been run. On run 16's
-  stage times (slice ECO about 80 minutes, top detailed route 46) it needs
-  about five hours, which leaves no room in a session for a level whose
-  route fails.
-- The masked-equality ECO (`flow/scripts/eco_masked.tcl`) has been tried on
-  run 15's slice (run 16, commit e0a242b): with a buffer on each field bit
-  and a repair round that sizes only the change's gates it touches 3.40% of
-  the instances and misses setup by 182.4 ps at SS (246.3 ps without the
-  buffers and the round); the worst path is now a frozen compare path whose
-  field-bit net grew from 12.7 to 32.5 fF when it was routed again with
-  the change (108.5 ps of wire delay at SS; the new buffer stands 1.1 um
-  from the driver, whose frozen loads are about 33 um away). Its sign-off (`signoff/match_slice_eco.toml`)
-  has not been run in full.
+- **moat_egret clocks** (`signoff/pending`): the top's region trees drive
+  registers from branch buffers and from a clock-wire repeater over up to
+  144 um, and four west-region leaves drive 9 to 17 pins over up to 44 um;
+  the fix belongs to the top's tree stage (`clock_regions_top.tcl`,
+  `cts.tcl`), and needs the top rebuilt from its tree (`runs/sixth_pass.rst`,
+  section 8). The same trees leave the relay's delivery-end registers about
+  100 ps later than delivery's registers, which costs flat hold 11.3 ps and
+  flat skew 126.9 ps.
+- **moat_egret IR drop** (`signoff/pending`): 4.47% on VDD and 4.40% on
+  VSS at the slices' centres with the partitions' power counted (limit 2%);
+  the top's grid over the slices needs strengthening. A run of the `ir`
+  check alone read 1.12% and 1.35% while the slice's sign-off was running;
+  why it read lower was not traced.
+- **moat_egret slew** (`signoff/pending`): repeaters in the channel between
+  the slice rows drive AND2 gates in the south rail 97 um away, across a
+  slice that has no rows for repeaters (about 38 fF and 7 kOhm a net).
+- The ECO's first round judges the nets it creates without parasitics
+  (`EST-0027`); its second round repairs them on their own extraction, and
+  what that round creates is judged by sign-off only.
+- The slice's and delivery's ECOs ran on commit 724014c; commit 02e022f,
+  which the top's ECO ran on, changes the ECO for them too, so their run-17
+  databases are one ECO commit behind the flow.
+- `make -k signoff` from a clean checkout has not been run. On run 17's
+  stage times (slice placement to sign-off about three hours with its
+  sign-off runs, top floorplan to GDS about two and a half) it needs about
+  five hours.
+- The masked-equality ECO (`flow/scripts/eco_masked.tcl`, `make
+  eco-signoff`) on run 17's slice touches 3.33% of the instances and misses
+  setup by 39.6 ps at SS on 14 endpoints, with slew up to 496 ps at SS on 14
+  inputs of its own gates; every other check of its sign-off
+  (`signoff/match_slice_eco.toml`) passes, and it has no record row yet.
+  It now keeps the wires of start nets that it only adds loads to.
 - Surviving mutants that no test catches: slice 107 (a staging register
   loaded in idle cycles) and top 19 (one hit-queue row's clock gate on the
   opposite edge) each have an equivalence harness in `formal/`, whose proof
@@ -145,9 +153,9 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   cycle, holding it off only within five entries of full, so that a gate's
   enable decodes registers alone (`rtl/slice/hit_queue.sv`,
   `runs/hit_queue_enable.rst`). On a placement trial of the slice the gates'
-  enables went from -0.1 ps to +166.0 ps of setup after the tree; run 16's
-  slice carries it through detailed routing, and flat timing has not been
-  run on it. It clocks 120
+  enables went from -0.1 ps to +166.0 ps of setup after the tree; run 17's
+  slice carries it to sign-off, and flat timing over the top (run 17) meets
+  setup at SS. It clocks 120
   more registers a cycle in each slice, whose power was not measured, and
   queue fills of 155 and 156 entries, which the bench does not reach, leave
   two of its hold-off terms untested.
@@ -169,9 +177,9 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, the four-state simulation of the top, synthesis and placement of
 `match_slice` with the project's constraint, floorplan and planted-fault
 checks, and `signoff run --early` on every level. It passed on commit
-59b7d63, which holds everything that CI reads of this commit, in a clean
-clone with an empty `HOME`, in 18 minutes on eight cores while other runs
-held the rest.
+b3eb68e in a clean clone with an empty `HOME`, in 14 minutes while other
+runs held some of the cores; the commits after it change records, documents
+and `signoff/pending` only.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -180,12 +188,13 @@ utilization, channels and SLVT share, flat timing across the hierarchy at the
 slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`) and runs its sign-off and instance count. It runs outside CI
-and has not yet been run from a clean checkout. In run 16, on four threads a
-level, the slice took 11 minutes from synthesis through its tree stage and
-50 minutes for global and detailed routing with extraction, and its ECO over
-80 minutes with its router restarts; the top took 7 minutes from synthesis
-through global routing and 49 minutes for detailed routing; a sign-off run
-of delivery took about 18 minutes.
+and has not yet been run from a clean checkout. In run 17, on four threads a
+level, the slice took about 12 minutes from placement through its tree
+stage, 41 minutes for global and detailed routing with extraction and about
+50 minutes for its ECO; the top took about 11 minutes from floorplan
+through global routing, 41 minutes for detailed routing and about 55 for
+its ECO; a sign-off run took about 20 minutes for delivery, 30 for the
+slice and 45 for the top.
 
 ## Tools
 
