@@ -72,6 +72,39 @@ if {$corner eq "SS"} {
   set head [string range $text 0 $start]
   set tail [string range $text [expr {$start + 1}] end]
   regsub -all -line {^     RECT .*;$} $tail "     $outline" tail
+
+  # Supply straps in pieces one top M7 strap pitch long. The drop analysis
+  # feeds a block's whole current in at the middle of each pin rectangle,
+  # so a strap drawn as one rectangle drew a slice's 38 mW through eight
+  # points; in pieces it is spread along the strap, as the partition's own
+  # grid spreads it. The pieces end midway between the top's M7 strap pairs
+  # in every placement (pdn_top.tcl stops on a split V6 array).
+  set piece_pitch 10.8
+  set piece_phase 1.136
+  set pins ""
+  foreach line [split $head "\n"] {
+    if {[regexp {^  PIN (VDD|VSS)$} $line]} {
+      set in_supply 1
+    } elseif {[regexp {^  END (VDD|VSS)$} $line]} {
+      set in_supply 0
+    }
+    if {[info exists in_supply] && $in_supply
+        && [regexp {^(\s+)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> indent x0 y0 x1 y1]
+        && ($x1 - $x0) > ($y1 - $y0)} {
+      set start $x0
+      set edge [expr {$piece_phase + ceil(($x0 - $piece_phase) / $piece_pitch + 1e-6) * $piece_pitch}]
+      while {$edge < $x1 - 1e-6} {
+        append pins [format "%sRECT  %.3f %s %.3f %s ;\n" $indent $start $y0 $edge $y1]
+        set start $edge
+        set edge [expr {$edge + $piece_pitch}]
+      }
+      append pins [format "%sRECT  %.3f %s %s %s ;\n" $indent $start $y0 $x1 $y1]
+      continue
+    }
+    append pins "$line\n"
+  }
+  set head [string range $pins 0 end-1]
+
   set handle [open $views/$level.lef w]
   puts -nonewline $handle "$head$tail"
   close $handle

@@ -265,6 +265,180 @@ foreach inst [$block getInsts] {
 }
 puts "broadcast: $released relay registers released for legalization"
 
+# ----------------------------------------------------------------------------
+# Scan detours
+# ----------------------------------------------------------------------------
+
+# The north slices are mirrored, so their scan pins face the north rail,
+# while every scan port stands on the south edge. Straight down, such a
+# net crosses two slices with no rows for a repeater (505 ps of slew at SS
+# in run 17). Each one goes round by the nearest vertical channel instead,
+# with a planned repeater where it turns and at most every 80 um. The
+# placer's buffers on it are taken out first.
+set detour_spacing [expr {round(80.0 * $dbu)}]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "match_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set west_edge  [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set east_edge  [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+set west_right [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMin] == $west_edge ? [$box xMax] : 0}}]]
+set east_left  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] == $west_edge ? 1e12 : [$box xMin]}}]]
+set row_low    [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMin] == $south_high ? [$box yMax] : 0}}]]
+set row_high   [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] == $south_high ? 1e12 : [$box yMin]}}]]
+set delivery_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "delivery"} {
+    set delivery_west [[$inst getBBox] xMin]
+  }
+}
+set channels [list \
+  [expr {$west_edge - round(3.0 * $dbu)}] \
+  [expr {($west_right + $east_left) / 2}] \
+  [expr {($east_edge + $delivery_west) / 2}]]
+set north_y  [expr {($north_low + [$core yMax]) / 2}]
+set middle_y [expr {($row_low + $row_high) / 2}]
+set south_y  [expr {([$core yMin] + $south_high) / 2}]
+
+# The pin at the far end of a scan pin's net, past the placer's buffers
+proc scan_far_end {iterm} {
+  set net [$iterm getNet]
+  set buffers {}
+  while 1 {
+    if {[$iterm isInputSignal]} {
+      set others [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    } else {
+      set others [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    }
+    set ports [$net getBTerms]
+    if {[llength $others] + [llength $ports] != 1} {
+      error "broadcast: scan net [$net getName] has [llength $others] cell and [llength $ports] port ends"
+    }
+    if {[llength $ports]} {
+      return [list [lindex $ports 0] $buffers]
+    }
+    set far [lindex $others 0]
+    set inst [$far getInst]
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} {
+      return [list $far $buffers]
+    }
+    lappend buffers [$inst getName]
+    set net [[$inst findITerm [expr {[$iterm isInputSignal] ? "A" : "Y"}]] getNet]
+  }
+}
+
+proc far_location {far} {
+  if {[string match *dbBTerm* $far]} {
+    set box [[lindex [$far getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$far getAvgXY] found x y
+  return [list $x $y]
+}
+
+set scan_pins {}
+set detour_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "match_slice" || [[$inst getBBox] yMin] == $south_high} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {([string match scan_in* $name] || [string match scan_out* $name]) && [$iterm getNet] ne "NULL"} {
+      lappend scan_pins $iterm
+      lappend detour_buffers {*}[lindex [scan_far_end $iterm] 1]
+    }
+  }
+}
+foreach name [lsort -unique $detour_buffers] {
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  foreach port [$output getBTerms] {
+    $port disconnect
+    $port connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set detour_repeaters {}
+foreach iterm $scan_pins {
+  set far [lindex [scan_far_end $iterm] 0]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [far_location $far] far_x far_y
+  # The placer may have left the far cell (the scan-out gate) between the
+  # rows; it goes to the south rail, below the port it drives
+  if {$far_y >= $south_high} {
+    if {[string match *dbBTerm* $far]} {
+      error "broadcast: scan net [[$iterm getNet] getName] ends at a port off the south rail"
+    }
+    set far_inst [$far getInst]
+    foreach output [$far_inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+        set far_x [lindex [far_location [lindex [[$output getNet] getBTerms] 0]] 0]
+      }
+    }
+    set far_y $south_y
+    $far_inst setLocation $far_x $far_y
+    $far_inst setPlacementStatus PLACED
+  }
+  set channel [lindex [lsort -integer -index 0 [lmap x $channels {
+    list [expr {abs($pin_x - $x) + abs($far_x - $x)}] $x
+  }]] 0 1]
+  set corners [list [list $pin_x $north_y] [list $channel $north_y] [list $channel $middle_y] \
+    [list $channel $south_y] [list $far_x $south_y]]
+  if {[$iterm isInputSignal]} {
+    set corners [lreverse $corners]
+    set load $iterm
+  } else {
+    set load $far
+  }
+  set points {}
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length == 0} {
+      continue
+    }
+    set steps [expr {int(ceil(double($length) / $detour_spacing))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      lappend points [list [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] \
+        [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]]
+    }
+  }
+  lappend points [lindex $corners end]
+
+  set driver_net [$load getNet]
+  $load disconnect
+  foreach point $points {
+    set name "scan_detour_[llength $detour_repeaters]"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    [$repeater findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "${name}_out"]
+    [$repeater findITerm Y] connect $driver_net
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    lappend detour_repeaters $repeater
+  }
+  $load connect $driver_net
+}
+global_connect
+foreach repeater $detour_repeaters {
+  $repeater setDoNotTouch 1
+}
+lappend repeaters {*}$detour_repeaters
+puts "broadcast: [llength $detour_buffers] placement buffers taken off [llength $scan_pins] north slice scan nets, [llength $detour_repeaters] detour repeaters"
+
 # Port buffers here, where the repair below sees their nets on placement
 # estimates. Added in the ECO (run 15), the net from the old driver to the
 # new buffer kept no parasitics there, and a 470 um scan-out wire went

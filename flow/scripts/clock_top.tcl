@@ -37,6 +37,60 @@ proc partition_insertion {master} {
 }
 
 # ----------------------------------------------------------------------------
+# Register file clock pins
+# ----------------------------------------------------------------------------
+
+# Each register file's clock pins leave the register leaf that the tree
+# stage hung them on for a buffer of their own beside them, driven from
+# that leaf's parent. Their 50 fF on a leaf of the west tree slowed its
+# registers' clocks to 89 ps at TT.
+set sram_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set sram_leaves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in {match_slice delivery}} {
+    continue
+  }
+  set clock_iterms [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}
+  }]
+  if {![llength $clock_iterms]} {
+    continue
+  }
+  set leaf [[lindex $clock_iterms 0] getNet]
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $clock_iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clkbuf_sram_$sram_leaves
+  set buffer [odb::dbInst_create $block $sram_leaf_master $name]
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$sram_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $clock_iterms]}] [expr {$sum_y / [llength $clock_iterms]}]
+  $buffer setPlacementStatus PLACED
+  incr sram_leaves
+  puts "clock_top: [$inst getName] on $name, level with [$leaf_driver getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Trunk to the partitions
 # ----------------------------------------------------------------------------
 
@@ -182,13 +236,16 @@ foreach entry $partition_clock_pins {
 }
 
 # Branches to the roots of the top's register regions, along the same rails
-# and channels
+# and channels. The groups of one rail share the repeaters of their common
+# path, so that the rail carries one chain with the groups' roots on it.
 set region_roots {}
+set shared_repeaters [dict create]
 foreach iterm $root_iterms {
   set inst [$iterm getInst]
   set region [string range [$inst getName] [string length region_clock_root_] end]
+  set kind [lindex [split $region _] 0]
   lassign [$inst getLocation] x y
-  switch $region {
+  switch $kind {
     north   {set corners [list $root_x $root_y $middle_x $root_y $middle_x $north_rail $x $north_rail $x $y]}
     middle  {set corners [list $root_x $root_y $middle_x $root_y $middle_x $y $x $y]}
     default {set corners [list $root_x $root_y $root_x $south_rail $x $south_rail $x $y]}
@@ -198,11 +255,18 @@ foreach iterm $root_iterms {
   set index 0
   foreach point [lrange [path_points $corners $spacing] 0 end-1] {
     lassign $point px py
+    set key "$px,$py,[$driver getName]"
+    if {[dict exists $shared_repeaters $key]} {
+      set driver [dict get $shared_repeaters $key]
+      incr index
+      continue
+    }
     set repeater [place_new region_clock_repeater_${region}_$index BUFx12f_ASAP7_75t_SL $px $py]
     [$repeater findITerm A] connect $driver
     set driver [odb::dbNet_create $block region_clock_wire_${region}_$index]
     $driver setSigType CLOCK
     [$repeater findITerm Y] connect $driver
+    dict set shared_repeaters $key $driver
     incr index
   }
   $iterm connect $driver
@@ -210,6 +274,7 @@ foreach iterm $root_iterms {
   puts [format "clock_top: %s register region branch of %.0f um with %d repeaters" $region \
     [expr {[path_length $corners] / double($dbu)}] $index]
 }
+puts "clock_top: [dict size $shared_repeaters] register region repeaters"
 
 detailed_placement -max_displacement {160 80}
 estimate_parasitics -placement
@@ -280,6 +345,27 @@ proc delay_in_front {iterms name} {
   estimate_parasitics -placement
 }
 
+# A step that leaves a branch further from the target is taken back: one
+# step adds 20 to 30 ps, which carried rail groups up to 23 ps past it
+proc take_back {iterm} {
+  set output [$iterm getNet]
+  foreach other [$output getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  foreach other [$output getITerms] {
+    if {[$other getInst] ne $inst} {
+      $other disconnect
+      $other connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
 set totals [partition_totals]
 set region_roots [lmap entry $region_roots {
   expr {[dict exists $::region_clock_pins [lindex $entry 1]] ? $entry : [continue]}
@@ -289,28 +375,100 @@ set target [tcl::mathfunc::max {*}$totals {*}$region_means]
 puts [format "clock_top: partition totals %s, register regions %s, target %.1f ps" \
   [lmap total $totals {format %.1f $total}] [lmap mean $region_means {format %.1f $mean}] $target]
 
-# Each register region: delay in front of its root
+# Each register region: delay in front of its leaf
 foreach entry $region_roots {
-  lassign $entry iterm region
+  lassign $entry root_iterm region
+  set iterm [[$block findInst region_clock_leaf_$region] findITerm A]
   set index 0
-  while {[region_arrival $region] < $target - $tolerance && $index < 40} {
+  while {[set mean [region_arrival $region]] < $target - $tolerance && $index < 40} {
     delay_in_front [list $iterm] region_clock_delay_${region}_$index
+    if {abs([region_arrival $region] - $target) > abs($mean - $target)} {
+      take_back $iterm
+      break
+    }
     incr index
   }
   puts [format "clock_top: %s register region %d delay buffers, mean arrival %.1f ps" $region $index \
     [region_arrival $region]]
 }
 
-# Each partition that is early
+# Each partition that is early, in front of its last buffer, which keeps
+# driving the partition's pin
 foreach entry $partition_buffers {
   lassign $entry iterm master
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set last [[$block findInst partition_clock_[[$iterm getInst] getName]] findITerm A]
   set index 0
-  while {[clock_arrival $pin] + [partition_insertion $master] < $target - $tolerance && $index < 40} {
-    delay_in_front [list $iterm] partition_clock_delay_[[$iterm getInst] getName]_$index
+  while {[set total [expr {[clock_arrival $pin] + [partition_insertion $master]}]] < $target - $tolerance
+         && $index < 40} {
+    delay_in_front [list $last] partition_clock_delay_[[$iterm getInst] getName]_$index
+    if {abs([clock_arrival $pin] + [partition_insertion $master] - $target) > abs($total - $target)} {
+      take_back $last
+      break
+    }
     incr index
   }
   puts [format "clock_top: %s %d delay buffers, total %.1f ps" [[$iterm getInst] getName] $index \
     [expr {[clock_arrival $pin] + [partition_insertion $master]}]]
 }
+# Each clock gate whose registers are early, in front of its clock pin.
+# The gates' own subtrees below them differ by up to 50 ps.
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set ::gate_clock_pins [dict create]
+foreach pin $core_clock_pins {
+  set gate [gate_of $pin]
+  if {$gate ne ""} {
+    dict lappend ::gate_clock_pins [$gate getName] $pin
+  }
+}
+
+proc gate_arrival {gate} {
+  set sum 0.0
+  set pins [dict get $::gate_clock_pins $gate]
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gate_delays 0
+dict for {gate pins} $::gate_clock_pins {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set index 0
+  while {[set mean [gate_arrival $gate]] < $target - $tolerance && $index < 40} {
+    delay_in_front [list $clock_pin] gate_clock_delay_$gate_delays
+    if {abs([gate_arrival $gate] - $target) > abs($mean - $target)} {
+      take_back $clock_pin
+      break
+    }
+    incr index
+    incr gate_delays
+  }
+}
+set gate_means [lmap gate [dict keys $::gate_clock_pins] {gate_arrival $gate}]
+puts [format "clock_top: %d clock gates, %d delay buffers, register means %.1f to %.1f ps" \
+  [dict size $::gate_clock_pins] $gate_delays [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]
 detailed_placement -max_displacement {160 80}

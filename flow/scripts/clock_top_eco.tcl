@@ -147,13 +147,19 @@ proc strip_delays {pin pattern} {
 }
 
 set regions [lsort [dict keys $region_pins]]
+# Partition delays stand in front of the branch's last buffer, which keeps
+# driving the partition's pin: a delay cell there drove it at 85 ps of slew
+proc last_buffer_input {pin} {
+  return [get_pins partition_clock_[get_name [$pin instance]]/A]
+}
+
 foreach pin $partition_pins {
   puts [format "clock_top_eco: %s %d delay buffers of the tree stage taken out" \
-    [get_name [$pin instance]] [strip_delays $pin partition_clock_delay_*]]
+    [get_name [$pin instance]] [strip_delays [last_buffer_input $pin] partition_clock_*delay_*]]
 }
 foreach region $regions {
   puts [format "clock_top_eco: %s register region %d delay buffers of the tree stage taken out" \
-    $region [strip_delays [get_pins region_clock_root_$region/A] region_clock_delay_*]]
+    $region [strip_delays [get_pins region_clock_leaf_$region/A] region_clock_delay_*]]
 }
 set totals [lmap pin $partition_pins {partition_total $pin}]
 set means [lmap region $regions {region_mean $region}]
@@ -165,9 +171,9 @@ foreach pin $partition_pins {
   set name [get_name [$pin instance]]
   set index 0
   while {[set total [partition_total $pin]] < $target - $tolerance && $index < 20} {
-    delay_in_front [list $pin] partition_clock_eco_delay_${name}_$index
+    delay_in_front [list [last_buffer_input $pin]] partition_clock_eco_delay_${name}_$index
     if {abs([partition_total $pin] - $target) > abs($total - $target)} {
-      take_back $pin
+      take_back [last_buffer_input $pin]
       break
     }
     incr index
@@ -175,13 +181,13 @@ foreach pin $partition_pins {
   puts [format "clock_top_eco: %s %d delay buffers added, total %.1f ps" $name $index [partition_total $pin]]
 }
 
-# Each register region: in front of its root
+# Each register region: in front of its leaf
 foreach region $regions {
   set index 0
   while {[set mean [region_mean $region]] < $target - $tolerance && $index < 20} {
-    delay_in_front [get_pins region_clock_root_$region/A] region_clock_eco_delay_${region}_$index
+    delay_in_front [get_pins region_clock_leaf_$region/A] region_clock_eco_delay_${region}_$index
     if {abs([region_mean $region] - $target) > abs($mean - $target)} {
-      take_back [get_pins region_clock_root_$region/A]
+      take_back [get_pins region_clock_leaf_$region/A]
       break
     }
     incr index
@@ -189,3 +195,64 @@ foreach region $regions {
   puts [format "clock_top_eco: %s register region %d delay buffers added, mean %.1f ps" $region $index \
     [region_mean $region]]
 }
+
+# Each clock gate whose registers are early, in front of its clock pin,
+# as the tree stage did
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_pins [dict create]
+foreach pin $register_pins {
+  set gate [gate_of $pin]
+  if {$gate ne ""} {
+    dict lappend gate_pins [$gate getName] $pin
+  }
+}
+
+proc gate_mean {gate} {
+  set sum 0.0
+  set pins [dict get $::gate_pins $gate]
+  foreach pin $pins {
+    set sum [expr {$sum + [slow_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gate_delays 0
+dict for {gate pins} $gate_pins {
+  set clock_pin [get_pins $gate/CLK]
+  set index 0
+  while {[set mean [gate_mean $gate]] < $target - $tolerance && $index < 20} {
+    delay_in_front [list $clock_pin] gate_clock_eco_delay_$gate_delays
+    if {abs([gate_mean $gate] - $target) > abs($mean - $target)} {
+      take_back $clock_pin
+      break
+    }
+    incr index
+    incr gate_delays
+  }
+}
+set gate_means [lmap gate [dict keys $gate_pins] {gate_mean $gate}]
+puts [format "clock_top_eco: %d clock gates, %d delay buffers added, register means %.1f to %.1f ps" \
+  [dict size $gate_pins] $gate_delays [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]

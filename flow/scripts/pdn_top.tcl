@@ -44,3 +44,27 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
+
+# Partition straps reach the top in pieces (abstract.tcl). A piece edge
+# under an M7 strap would split its V6 array in two, closer than the cut
+# spacing allows.
+set split_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M6" && [$box getDX] != round(0.544 * [[ord::get_db_block] getDbUnitsPerMicron])} {
+        incr split_vias
+      }
+    }
+  }
+}
+if {$split_vias} {
+  error "pdn_top: $split_vias V6 arrays narrower than the M7 strap, split at a partition pin piece"
+}
