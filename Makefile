@@ -308,10 +308,12 @@ formal-mutants:
 	$(MUTANT) rtl/host/host_engine.sv host_engine 205 "purpose == PURPOSE_WRITE" "1'b1" $(FORMAL)/mutants/host_engine_mutant.sv
 	$(MUTANT) rtl/host/host_engine.sv host_engine 202 "cfg_done && purpose == PURPOSE_FABRIC" "cfg_done" $(FORMAL)/control/host_engine_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "if (1'b1)" $(FORMAL)/mutants/counter_bank_mutant.sv
+	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "stage_target <= entry_target; if (entry_valid)" $(FORMAL)/target/counter_bank_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "if (entry_valid)" $(FORMAL)/copy/counter_bank_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 88 "stage_skip    <= entry_skip;" "stage_skip    <= entry_skip ^ entry_end;" $(FORMAL)/control/counter_bank_mutant.sv
 	$(MUTANT) rtl/slice/hit_queue.sv hit_queue 225 "(clk)," "((f == 0 && r == ROWS - 1) ? ~clk : clk)," $(FORMAL)/mutants/hit_queue_mutant.sv
 	$(MUTANT) rtl/slice/hit_queue.sv hit_queue 291 " - COUNT_BITS'(read_now)" "" $(FORMAL)/control/hit_queue_mutant.sv
+	$(MUTANT) rtl/slice/hit_queue.sv hit_queue 232 "<= slot_sub[f];" "<= slot_sub[f] ^ 8'(f == 0 && r == 0);" $(FORMAL)/rows/hit_queue_mutant.sv
 
 formal: formal-mutants
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/host_write_done host_write_done.sby

@@ -141,6 +141,35 @@ module counter_stage #(
     end
   end
 
+  // Register pairs of both banks, driven by the script
+  wire         reference_stage_valid;
+  wire [21:0]  reference_stage;
+  wire [72:0]  reference_state;
+  wire [127:0] reference_age;
+  wire         reference_latch;
+  wire [87:0]  reference_fifo;
+  wire         other_stage_valid;
+  wire [21:0]  other_stage;
+  wire [72:0]  other_state;
+  wire [127:0] other_age;
+  wire         other_latch;
+  wire [87:0]  other_fifo;
+
+  // Induction invariants
+  // The staging fields must agree only while the stage is valid, since the
+  // mutant loads them in idle cycles. Every other register of a bank and its
+  // FIFO agrees in every step.
+  always @* begin
+    assert (reference_stage_valid == other_stage_valid);
+    if (reference_stage_valid) begin
+      assert (reference_stage == other_stage);
+    end
+    assert (reference_state == other_state);
+    assert (reference_age == other_age);
+    assert (reference_latch == other_latch);
+    assert (reference_fifo == other_fifo);
+  end
+
   // What the match order unit and the target logic read agrees in every step
   always @* begin
     assert (result_valid[0] == result_valid[1]);
