@@ -119,6 +119,43 @@ module host_write_done (
     );
   end
 
+  // Registers of both copies, driven by the script
+  (* keep *) wire [33:0]  reference_control;
+  (* keep *) wire [332:0] reference_data;
+  (* keep *) wire         reference_latch;
+  (* keep *) wire [45:0]  reference_bus;
+  (* keep *) wire [2:0]   reference_bitmap_state;
+  (* keep *) wire [1:0]   reference_purpose;
+  (* keep *) wire [33:0]  mutant_control;
+  (* keep *) wire [332:0] mutant_data;
+  (* keep *) wire         mutant_latch;
+  (* keep *) wire [45:0]  mutant_bus;
+
+  // Encodings of bitmap_state_t and purpose_t in host_engine
+  localparam logic [2:0] BITMAP_WRITE_WAIT = 3'd6;
+  localparam logic [1:0] PURPOSE_WRITE     = 2'd3;
+
+  // Induction invariants
+  // Every register pair of the two copies agrees. While the bitmap write
+  // waits, its own request is still on the bus under the write purpose, and
+  // a done in that state can only be the write's. That is why the purpose
+  // test at the write done can be dropped.
+  always @* begin
+    assert (reference_control == mutant_control);
+    assert (reference_data == mutant_data);
+    assert (reference_latch == mutant_latch);
+    assert (reference_bus == mutant_bus);
+    if (reference_bitmap_state == BITMAP_WRITE_WAIT) begin
+      assert (cfg_valid[0]);
+      assert (reference_purpose == PURPOSE_WRITE);
+    end
+  end
+
+  // Bitmap write done reached from reset
+  always @* begin
+    cover (reference_bitmap_state == BITMAP_WRITE_WAIT && cfg_done[0]);
+  end
+
   // Every output of the host bridge's core side agrees in every step
   always @* begin
     assert (host_ready[0] == host_ready[1]);
