@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Each comparator gets a masked-equality path of its own beside the frozen
-# logic. Its hit is ORed in at the hit register's D pin, gated by the same
-# reset and compare_valid registers as the frozen hit, since op 3 never hit
-# before. Every net and register is found by query: registers by their RTL
-# names, the selected field's bits by their fan-in, spares by their ties.
+# logic. Its hit joins the frozen hit in the gate that drives the hit
+# register, gated by the same reset and compare_valid registers as the
+# frozen hit, since op 3 never hit before. Every net and register is found
+# by query: registers by their RTL names, the selected field's bits by
+# their fan-in, spares by their ties.
 set start $::env(ECO_START)
 set stage_input_db $start/final.odb
 set ::clock_tree_built 1
@@ -124,6 +125,10 @@ proc mean_location {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
 # Stored register values as case analysis on the QN pins: value 1 stored
 # reads 0 at QN
 proc store {values} {
@@ -156,11 +161,10 @@ proc add_gate {master_name inputs output near} {
   set best_distance $spare_reach
   if {[dict exists $spares $master_name]} {
     foreach spare [dict get $spares $master_name] {
-      lassign [location_of $spare] x y
-      set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
-      if {$distance <= $best_distance} {
+      set gap [distance [location_of $spare] $near]
+      if {$gap <= $best_distance} {
         set best $spare
-        set best_distance $distance
+        set best_distance $gap
       }
     }
   }
@@ -189,17 +193,15 @@ proc add_gate {master_name inputs output near} {
   return $inst
 }
 
-# Takes the nets of a name-to-net dict off their wires; returns how many had one
-proc destroy_wires {nets} {
-  set count 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+# Mean place of the cells that a net drives
+proc load_center {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [location_of [$iterm getInst]]
     }
   }
-  return $count
+  return [mean_location $points]
 }
 
 proc new_net {name} {
@@ -400,7 +402,7 @@ puts "eco_masked: [dict size $field_nets] field bits found"
 # Per bit: (field AND upper) XOR NOT lower, which is 1 where the masked
 # field equals the lower bound. The registers give NOT upper and NOT lower.
 # The tree ANDs the 32 bits, and the last gates take op 3, reset and
-# compare_valid before the OR into the hit register's D pin.
+# compare_valid before the masked hit joins the frozen one.
 remove_fillers
 global_route -start_incremental
 
@@ -418,23 +420,27 @@ dict for {key parts} $compares {
   set matches {}
   for {set bit 0} {$bit < 32} {incr bit} {
     set field       [dict get $field_nets "$key $bit"]
-    # The field bit's frozen net gets one load beside its driver, a buffer
-    # that drives the change. Tapped directly by a gate tens of microns
-    # away, one such net reached 89 fF and cost 756 ps (run 10's slice).
+    # The field bit's frozen net gets one load, a buffer among its frozen
+    # loads at the comparator, and the buffer drives the change. The mux
+    # that drives a field bit sits up to 55 um from the comparator, so a
+    # tap beside the driver ran a second wire of that length per bit.
+    # Tapped directly by a gate tens of microns away, one such net reached
+    # 89 fF and cost 756 ps (run 10's slice).
     set field_copy  [new_net "${prefix}_field_$bit"]
-    add_gate BUFx2_ASAP7_75t_L [list A $field] $field_copy [near_of $field]
+    set field_near  [load_center $field]
+    add_gate BUFx2_ASAP7_75t_L [list A $field] $field_copy $field_near
     set upper_n     [net_of [dict get $parts upper $bit]]
     set lower_n     [net_of [dict get $parts lower $bit]]
     set upper       [new_net "${prefix}_upper_$bit"]
     set masked      [new_net "${prefix}_masked_$bit"]
     set match       [new_net "${prefix}_match_$bit"]
-    set near [mean_location [list [near_of $field] [near_of $upper_n] [near_of $lower_n]]]
+    set near [mean_location [list $field_near [near_of $upper_n] [near_of $lower_n]]]
     add_gate INVx1_ASAP7_75t_L  [list A $upper_n] $upper $near
     add_gate AND2x2_ASAP7_75t_L [list A $field_copy B $upper] $masked $near
     add_gate XOR2x1_ASAP7_75t_L [list A $masked B $lower_n] $match $near
     lappend matches $match
-    foreach net [list $field $upper_n $lower_n] {
-      dict set gained_nets [$net getName] 1
+    foreach net [list $upper_n $lower_n] {
+      dict set gained_nets [$net getName] $net
     }
   }
   lassign [reduce_tree $matches $prefix] equal_n levels
@@ -451,23 +457,87 @@ dict for {key parts} $compares {
   set enabled  [new_net "${prefix}_enabled"]
   set blocked  [new_net "${prefix}_blocked"]
   set masked   [new_net "${prefix}_masked_hit"]
-  set hit_in   [new_net "${prefix}_hit"]
   add_gate NOR2x1_ASAP7_75t_L  [list A [lindex $op_n 0] B [lindex $op_n 1]] $op_low $hit_near
   add_gate AND2x2_ASAP7_75t_L  [list A $op_low B [lindex $op_n 2]] $op_three $hit_near
   add_gate NOR2x1_ASAP7_75t_L  [list A [net_of $first_gate] B [net_of $second_gate]] $enabled $hit_near
   add_gate NAND2x1_ASAP7_75t_L [list A $op_three B $enabled] $blocked $hit_near
-  add_gate NOR2x1_ASAP7_75t_L  [list A $equal_n B $blocked] $masked $hit_near
-
-  set d_pin [$hit findITerm D]
-  set frozen_hit [$d_pin getNet]
-  $d_pin disconnect
-  add_gate OR2x2_ASAP7_75t_L [list A $frozen_hit B $masked] $hit_in $hit_near
-  $d_pin connect $hit_in
   foreach net [concat $op_n [list [net_of $first_gate] [net_of $second_gate]]] {
-    dict set gained_nets [$net getName] 1
+    dict set gained_nets [$net getName] $net
   }
-  lappend touched_nets $frozen_hit
+
+  # The masked hit enters the frozen hit's last gate, an OA21, on B and on
+  # its A input with the larger slack, since (A1 + A2 + M)(B + M) equals
+  # (A1 + A2)B + M. The comparator's critical A input then meets no new
+  # stage: an OR at the D pin cost 32 ps where the start had 11 ps.
+  set d_pin      [$hit findITerm D]
+  set frozen_hit [$d_pin getNet]
+  set frozen     [[driver_of $frozen_hit] getInst]
+  set merge      [expr {[string match OA21x* [[$frozen getMaster] getName]] && [llength [$frozen_hit getITerms]] == 2}]
+  if {$merge} {
+    set slacks [dict create]
+    foreach pin {A1 A2 B} {
+      dict set slacks $pin [get_property [sta::find_pin [[$frozen findITerm $pin] getName]] slack_max]
+    }
+    set late  [expr {[dict get $slacks A1] <= [dict get $slacks A2] ? "A1" : "A2"}]
+    set early [expr {$late eq "A1" ? "A2" : "A1"}]
+    set merge [expr {[dict get $slacks B] > [dict get $slacks $late]}]
+  }
+  if {$merge} {
+    set merge_near [location_of $frozen]
+    add_gate NOR2x1_ASAP7_75t_L [list A $equal_n B $blocked] $masked $merge_near
+    foreach pin [list $early B] {
+      set iterm   [$frozen findITerm $pin]
+      set net     [$iterm getNet]
+      set merged  [new_net "${prefix}_merge_$pin"]
+      $iterm disconnect
+      add_gate OR2x2_ASAP7_75t_L [list A $net B $masked] $merged $merge_near
+      $iterm connect $merged
+      lappend touched_nets $net
+    }
+    puts "eco_masked: comparator $key merges into [$frozen getName] at $early and B, [format %.1f [dict get $slacks $late]] ps on $late"
+  } else {
+    add_gate NOR2x1_ASAP7_75t_L [list A $equal_n B $blocked] $masked $hit_near
+    set hit_in [new_net "${prefix}_hit"]
+    $d_pin disconnect
+    add_gate OR2x2_ASAP7_75t_L [list A $frozen_hit B $masked] $hit_in $hit_near
+    $d_pin connect $hit_in
+    lappend touched_nets $frozen_hit
+    puts "eco_masked: comparator $key ORs in at [$hit getName]/D"
+  }
   dict set hit_pins $key [sta::find_pin [$d_pin getName]]
+}
+
+# A start register whose new loads reach far across the slice, such as
+# compare_valid, which feeds every comparator, drives them through one
+# buffer placed beside it. Left on its QN, the far lane's gates hung 27 fF
+# of new wire on it and saw 496 ps of slew.
+set tap_reach [expr {round(20.0 * $dbu)}]
+set change [dict create]
+foreach inst [concat $new_gates $used_spares] {
+  dict set change [$inst getName] 1
+}
+set tap_count 0
+dict for {name net} $gained_nets {
+  set driver [[driver_of $net] getInst]
+  set from   [location_of $driver]
+  set loads  {}
+  set reach  0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $change [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+      set reach [expr {max($reach, [distance $from [location_of [$iterm getInst]]])}]
+    }
+  }
+  if {$reach <= $tap_reach} {
+    continue
+  }
+  set tap [new_net "eco_masked_tap_[incr tap_count]"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  add_gate BUFx4f_ASAP7_75t_L [list A $net] $tap $from
+  puts "eco_masked: [$driver getName] drives [llength $loads] new loads up to [format %.1f [expr {double($reach) / $dbu}]] um away through a tap"
 }
 global_connect
 puts "eco_masked: [llength $used_spares] spare gates used, [llength $new_gates] new gates"
@@ -551,30 +621,31 @@ foreach inst $held {
 set_placement_padding -instances $new_cells -left 0 -right 0
 check_placement -verbose
 
-# Only the nets of the change lose their wires. A start net that only
-# gained loads (a field bit, a bound or op register, a gating register)
-# keeps its wires, and the router adds the new branch: taken off its wires
-# and routed again among the change's cells, the field bit net behind run
-# 16's trial's worst path carried 32.5 fF where it carried 12.7 fF.
-set rerouted [dict create]
+# Every net whose pins changed is taken off its wires by the incremental
+# global route at its end and routed again whole, a start net that only
+# gained a load included. Each such net therefore gets its new pin beside
+# pins it already had, a field bit's tap among its loads and a register's
+# tap or gate near the register, so that its new route follows the old one.
+set change_nets [dict create]
 foreach inst [concat $new_gates $used_spares] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set change_nets [$net getName] $net
     }
-    if {[dict exists $gained_nets [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
   }
 }
 foreach net $touched_nets {
-  dict set rerouted [$net getName] $net
+  dict set change_nets [$net getName] $net
 }
-set destroyed [destroy_wires $rerouted]
-puts "eco_masked: [dict size $rerouted] nets of the change, $destroyed of them taken off their wires; [dict size $gained_nets] start nets that only gained loads keep theirs"
 global_route -end_incremental
+set unrouted 0
+dict for {name net} $change_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco_masked: [dict size $change_nets] nets of the change, $unrouted of them left without wires for the detailed router"
 write_db build/$level/eco_masked_placed.odb
 
 # A pin left without an access point (DRT-1231, on nets the change never
@@ -637,10 +708,13 @@ foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
-# Nets of every cell that repair added or changed; the start cells stay
-# locked while those are legalized
+# Cells that repair changed; the others stay locked while those are
+# legalized. No wires are taken off here: the incremental global route
+# has done so for every net on a changed cell, when the resizer asked it
+# for their routes.
 set repaired [dict create]
-set held {}
+set swapped  0
+set held     {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -650,6 +724,9 @@ foreach inst [$block getInsts] {
       lappend held $inst
     }
     continue
+  }
+  if {![dict exists $change $name]} {
+    incr swapped
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -663,11 +740,87 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set destroyed [destroy_wires $repaired]
-puts "eco_masked: repair changed the cells of [dict size $repaired] nets, $destroyed of them taken off their wires"
+set added [dict create]
+foreach inst $new_gates {
+  dict set added [$inst getName] 1
+}
+set moved 0
+dict for {name was} $before {
+  if {![dict exists $added $name] && [lindex $was 0] ne [[$block findInst $name] getLocation]} {
+    puts "eco_masked: repair moved start cell $name"
+    incr moved
+  }
+}
 global_route -end_incremental
+set unrouted 0
+dict for {name net} $repaired {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco_masked: repair changed the cells of [dict size $repaired] nets, $swapped of them start cells and $moved moved; $unrouted nets left without wires for the detailed router"
 if {[dict size $repaired]} {
   detailed_route {*}$route_args
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed wires
+# ----------------------------------------------------------------------------
+
+# Repair sees the nets that it changes only through estimates, and its
+# +6.0 ps on run 17's slice came out at -8.5 ps once they were routed. A
+# miss left on the extraction of the final wires is taken by threshold
+# swaps of the cells on the failing paths, start cells included. The small
+# margin keeps the swaps to the failing paths. A swap
+# keeps the footprint, place and pins of a cell, so the wires stay as
+# routed and no router runs after it. Cells on the clock tree, registers
+# included, are kept from it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/eco_masked_repair.spef
+read_spef build/$level/eco_masked_repair.spef
+set worst [sta::worst_slack -max]
+puts "eco_masked: routed after repair, [format %.1f $worst] ps"
+if {$worst < 0.0} {
+  set clocked {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        lappend clocked $inst
+        break
+      }
+    }
+  }
+  if {[catch {repair_timing -setup -setup_margin 2.0 -repair_tns 100 -sequence vt_swap -skip_last_gasp} message]} {
+    puts "eco_masked: threshold swaps stopped: $message"
+  }
+  foreach inst $clocked {
+    $inst setDoNotTouch 0
+  }
+
+  # The swap move also trades a cell for another of the same width, such as
+  # a hold buffer (HB4xp67) for a BUFx4, whose pins lie elsewhere and whose
+  # delay the hold repair counted on. Only a change of threshold is kept.
+  set swaps 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] eq $master} {
+      continue
+    }
+    set now [[$inst getMaster] getName]
+    if {[regsub {_(L|R|SL)$} $now ""] ne [regsub {_(L|R|SL)$} [$master getName] ""]} {
+      puts "eco_masked: $name kept as [$master getName], repair chose $now"
+      $inst swapMaster $master
+      continue
+    }
+    incr swaps
+  }
+  puts "eco_masked: $swaps threshold swaps, [format %.1f [sta::worst_slack -max]] ps setup and [format %.1f [sta::worst_slack -min]] ps hold on estimates for their nets"
 }
 
 source flow/scripts/fill.tcl
