@@ -352,44 +352,68 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [lsort -unique $detour_buffers] {
-  set buffer [$block findInst $name]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $buffer} {
-      $load disconnect
-      $load connect $input
+proc take_out_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    foreach port [$output getBTerms] {
+      $port disconnect
+      $port connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+take_out_buffers $detour_buffers
+
+# A scan-out gate stays beside its slice pin, where the north slices'
+# test_mode pins draw that net anyway, and the detour runs from its output
+# to the port. Moved to the south rail, its test_mode input and its output
+# were buffered back across the slices (442 ps at SS in run 18).
+set gate_buffers {}
+set gate_outputs [dict create]
+foreach iterm $scan_pins {
+  if {[$iterm isInputSignal]} {
+    continue
+  }
+  set far [lindex [scan_far_end $iterm] 0]
+  if {[string match *dbBTerm* $far]} {
+    continue
+  }
+  set gate [$far getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $gate setLocation $pin_x $north_y
+  $gate setPlacementStatus PLACED
+  set output ""
+  foreach candidate [$gate getITerms] {
+    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+      set output $candidate
     }
   }
-  foreach port [$output getBTerms] {
-    $port disconnect
-    $port connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  dict set gate_outputs $iterm $output
+  lappend gate_buffers {*}[lindex [scan_far_end $output] 1]
 }
+take_out_buffers $gate_buffers
 
 set detour_repeaters {}
 foreach iterm $scan_pins {
-  set far [lindex [scan_far_end $iterm] 0]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set start $iterm
+  if {[dict exists $gate_outputs $iterm]} {
+    set start [dict get $gate_outputs $iterm]
+  }
+  set far [lindex [scan_far_end $start] 0]
   lassign [far_location $far] far_x far_y
-  # The placer may have left the far cell (the scan-out gate) between the
-  # rows; it goes to the south rail, below the port it drives
   if {$far_y >= $south_high} {
-    if {[string match *dbBTerm* $far]} {
-      error "broadcast: scan net [[$iterm getNet] getName] ends at a port off the south rail"
-    }
-    set far_inst [$far getInst]
-    foreach output [$far_inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
-        set far_x [lindex [far_location [lindex [[$output getNet] getBTerms] 0]] 0]
-      }
-    }
-    set far_y $south_y
-    $far_inst setLocation $far_x $far_y
-    $far_inst setPlacementStatus PLACED
+    error "broadcast: scan net [[$start getNet] getName] ends off the south rail"
   }
   set channel [lindex [lsort -integer -index 0 [lmap x $channels {
     list [expr {abs($pin_x - $x) + abs($far_x - $x)}] $x
