@@ -14,21 +14,21 @@ west edge, descriptors leave on the east edge, the AHB-Lite slave is on the
 north edge, and clocks, resets and test pins are on the south edge. The ports
 and registers are specified in doc/interface.rst.
 
-Delivery is signed off, the slice is open and the top fails, so the macro is
-not signed off. Every figure names the run that made it; the levels' last
-sign-off runs are listed below.
+The slice and delivery are signed off and the top fails one check, so the
+macro is not signed off. Every figure names the run that made it; the
+levels' last sign-off runs are listed below.
 
 ===  ===========  =================================================================
 Run  Level        Layout
 ===  ===========  =================================================================
-15   match_slice  flow of commit ab52b61 (SIGNOFF OPEN, one setup miss of 1.0 ps)
-16   delivery     flow of commit ab52b61, ECO of commit e0a242b (SIGNOFF PASS)
-13   moat_egret   laid out by commit 7a889eb, ECO of commit ebe9934 (SIGNOFF FAIL)
+18   match_slice  laid out in run 17, ECO of commit b7e878b (SIGNOFF PASS)
+18   delivery     laid out in run 17, ECO of commit b7e878b (SIGNOFF PASS)
+18   moat_egret   laid out by commit ce2b594 (SIGNOFF FAIL, slew on 10 pins)
 ===  ===========  =================================================================
 
 The pin positions and the hand-off views described below were written from
-run 10's partitions (commit 4fb1a76) and have not been written again from
-runs 15 and 16; the figures of sections 2 to 4 name their runs.
+run 10's partitions (commit 4fb1a76) and have not been written again since;
+the figures of sections 2 to 4 name their runs.
 
 1 Pins
 ======
@@ -60,7 +60,14 @@ grid and no signal.
 
 Each partition's abstract (LEF) covers its whole outline with an obstruction
 on every layer from M1 to M6, and its grid ends in VDD and VSS pins on M6,
-which the top joins with M7 straps. The pin positions below are read from
+which the top joins with M7 straps. Each M6 strap is drawn in pieces of
+10.8 um, one top M7 strap pitch, whose ends fall midway between the top's
+M7 strap pairs in every placement (at 1.136 um plus a multiple of 10.8 um
+from the partition's origin), so that the drop analysis spreads a
+partition's current along its straps. A placement that moves the
+partitions against the top's M7 grid by other than a multiple of 10.8 um
+needs a new phase, and the top's grid stage stops if a piece end splits a
+V6 array. The pin positions below are read from
 the abstracts that ``make match_slice-views`` and ``make delivery-views``
 wrote from run 10 on commit 4fb1a76, in um from the partition's own origin.
 
@@ -104,37 +111,39 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    447.2  \      290.5  run 17, ``scripts/flat_sta.tcl``
-Flat skew                                     100    126.9  \      81.7   run 17, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    447.2  342.0  290.5  run 17, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    125.0  91.7   81.7   run 17, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 17, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 17, ``make match_slice-measure``
+Flat insertion, ``core_clk`` pin to any sink  595    405.1  \      302.6  run 18, ``scripts/flat_sta.tcl``
+Flat skew                                     100    77.7   \      81.6   run 18, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    399.7  328.5  302.6  run 18, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    71.8   71.0   81.6   run 18, ``scripts/clock_report.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 18, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 18, ``make match_slice-measure``
 Slice mean arrival                            \      289.1  \      \      run 10, ``make match_slice-views``, 4fb1a76
-Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 17, ``make delivery-measure``
-Delivery skew                                 80     33.2   28.6   26.7   run 17, ``make delivery-measure``
+Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 18, ``make delivery-measure``
+Delivery skew                                 80     33.2   28.6   26.7   run 18, ``make delivery-measure``
 Delivery mean arrival                         \      225.2  \      \      run 10, ``make delivery-views``, 4fb1a76
 ============================================  =====  =====  =====  =====  ===============================================
 
-All values are in ps. Flat insertion meets its limit at both corners, and
-flat skew meets it at FF but not at SS (run 17): the top's region trees
-clock the register bus relay's delivery-end registers about 100 ps after
-delivery's own registers. The
-slice's and delivery's trees of run 17 meet their partition limits at every
-corner.
+All values are in ps. Flat insertion and flat skew meet their limits at
+both corners (run 18), and the slice's and delivery's trees meet their
+partition limits at every corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, so they hold when the neighbours' port registers are
 clocked at that mean. A neighbour clocked later than the mean takes the
 difference from the macro's inputs and gives it to its outputs. The top's
-hand-off SDC gives the mean of each clock in its opening comment lines. Run
-13's mean was not recorded. The sign-off of run 13 found two port registers
-up to 52.4 ps from the mean at SS, over the 47.1 ps allowed.
+hand-off SDC gives the mean of each clock in its opening comment lines. The
+sign-off of run 18 reads the top's mean ``core_clk`` arrival at 370.9 ps at
+SS, with every port register within 42.9 ps of it (47.1 ps allowed).
 
 Inside the macro, the top balances each partition's clock pin to the same
 total as its own registers, counting each partition by the mean of its timing
-model's shortest and longest clock tree paths (299.7 ps for the slice and
-222.4 ps for delivery at SS, run 13's ECO). ``fabric_clk`` has its own tree
+model's shortest and longest clock tree paths. The top's registers on the
+rails and in the channels are clocked in compact groups of at most 14 sinks
+within 24 um, each behind a root on a rail chain and a leaf buffer, and
+the west strip has a tree of its own; the ECO brings every group, clock
+gate and partition to the latest total in steps of one BUFx4 (run 18:
+partitions 399.6 to 419.2 ps and groups 389.9 to 422.1 ps at SS, against
+406.3 ps). ``fabric_clk`` has its own tree
 in the west strip and no timing relation to ``core_clk``.
 
 3 Port budgets
@@ -203,11 +212,11 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS)                        run 17, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner)                run 17, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 17, sign-off
-Flat, four slice placements, SS, func  setup met                                  run 17, ``scripts/flat_sta.tcl``
-Flat, hold                             -11.3 ps at SS, -1.8 ps at FF              run 17, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS)                        run 18, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner)                run 18, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 18, sign-off
+Flat, four slice placements, setup     +13.9 ps at SS, +197.5 ps at FF            run 18, ``scripts/flat_sta.tcl``
+Flat, hold                             +12.9 ps at SS, +1.4 ps at FF              run 18, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -215,11 +224,9 @@ scan input of ``forward_word[30]``, through an HB4xp67 that the ECO put
 there for hold; the ECO now sizes each such cell to its pin, and reads the
 SDC on each round's parasitics, so that its port budgets count from the
 same reference register as sign-off's. Run 10's input-port paths,
-through chains of five hold buffers, missed by 279.1 ps. The flat hold
-misses of run 17 are boundary paths into the top's relay registers, from
-delivery's ``cfg_rdata`` registers at SS and from a slice's ``match_sub``
-registers at FF, whose top-side clocks arrive late (``runs/sixth_pass.rst``,
-section 8).
+through chains of five hold buffers, missed by 279.1 ps. Run 17's flat hold
+misses, boundary paths into the top's late-clocked relay registers, were
+gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
 
 4 Power and IR drop
 ===================
@@ -236,17 +243,17 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.0        1%          0.57% / 0.56%       run 17, sign-off
-delivery     1       14.3        1%          0.61% / 0.68%       run 17, sign-off
-moat_egret   1       199.5       2%          4.47% / 4.40%       run 17, sign-off
+match_slice  4       38.0        1%          0.57% / 0.56%       run 18, sign-off
+delivery     1       14.3        1%          0.61% / 0.68%       run 18, sign-off
+moat_egret   1       200.9       2%          1.35% / 1.28%       run 18, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
-The top's sign-off of run 17 counts the partitions' power with its own
-(199.5 mW for the whole engine; run 13's 33.6 mW was the top's own logic
-and register files). The partitions meet their drop shares. The top misses
-its share: the drop peaks at the slices' centres (``u_slice2`` on VDD,
-``u_slice0`` on VSS), so the top's grid over the slices needs more straps
-or vias to their supply pins; that is open (``signoff/pending``).
+The top's sign-off counts the partitions' power with its own (200.9 mW
+for the whole engine). Every level meets its drop share. The top's drop
+peaks at a clock leaf beside delivery on VDD and at a register file's clock
+buffer on VSS; with each partition strap drawn as one rectangle, the
+analysis had fed each slice's current in at the straps' midpoints and read
+4.47% there (run 17).
 
 5 Resets and scan
 =================

@@ -90,6 +90,13 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 17     moat_egret   ECO           +29.2     0          +1.8      \          0         3      round 1, routed clean       sixth_pass.rst
 17     moat_egret   sign-off      +28.5     0          +7.9      \          0         3      SIGNOFF FAIL: ir, slew      sixth_pass.rst
 17     moat_egret   flat timing   met       0          -11.3     \          \         3      flat skew 126.9 ps at SS    sixth_pass.rst
+18     match_slice  sign-off      +10.7     0          +8.0      \          0         3      27,590 cells, SIGNOFF PASS  seventh_pass.rst
+18     delivery     sign-off      +16.0     0          +2.1      \          0         3      2,013.7, SIGNOFF PASS       seventh_pass.rst
+18     moat_egret   global route  -22.7     -22.7      +2.5      0          \         3      699 hold buffers placed     seventh_pass.rst
+18     moat_egret   detailed rte  +33.3     0          -0.6      \          0         3      extracted, clock groups     seventh_pass.rst
+18     moat_egret   ECO           +73.1     0          -1.4      \          0         3      round 1, routed clean       seventh_pass.rst
+18     moat_egret   sign-off      +78.2     0          +8.1      \          0         3      SIGNOFF FAIL: slew          seventh_pass.rst
+18     moat_egret   flat timing   +13.9     0          +1.4      \          \         3      flat skew 81.6 ps at FF     seventh_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

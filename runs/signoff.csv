@@ -31,19 +31,20 @@ match_slice,wire_length_um,186910
 moat_egret,bench_alternating_event_cycles,64
 moat_egret,bench_event_cycles,64
 moat_egret,bench_event_cycles_with_writes,65.6
-moat_egret,bench_skewed_event_cycles,80
+moat_egret,bench_skewed_event_cycles,64
+moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,1951.34
+moat_egret,cell_area_um2,2108.18
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,-0.011033
+moat_egret,hold_slack_ns,0.008053
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,33.6391
-moat_egret,setup_slack_ns,-0.152062
+moat_egret,power_mw,200.856
+moat_egret,setup_slack_ns,0.078167
 moat_egret,synth_cells,6537
 moat_egret,timed_endpoints,16843
-moat_egret,wire_length_um,348702
+moat_egret,wire_length_um,336561
