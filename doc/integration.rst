@@ -26,9 +26,9 @@ Run  Level        Layout
 18   moat_egret   laid out by commit ce2b594 (SIGNOFF FAIL, slew on 10 pins)
 ===  ===========  =================================================================
 
-The pin positions and the hand-off views described below were written from
-run 10's partitions (commit 4fb1a76) and have not been written again since;
-the figures of sections 2 to 4 name their runs.
+The partitions' hand-off views described below were written from run 18's
+partitions; the top's views have not been written from run 18. The figures
+of sections 2 to 4 name their runs.
 
 1 Pins
 ======
@@ -67,16 +67,16 @@ from the partition's origin), so that the drop analysis spreads a
 partition's current along its straps. A placement that moves the
 partitions against the top's M7 grid by other than a multiple of 10.8 um
 needs a new phase, and the top's grid stage stops if a piece end splits a
-V6 array. The pin positions below are read from
-the abstracts that ``make match_slice-views`` and ``make delivery-views``
-wrote from run 10 on commit 4fb1a76, in um from the partition's own origin.
+V6 array. The pin positions below are the pin centres in the abstracts
+that ``make match_slice-views`` and ``make delivery-views`` wrote from run
+18, in um from the partition's own origin.
 
 ===========  =====  ==========================================================  ==============  =====
 Partition    Edge   Pins                                                        Span (um)       Layer
 ===========  =====  ==========================================================  ==============  =====
-match_slice  South  ``bcast_*``, ``match_*``, ``core_rst_n``                    31.2 to 154.7   M5
-match_slice  South  ``core_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``  0.7 to 2.3      M5
-match_slice  South  ``scan_out[3:0]``                                           61.2 to 61.8    M5
+match_slice  South  ``bcast_*``, ``match_*``, ``core_rst_n``                    31.8 to 143.6   M5
+match_slice  South  ``core_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``  11.7 to 12.8    M5
+match_slice  South  ``scan_out[3:0]``                                           61.8 to 62.4    M5
 delivery     West   match ports of slice 0                                      186.0 to 215.6  M4
 delivery     West   match ports of slice 1                                      135.9 to 213.6  M4
 delivery     West   ``cfg_*`` register bus                                      120.1 to 140.3  M4
@@ -117,10 +117,10 @@ Top's own registers, insertion                595    399.7  328.5  302.6  run 18
 Top's own registers, skew                     100    71.8   71.0   81.6   run 18, ``scripts/clock_report.tcl``
 Slice insertion from its clock pin            350    257.7  195.0  162.9  run 18, ``make match_slice-measure``
 Slice skew                                    80     52.1   38.7   31.5   run 18, ``make match_slice-measure``
-Slice mean arrival                            \      289.1  \      \      run 10, ``make match_slice-views``, 4fb1a76
+Slice mean arrival                            \      237.4  \      \      run 18, ``make match_slice-views``
 Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 18, ``make delivery-measure``
 Delivery skew                                 80     33.2   28.6   26.7   run 18, ``make delivery-measure``
-Delivery mean arrival                         \      225.2  \      \      run 10, ``make delivery-views``, 4fb1a76
+Delivery mean arrival                         \      217.5  \      \      run 18, ``make delivery-views``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. Flat insertion and flat skew meet their limits at
@@ -202,7 +202,7 @@ transfer. It reaches the descriptor register's enable through about three
 gates within the 471 ps that the macro's 470 ps output budget leaves.
 
 Every budget counts from the mean clock arrival at the partition's own
-registers (289.1 ps for the slice and 225.2 ps for delivery at SS, section
+registers (237.4 ps for the slice and 217.5 ps for delivery at SS, section
 2), and each hand-off SDC refers its delays to the register nearest that
 mean. The top matches the partitions' means to its own registers (section
 2), so a budget on one side meets the other side's at the same edge.
@@ -373,9 +373,8 @@ that corner.
 6.3 Known limits of these views
 -------------------------------
 
-- The views of run 10 and the netlist of delivery still join
-  ``desc_data[47:44]`` on one tie net, which shorts the four macro pins in the
-  top's LVS. The ECO of the next build gives each its own tie cell.
+- The partitions' views were written from run 18 and each passed its check
+  as it was written.
 - The top's views have not been built. Their rules are those of the
   partitions, with the top's own SDC and the partitions' timing models.
 - The top's timing model drives only ``core_clk`` ideally, so its
