@@ -770,58 +770,56 @@ if {[dict size $repaired]} {
 # Repair sees the nets that it changes only through estimates, and its
 # +6.0 ps on run 17's slice came out at -8.5 ps once they were routed. A
 # miss left on the extraction of the final wires is taken by threshold
-# swaps of the cells on the failing paths, start cells included. The small
-# margin keeps the swaps to the failing paths. A swap
-# keeps the footprint, place and pins of a cell, so the wires stay as
-# routed and no router runs after it. Cells on the clock tree, registers
-# included, are kept from it.
+# swaps of the logic cells on the failing paths, start cells included, to
+# the SLVT cell of the same function and size. A swap keeps the footprint,
+# place and pins of a cell, so the wires and their extraction stay valid.
+# The swaps are made on the database directly: the resizer's swap move on
+# the routed database had the global router take 44 nets off their wires
+# after the last detailed route (run 18's first ECO, 44 opens at sign-off).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/$level/eco_masked_repair.spef
 read_spef build/$level/eco_masked_repair.spef
 set worst [sta::worst_slack -max]
 puts "eco_masked: routed after repair, [format %.1f $worst] ps"
-if {$worst < 0.0} {
-  set clocked {}
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-    if {[$inst isDoNotTouch]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        $inst setDoNotTouch 1
-        lappend clocked $inst
-        break
-      }
-    }
-  }
-  if {[catch {repair_timing -setup -setup_margin 2.0 -repair_tns 100 -sequence vt_swap -skip_last_gasp} message]} {
-    puts "eco_masked: threshold swaps stopped: $message"
-  }
-  foreach inst $clocked {
-    $inst setDoNotTouch 0
-  }
 
-  # The swap move also trades a cell for another of the same width, such as
-  # a hold buffer (HB4xp67) for a BUFx4, whose pins lie elsewhere and whose
-  # delay the hold repair counted on. Only a change of threshold is kept.
-  set swaps 0
-  dict for {name master} $masters {
-    set inst [$block findInst $name]
-    if {[$inst getMaster] eq $master} {
-      continue
-    }
-    set now [[$inst getMaster] getName]
-    if {[regsub {_(L|R|SL)$} $now ""] ne [regsub {_(L|R|SL)$} [$master getName] ""]} {
-      puts "eco_masked: $name kept as [$master getName], repair chose $now"
-      $inst swapMaster $master
-      continue
-    }
-    incr swaps
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_(L|R)$} $name "_SL" faster]} {
+    return ""
   }
-  puts "eco_masked: $swaps threshold swaps, [format %.1f [sta::worst_slack -max]] ps setup and [format %.1f [sta::worst_slack -min]] ps hold on estimates for their nets"
+  set master [[ord::get_db] findMaster $faster]
+  return [expr {$master eq "NULL" ? "" : $master}]
 }
+
+set swaps 0
+for {set pass 0} {$pass < 20 && [sta::worst_slack -max] < 0.0} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [string match *DFF* [$master getName]]
+          || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set faster [slvt_master $inst]
+      if {$faster eq ""} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  if {!$swapped} {
+    break
+  }
+  incr swaps $swapped
+}
+puts "eco_masked: $swaps threshold swaps, [format %.1f [sta::worst_slack -max]] ps setup and [format %.1f [sta::worst_slack -min]] ps hold"
 
 source flow/scripts/fill.tcl
 write_db build/$level/5_3_eco.odb
