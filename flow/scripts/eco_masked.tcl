@@ -512,8 +512,11 @@ dict for {key parts} $compares {
 # buffer placed beside it. Left on its QN, the far lane's gates hung 27 fF
 # of new wire on it and saw 496 ps of slew.
 set tap_reach [expr {round(20.0 * $dbu)}]
+# Only the new gates may be resized. A used spare is a start cell, and a
+# spare that repair resized was legalized 6 um away (run 18's first ECO,
+# which failed the frozen placement).
 set change [dict create]
-foreach inst [concat $new_gates $used_spares] {
+foreach inst $new_gates {
   dict set change [$inst getName] 1
 }
 set tap_count 0
@@ -684,8 +687,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# Only the new gates may be resized. A used spare is a start cell, and a
+# spare that repair resized was legalized 6 um away (run 18's first ECO,
+# which failed the frozen placement).
 set change [dict create]
-foreach inst [concat $new_gates $used_spares] {
+foreach inst $new_gates {
   dict set change [$inst getName] 1
 }
 set kept {}
