@@ -52,9 +52,12 @@ are evidence of each change, not of closure. The figures below are from run
   FF (limit 100), flat insertion 405.1 ps at SS (limit 595).
 - The masked-equality ECO script was reworked (commit 3b228fb); on a
   development run from run 17's slice it met setup at SS (+5.4 ps) with no
-  slew violator and 3.26% of the instances touched. Its run and sign-off on
-  run 18's slice had not finished when this was written; its last sign-off
-  (run 17, the old script) missed setup by 39.6 ps at SS.
+  slew violator and 3.26% of the instances touched. Its first run on run
+  18's slice failed sign-off on 44 open nets (the resizer's threshold swaps
+  after the last route had the router take their wires off) and on the
+  frozen placement (repair resized a used spare, which legalization moved);
+  commits 8930a31 and 8abef92 fix both, and the run on them had not
+  finished when this was written.
 
 The targets of the specification against what has been measured are listed
 below, each with the run behind it.
@@ -88,7 +91,7 @@ below, each with the run behind it.
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100% (96.7% by its own bench, without the extra `test=carry` run), top 96.7% and 100% | CI on commit 7615edf |
 | Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0% | CI on commit 7615edf |
-| Masked-equality ECO | under 5% of slice instances | 3.26% on a development run from run 17's slice (882 added, 17 resized); 3.33% and a setup miss of 39.6 ps on the last sign-off (run 17, old script) | `scripts/eco_touch.py`, `make eco-signoff` |
+| Masked-equality ECO | under 5% of slice instances | 3.22% (882 added, 6 resized) on run 18's slice, whose sign-off failed on open nets and a moved spare; 3.33% and a setup miss of 39.6 ps on run 17's | `scripts/eco_touch.py`, `make eco-signoff` |
 
 The event rate of 64 cycles is stated for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
