@@ -403,7 +403,38 @@ foreach iterm $scan_pins {
 }
 take_out_buffers $gate_buffers
 
+# A chain of planned repeaters along a path of corners, from a net; returns
+# the last repeater's net
 set detour_repeaters {}
+proc detour_chain {net corners prefix} {
+  set points {}
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length == 0} {
+      continue
+    }
+    set steps [expr {int(ceil(double($length) / $::detour_spacing))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      lappend points [list [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] \
+        [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]]
+    }
+  }
+  lappend points [lindex $corners end]
+  foreach point $points {
+    set name "${prefix}_[llength $::detour_repeaters]"
+    set repeater [odb::dbInst_create [ord::get_db_block] $::repeater_master $name]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_out"]
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    lappend ::detour_repeaters $repeater
+  }
+  return $net
+}
+
 foreach iterm $scan_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set start $iterm
@@ -426,42 +457,64 @@ foreach iterm $scan_pins {
   } else {
     set load $far
   }
-  set points {}
-  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
-    lassign $start x0 y0
-    lassign $end x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length == 0} {
-      continue
-    }
-    set steps [expr {int(ceil(double($length) / $detour_spacing))}]
-    for {set step 0} {$step < $steps} {incr step} {
-      lappend points [list [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] \
-        [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]]
-    }
-  }
-  lappend points [lindex $corners end]
-
   set driver_net [$load getNet]
   $load disconnect
-  foreach point $points {
-    set name "scan_detour_[llength $detour_repeaters]"
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    [$repeater findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block "${name}_out"]
-    [$repeater findITerm Y] connect $driver_net
-    $repeater setLocation {*}$point
-    $repeater setPlacementStatus PLACED
-    lappend detour_repeaters $repeater
+  $load connect [detour_chain $driver_net $corners scan_detour]
+}
+
+# The scan-out gates' test_mode inputs, a branch of their own from the
+# port round by the same channel. Left to the repair's buffer tree, the
+# three gates of u_slice1 hung on a buffer in the channel between the
+# slice rows, 95 um away across the slice (415 ps at SS, run 18b).
+proc root_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  $load connect $driver_net
+}
+
+set test_groups [dict create]
+dict for {pin_iterm output} $gate_outputs {
+  set gate [$output getInst]
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] ne [$pin_iterm getNet]} {
+      dict lappend test_groups [[$pin_iterm getInst] getName] $input
+    }
+  }
+}
+dict for {slice inputs} $test_groups {
+  set root [root_net [[lindex $inputs 0] getNet]]
+  set port [lindex [$root getBTerms] 0]
+  if {$port eq ""} {
+    error "broadcast: the scan-out gates of $slice take no port's net"
+  }
+  lassign [far_location $port] port_x port_y
+  set gate_x [expr {round([tcl::mathfunc::max {*}[lmap input $inputs {lindex [$input getAvgXY] 1}]])}]
+  set channel [lindex [lsort -integer -index 0 [lmap x $channels {
+    list [expr {abs($gate_x - $x) + abs($port_x - $x)}] $x
+  }]] 0 1]
+  set corners [list [list $port_x $south_y] [list $channel $south_y] [list $channel $middle_y] \
+    [list $channel $north_y] [list $gate_x $north_y]]
+  set branch [detour_chain $root $corners test_detour]
+  foreach input $inputs {
+    $input disconnect
+    $input connect $branch
+  }
 }
 global_connect
 foreach repeater $detour_repeaters {
   $repeater setDoNotTouch 1
 }
 lappend repeaters {*}$detour_repeaters
-puts "broadcast: [llength $detour_buffers] placement buffers taken off [llength $scan_pins] north slice scan nets, [llength $detour_repeaters] detour repeaters"
+puts "broadcast: [llength $detour_buffers] placement buffers taken off [llength $scan_pins] north slice scan nets, [llength $detour_repeaters] detour repeaters, [dict size $test_groups] test_mode branches"
 
 # Port buffers here, where the repair below sees their nets on placement
 # estimates. Added in the ECO (run 15), the net from the old driver to the
