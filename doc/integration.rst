@@ -23,7 +23,7 @@ Run  Level        Layout
 ===  ===========  =================================================================
 18   match_slice  laid out in run 17, ECO of commit b7e878b (SIGNOFF PASS)
 18   delivery     laid out in run 17, ECO of commit b7e878b (SIGNOFF PASS)
-18   moat_egret   laid out by commit ce2b594 (SIGNOFF FAIL, slew on 10 pins)
+18b  moat_egret   laid out by commit a4b9a3f (SIGNOFF FAIL, slew on 4 pins)
 ===  ===========  =================================================================
 
 The partitions' hand-off views described below were written from run 18's
@@ -111,10 +111,10 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    405.1  \      302.6  run 18, ``scripts/flat_sta.tcl``
-Flat skew                                     100    77.7   \      81.6   run 18, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    399.7  328.5  302.6  run 18, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    71.8   71.0   81.6   run 18, ``scripts/clock_report.tcl``
+Flat insertion, ``core_clk`` pin to any sink  595    404.4  \      293.8  run 18b, ``scripts/flat_sta.tcl``
+Flat skew                                     100    77.3   \      74.8   run 18b, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    399.7  322.1  293.8  run 18b, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    71.6   64.5   74.8   run 18b, ``scripts/clock_report.tcl``
 Slice insertion from its clock pin            350    257.7  195.0  162.9  run 18, ``make match_slice-measure``
 Slice skew                                    80     52.1   38.7   31.5   run 18, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 18, ``make match_slice-views``
@@ -124,7 +124,7 @@ Delivery mean arrival                         \      217.5  \      \      run 18
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. Flat insertion and flat skew meet their limits at
-both corners (run 18), and the slice's and delivery's trees meet their
+both corners (runs 18 and 18b), and the slice's and delivery's trees meet their
 partition limits at every corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
@@ -132,8 +132,8 @@ macro's registers, so they hold when the neighbours' port registers are
 clocked at that mean. A neighbour clocked later than the mean takes the
 difference from the macro's inputs and gives it to its outputs. The top's
 hand-off SDC gives the mean of each clock in its opening comment lines. The
-sign-off of run 18 reads the top's mean ``core_clk`` arrival at 370.9 ps at
-SS, with every port register within 42.9 ps of it (47.1 ps allowed).
+sign-off of run 18b reads the top's mean ``core_clk`` arrival at 368.4 ps
+at SS, with every port register within 40.3 ps of it (47.1 ps allowed).
 
 Inside the macro, the top balances each partition's clock pin to the same
 total as its own registers, counting each partition by the mean of its timing
@@ -141,9 +141,9 @@ model's shortest and longest clock tree paths. The top's registers on the
 rails and in the channels are clocked in compact groups of at most 14 sinks
 within 24 um, each behind a root on a rail chain and a leaf buffer, and
 the west strip has a tree of its own; the ECO brings every group, clock
-gate and partition to the latest total in steps of one BUFx4 (run 18:
-partitions 399.6 to 419.2 ps and groups 389.9 to 422.1 ps at SS, against
-406.3 ps). ``fabric_clk`` has its own tree
+gate and partition to the latest total in steps of one BUFx4 (run 18b:
+partitions 399.3 to 419.2 ps and groups 383.6 to 415.0 ps at SS, against
+400.4 ps). ``fabric_clk`` has its own tree
 in the west strip and no timing relation to ``core_clk``.
 
 3 Port budgets
@@ -215,8 +215,8 @@ Check                                  Result                                   
 Slice, every path and corner           setup +10.7 ps (SS)                        run 18, sign-off
 Slice, every path, hold                hold +8.0 ps (worst corner)                run 18, sign-off
 Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 18, sign-off
-Flat, four slice placements, setup     +13.9 ps at SS, +197.5 ps at FF            run 18, ``scripts/flat_sta.tcl``
-Flat, hold                             +12.9 ps at SS, +1.4 ps at FF              run 18, ``scripts/flat_sta.tcl``
+Flat, four slice placements, setup     +6.6 ps at SS, +190.6 ps at FF             run 18b, ``scripts/flat_sta.tcl``
+Flat, hold                             +20.8 ps at SS, +7.6 ps at FF              run 18b, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -245,10 +245,10 @@ Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
 match_slice  4       38.0        1%          0.57% / 0.56%       run 18, sign-off
 delivery     1       14.3        1%          0.61% / 0.68%       run 18, sign-off
-moat_egret   1       200.9       2%          1.35% / 1.28%       run 18, sign-off
+moat_egret   1       200.8       2%          1.35% / 1.28%       run 18b, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
-The top's sign-off counts the partitions' power with its own (200.9 mW
+The top's sign-off counts the partitions' power with its own (200.8 mW
 for the whole engine). Every level meets its drop share. The top's drop
 peaks at a clock leaf beside delivery on VDD and at a register file's clock
 buffer on VSS; with each partition strap drawn as one rectangle, the

@@ -97,6 +97,10 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 18     moat_egret   ECO           +73.1     0          -1.4      \          0         3      round 1, routed clean       seventh_pass.rst
 18     moat_egret   sign-off      +78.2     0          +8.1      \          0         3      SIGNOFF FAIL: slew          seventh_pass.rst
 18     moat_egret   flat timing   +13.9     0          +1.4      \          \         3      flat skew 81.6 ps at FF     seventh_pass.rst
+18b    moat_egret   global route  -22.7     -22.7      +2.5      0          \         3      699 hold buffers placed     seventh_pass.rst
+18b    moat_egret   ECO           +63.9     0          -8.8      \          0         3      round 1, routed clean       seventh_pass.rst
+18b    moat_egret   sign-off      +63.5     0          +8.2      \          0         3      SIGNOFF FAIL: slew, 4 pins  seventh_pass.rst
+18b    moat_egret   flat timing   +6.6      0          +7.6      \          \         3      flat skew 77.3 ps at SS     seventh_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -147,7 +147,7 @@ a4b9a3f keeps each gate beside its slice pin, where the north slices' own
 ``test_mode`` pins draw that net anyway, takes out the buffers on its output
 and runs the detour from its output to the port. On a placement trial the
 gates stood beside the pins and no pin was over the slew or capacitance
-limit on placement estimates. The top is being built again on that commit
+limit on placement estimates. The top was built again on that commit
 (run 18b, section 8).
 
 5 Class f: static IR drop
@@ -253,11 +253,103 @@ measurements (``make moat_egret-measure``) pass: scan shift through every
 chain, clock insertion and skew at every corner and mode, the SLVT share
 (8.7%) and the channels.
 
-8 Still open
-============
+8 Run 18b: the scan-out gates beside their pins
+===============================================
 
-- Run 18b builds the top again from its placement on commit a4b9a3f
-  (section 4); its results are not in this record.
+The top was built again from its placement on commit a4b9a3f, with the
+partitions' views of run 18. Global routing again placed 699 hold buffers
+with no overflow; detailed routing ended with no violation in 37 minutes.
+
+=================================  ==================  ==================
+Top, extracted                     Run 18              Run 18b
+=================================  ==================  ==================
+Before the ECO, setup / hold       +33.3 / -0.6 ps     +27.5 / +0.2 ps
+Round 1                            48 slew, 47 hold    48 slew, 35 hold
+After round 1, setup / hold        +73.1 / -1.4 ps     +63.9 / -8.8 ps
+Round 2                            2 slew, 5 hold      1 slew, 8 hold
+=================================  ==================  ==================
+
+The ECO balanced the partitions to 399.3 to 419.2 ps and the groups to
+383.6 to 415.0 ps at SS, against 400.4 ps. Its sign-off (``--record``, with
+no row of the top in ``signoff/pending``) passes 28 checks: setup +63.5 ps
+and hold +8.2 ps, clock-pin slew 51.5 ps at TT, port registers within
+40.3 ps of the mean, IR drop 1.35% and 1.28%, DRC, LVS and levels. Flat
+timing passes at both corners (setup +6.6 and +190.6 ps, hold +20.8 and
++7.6 ps, skew 77.3 and 74.8 ps at SS and FF). The sign-off still fails
+``electrical``, now on four pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 4 pins over; worst _7173_/A 0.415 ns (at most 0.32), _7171_/A 0.415 ns (at most 0.32)
+
+The scan-out gates of ``u_slice1`` now stand beside its pins in the north
+rail, and their outputs reach the ports by the detour, but their
+``test_mode`` inputs hang on a repair buffer (``wire6102``, BUFx16f) at
+(300.1, 114.2) um, in the channel between the slice rows: 95 um across the
+slice, as the output path was before. The repair's buffer tree of a
+high-fanout net does not keep out of the slices. The gates' ``test_mode``
+branch needs the same planned repeaters round by a channel as their scan
+nets; that change was written after this run and was tried on a placement
+only (section 9).
+
+9 Masked-equality ECO
+=====================
+
+The ECO script was reworked against run 17's failures (commit 3b228fb):
+the field-bit taps stand among the field net's loads at the comparator, a
+tap buffer beside each start register whose new loads are over 20 um away
+(``compare_valid``, whose QN had seen 496 ps, ``rst_n`` and five op and
+bound registers), and the masked hit enters the frozen hit's last gate, an
+OA21, on B and on its A input with more slack, since (A1 + A2 + M)(B + M)
+equals (A1 + A2)B + M; an OR at the hit register's D pin had cost 32 ps
+where one comparator had 11 ps. The incremental global route takes every
+changed net off its wires at its end, which is why the old repair round
+found none to take off.
+
+Its first run on run 18's slice failed sign-off on 44 open nets and on the
+frozen placement:
+
+.. code-block:: text
+
+   fail opens: 44 of 28890 signal nets open: _03844_ (g_lane[0].u_lane.event_data[150]$_DFF_P_/QN ... does not reach _20747_/A)
+   fail placement: 1 changes: spare_0_31 (was 57.24 38.34 R0, is 51.3 35.91 MX)
+
+The resizer's threshold swaps after the last detailed route had the global
+router take 44 nets off their wires, and repair had resized a used spare,
+which legalization moved. The swaps are now made by ``swapMaster`` on the
+failing paths' logic cells (commit 8930a31), and repair may resize only
+the new gates (commit 8abef92).
+
+==========================================  ==================  ==================  ==================
+Masked ECO, sign-off                        Run 17              Run 18, first       Run 18, second
+==========================================  ==================  ==================  ==================
+Instances touched (``eco_touch.py``)        3.33%               3.22%               3.27% (877 added,
+                                                                                    25 resized)
+Setup at SS after the repair route          \                   -7.0 ps             -13.6 ps
+Threshold swaps                             \                   3 (by the resizer)  31 (``swapMaster``)
+``slack``                                   -39.6 ps            not valid (opens)   PASS
+``electrical``                              496 ps on 14 pins   PASS                PASS
+``frozen``                                  PASS                moved spare         PASS
+``equiv``, ``bench``, ``mutants``           PASS                PASS                PASS
+``routing``, ``drc``, ``lvs``               PASS                fail                fail
+==========================================  ==================  ==================  ==================
+
+The second run's sign-off fails ``routing`` (4,359 corner-spacing
+findings on M2 to M5 and 8,529 minimum-area findings on M2 to M4, for
+example corner spacing on M3 at 143.7, 44.1 um), ``drc`` (1,117 M3 and 197 M2
+corner-spacing markers) and ``lvs`` and ``drc`` on eight wires of the
+database missing from the GDS (on M2 at 60.996, 10.845 um and seven more).
+Both runs show them at the same places, so they come from the change's own
+route and not from the swaps; the ECO's detailed route itself ended with
+no violation. The cause was not traced. The record rows of
+``match_slice_eco`` in ``runs/signoff.csv`` are the second run's.
+
+10 Still open
+=============
+
+- The top's ``electrical`` row (above). The planned ``test_mode`` branch
+  for the north slices' scan-out gates is committed but has not been
+  through routing or sign-off.
 - The delay step of the clock balance (a BUFx4, 20 to 38 ps) leaves the
   groups spread over about 32 ps at SS. A finer step was not tried.
 - The gate balance is written out twice, at the tree stage

@@ -28,6 +28,22 @@ match_slice,setup_slack_ns,0.010731
 match_slice,synth_cells,21331
 match_slice,timed_endpoints,31316
 match_slice,wire_length_um,186910
+match_slice_eco,bench_latency_cycles,73
+match_slice_eco,bench_slice_event_cycles,64
+match_slice_eco,bench_slice_write_event_cycles,65.5
+match_slice_eco,bench_uneven_bank_event_cycles,80
+match_slice_eco,cell_area_um2,4672.19
+match_slice_eco,core_area_um2,11891.7
+match_slice_eco,die_area_um2,12765.1
+match_slice_eco,excepted_endpoints,0
+match_slice_eco,exceptions,2
+match_slice_eco,hold_slack_ns,0.00712
+match_slice_eco,period_ns,0.941
+match_slice_eco,power_mw,37.9891
+match_slice_eco,setup_slack_ns,0.008213
+match_slice_eco,synth_cells,21816
+match_slice_eco,timed_endpoints,31316
+match_slice_eco,wire_length_um,193206
 moat_egret,bench_alternating_event_cycles,64
 moat_egret,bench_event_cycles,64
 moat_egret,bench_event_cycles_with_writes,65.6
@@ -35,16 +51,16 @@ moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2108.18
+moat_egret,cell_area_um2,2102
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.008053
+moat_egret,hold_slack_ns,0.008228
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,200.856
-moat_egret,setup_slack_ns,0.078167
+moat_egret,power_mw,200.823
+moat_egret,setup_slack_ns,0.063456
 moat_egret,synth_cells,6537
 moat_egret,timed_endpoints,16843
-moat_egret,wire_length_um,336561
+moat_egret,wire_length_um,333646

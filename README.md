@@ -13,7 +13,7 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 18, written by
+The picture shows the top level after its ECO (run 18b, written by
 `flow/scripts/report.tcl` from `final.odb`): the west strip with the event
 FIFO, the four slices in two rows with the broadcast rails above and below
 them, and delivery at the east edge, with the descriptor ports' strip east of
@@ -26,10 +26,12 @@ the placed levels are in `doc/images/` too.
 Run 18 (`runs/seventh_pass.rst`) took both partitions through their ECO
 again on the flow of commit b7e878b, wrote their views with the supply pins
 in pieces (the `abstract.tcl` of commit ce2b594), and built the top from its
-floorplan on commit ce2b594, by make in one working tree. It is not the
-`make -k signoff` from a clean checkout that closure asks for, so its runs
-are evidence of each change, not of closure. The figures below are from run
-18 unless a row names another run.
+floorplan on commit ce2b594, by make in one working tree; run 18b built the
+top again from its placement on commit a4b9a3f. It is not the `make -k
+signoff` from a clean checkout that closure asks for, so its runs are
+evidence of each change, not of closure. The figures below are from run 18,
+or from run 18b where marked (18b); the top's rows of `runs/signoff.csv`
+are run 18b's.
 
 - **match_slice is signed off**: SIGNOFF PASS in func and shift, setup
   +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean; its record
@@ -37,27 +39,28 @@ are evidence of each change, not of closure. The figures below are from run
 - **delivery is signed off**: SIGNOFF PASS, setup +16.0 ps at SS, hold
   +2.1 ps; its record rows held.
 - **moat_egret is not signed off**: SIGNOFF FAIL with 28 checks passing and
-  one failing. Clocks (clock-pin slew 52.2 ps at TT, port registers within
-  42.9 ps of the mean), static IR drop (1.35% on VDD, 1.28% on VSS), setup
-  (+78.2 ps) and hold (+8.1 ps) at every corner and mode, DRC, LVS, levels,
-  bench, mutants and equivalence pass. `electrical` fails on 10 pins at up
-  to 441.7 ps of slew at SS (limit 320): the north slices' scan-out gates,
-  which the new scan detour had moved to the south rail, kept their output
-  buffers on a path up to the north rail and back. Commit a4b9a3f keeps the
-  gates beside their slice pins; the top's rebuild on that commit (run 18b)
-  had not finished when this was written.
+  one failing (run 18b, laid out on commit a4b9a3f). Clocks (clock-pin slew
+  51.5 ps at TT, port registers within 40.3 ps of the mean), static IR drop
+  (1.35% on VDD, 1.28% on VSS), setup (+63.5 ps) and hold (+8.2 ps) at
+  every corner and mode, DRC, LVS, levels, bench, mutants and equivalence
+  pass. `electrical` fails on 4 pins at up to 415.0 ps of slew at SS (limit
+  320): the `test_mode` inputs of one north slice's scan-out gates hang on
+  a repair buffer 95 um away across the slice. Run 18 (commit ce2b594) had
+  failed the same check on 10 pins at 441.7 ps, on the gates' outputs.
+  Commit a72b4b0 gives those inputs a planned branch round by a channel; it
+  was tried on a placement only.
 - **Flat timing passes**: over the top, the four slice placements and
-  delivery on their extracted parasitics, setup +13.9 ps and hold +12.9 ps
-  at SS, +197.5 ps and +1.4 ps at FF; flat skew 77.7 ps at SS and 81.6 ps at
-  FF (limit 100), flat insertion 405.1 ps at SS (limit 595).
-- The masked-equality ECO script was reworked (commit 3b228fb); on a
-  development run from run 17's slice it met setup at SS (+5.4 ps) with no
-  slew violator and 3.26% of the instances touched. Its first run on run
-  18's slice failed sign-off on 44 open nets (the resizer's threshold swaps
-  after the last route had the router take their wires off) and on the
-  frozen placement (repair resized a used spare, which legalization moved);
-  commits 8930a31 and 8abef92 fix both, and the run on them had not
-  finished when this was written.
+  delivery on their extracted parasitics (run 18b), setup +6.6 ps and hold
+  +20.8 ps at SS, +190.6 ps and +7.6 ps at FF; flat skew 77.3 ps at SS and
+  74.8 ps at FF (limit 100), flat insertion 404.4 ps at SS (limit 595).
+- The masked-equality ECO script was reworked (commits 3b228fb, 8930a31 and
+  8abef92). On run 18's slice it touches 3.27% of the instances, and its
+  sign-off passes setup and hold at every corner, slew, the frozen table,
+  equivalence against the patched RTL, bench, mutants and coverage, but
+  fails routing (4,359 corner-spacing and 8,529 minimum-area findings on
+  M2 to M5 around the comparators), DRC and LVS (eight wires of the
+  database missing from the GDS); the cause was not traced
+  (`runs/seventh_pass.rst`, section 9).
 
 The targets of the specification against what has been measured are listed
 below, each with the run behind it.
@@ -67,22 +70,22 @@ below, each with the run behind it.
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; top +78.2 ps, +8.1 ps | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; top +63.5 ps, +8.2 ps (18b) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
 | Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
 | Top's registers, insertion and skew | at most 595 ps and 100 ps | 399.7 ps and 71.8 ps at SS, 71.0 ps at TT, 81.6 ps at FF | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 405.1 ps at SS, 302.6 ps at FF | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 77.7 ps at SS, 81.6 ps at FF | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup +13.9 / +197.5 ps, hold +12.9 / +1.4 ps at SS / FF | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice and delivery pass; top 52.2 ps | sign-off `clocks` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | slice and delivery pass; top fails, 441.7 ps on 10 pins at SS | sign-off `electrical` |
+| Flat insertion delay | at most 595 ps | 404.4 ps at SS, 293.8 ps at FF (18b) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 77.3 ps at SS, 74.8 ps at FF (18b) | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | setup +6.6 / +190.6 ps, hold +20.8 / +7.6 ps at SS / FF (18b) | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice and delivery pass; top 51.5 ps (18b) | sign-off `clocks` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | slice and delivery pass; top fails, 415.0 ps on 4 pins at SS (18b) | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery | 53.8% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
 | Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.664 um and 10.8 um | `scripts/layout_report.tcl` |
 | SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 8.7% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.35% / 1.28% (VDD / VSS) | sign-off `ir` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.35% / 1.28% (VDD / VSS, 18b) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery and top clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
 | Placed instances of the engine | about 115,000 | 135,149 standard cells besides fill and tap cells: the top's 12,388, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
@@ -91,7 +94,7 @@ below, each with the run behind it.
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100% (96.7% by its own bench, without the extra `test=carry` run), top 96.7% and 100% | CI on commit 7615edf |
 | Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0% | CI on commit 7615edf |
-| Masked-equality ECO | under 5% of slice instances | 3.22% (882 added, 6 resized) on run 18's slice, whose sign-off failed on open nets and a moved spare; 3.33% and a setup miss of 39.6 ps on run 17's | `scripts/eco_touch.py`, `make eco-signoff` |
+| Masked-equality ECO | under 5% of slice instances | 3.27% (877 added, 25 resized) on run 18's slice; its sign-off fails routing, DRC and LVS | `scripts/eco_touch.py`, `make eco-signoff` |
 
 The event rate of 64 cycles is stated for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
@@ -107,13 +110,14 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **moat_egret slew** (`signoff/pending`): 441.7 ps at SS on 10 pins of the
-  north slices' scan-out gates and their output buffers (run 18). The fix
-  (commit a4b9a3f) has passed a placement trial only.
+- **moat_egret slew** (`signoff/pending`): 415.0 ps at SS on 4 pins, the
+  `test_mode` inputs of u_slice1's scan-out gates (run 18b). The fix
+  (commit a72b4b0) has passed a placement trial only.
 - `make -k signoff` from a clean checkout has not been run. On run 18's
   stage times it needs about five hours.
-- The masked-equality ECO has not been signed off (see Status), and the
-  top has not been built with the post-ECO slice.
+- The masked-equality ECO has not been signed off: its route fails the
+  routing, DRC and LVS checks (see Status), and the top has not been built
+  with the post-ECO slice.
 - The partitions' supply pins are drawn in the LEF in pieces that end
   midway between the top's M7 strap pairs. The pieces' phase (1.136 um in
   a 10.8 um pitch) is set for the top's M7 offset and the partitions'
