@@ -327,7 +327,7 @@ Instances touched (``eco_touch.py``)        3.33%               3.22%           
                                                                                     25 resized)
 Setup at SS after the repair route          \                   -7.0 ps             -13.6 ps
 Threshold swaps                             \                   3 (by the resizer)  31 (``swapMaster``)
-``slack``                                   -39.6 ps            not valid (opens)   PASS
+``slack``                                   -39.6 ps            not valid (opens)   +7.2 / +7.3 ps
 ``electrical``                              496 ps on 14 pins   PASS                PASS
 ``frozen``                                  PASS                moved spare         PASS
 ``equiv``, ``bench``, ``mutants``           PASS                PASS                PASS
@@ -341,8 +341,9 @@ corner-spacing markers) and ``lvs`` and ``drc`` on eight wires of the
 database missing from the GDS (on M2 at 60.996, 10.845 um and seven more).
 Both runs show them at the same places, so they come from the change's own
 route and not from the swaps; the ECO's detailed route itself ended with
-no violation. The cause was not traced. The record rows of
-``match_slice_eco`` in ``runs/signoff.csv`` are the second run's.
+no violation. The cause was not traced. The second run's sign-off passed 27 checks and
+wrote the record rows of ``match_slice_eco`` in ``runs/signoff.csv``
+(setup +7.2 ps, hold +7.3 ps).
 
 10 Still open
 =============

@@ -32,18 +32,18 @@ match_slice_eco,bench_latency_cycles,73
 match_slice_eco,bench_slice_event_cycles,64
 match_slice_eco,bench_slice_write_event_cycles,65.5
 match_slice_eco,bench_uneven_bank_event_cycles,80
-match_slice_eco,cell_area_um2,4672.19
+match_slice_eco,cell_area_um2,4671.49
 match_slice_eco,core_area_um2,11891.7
 match_slice_eco,die_area_um2,12765.1
 match_slice_eco,excepted_endpoints,0
 match_slice_eco,exceptions,2
-match_slice_eco,hold_slack_ns,0.00712
+match_slice_eco,hold_slack_ns,0.007282
 match_slice_eco,period_ns,0.941
-match_slice_eco,power_mw,37.9891
-match_slice_eco,setup_slack_ns,0.008213
+match_slice_eco,power_mw,37.9915
+match_slice_eco,setup_slack_ns,0.007175
 match_slice_eco,synth_cells,21816
 match_slice_eco,timed_endpoints,31316
-match_slice_eco,wire_length_um,193206
+match_slice_eco,wire_length_um,193927
 moat_egret,bench_alternating_event_cycles,64
 moat_egret,bench_event_cycles,64
 moat_egret,bench_event_cycles_with_writes,65.6

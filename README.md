@@ -55,7 +55,8 @@ are run 18b's.
   74.8 ps at FF (limit 100), flat insertion 404.4 ps at SS (limit 595).
 - The masked-equality ECO script was reworked (commits 3b228fb, 8930a31 and
   8abef92). On run 18's slice it touches 3.27% of the instances, and its
-  sign-off passes setup and hold at every corner, slew, the frozen table,
+  sign-off (27 checks passing) meets setup (+7.2 ps) and hold (+7.3 ps) at
+  every corner and passes slew, the frozen table,
   equivalence against the patched RTL, bench, mutants and coverage, but
   fails routing (4,359 corner-spacing and 8,529 minimum-area findings on
   M2 to M5 around the comparators), DRC and LVS (eight wires of the
