@@ -167,8 +167,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, the four-state simulation of the top, synthesis and placement of
 `match_slice` with the project's constraint, floorplan and planted-fault
 checks, and `signoff run --early` on every level. It passed on commit
-6c87067 in a clean clone with an empty `HOME`, in 17 minutes on four cores
-while other runs held the rest.
+393adac in a clean clone with an empty `HOME`, in 11 minutes on four cores
+while other runs held the rest; the commit after it changes records only.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
