@@ -28,6 +28,38 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Extraction of the routed wires in a session of its own. Extraction
+# orders every net's wires again in the database that it reads, and the
+# ordered wires lose the router's patches: run 18's ECO, which extracted in
+# this session after its last route, wrote 306 patches where the start had
+# 48,450, and sign-off then read 13,187 routing findings (min area, corner
+# spacing) and 9,490 via enclosure markers all over the slice. The child
+# reads a copy of this session's database, so the wires here stay as the
+# router wrote them.
+proc extract_apart {tag} {
+  global level platform
+  set copy   build/$level/eco_masked_$tag.odb
+  set script build/$level/eco_masked_$tag.extract.tcl
+  set spef   build/$level/eco_masked_$tag.spef
+  write_db $copy
+  set out [open $script w]
+  puts $out "read_db $copy"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $out "write_spef $spef"
+  close $out
+  file delete $spef
+  if {[catch {exec openroad -exit -no_init -threads $::threads $script \
+                > build/$level/eco_masked_$tag.extract.log 2>@1} message]} {
+    error "eco_masked: extraction of $tag failed: $message"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "eco_masked: extraction of $tag wrote no parasitics"
+  }
+  read_spef $spef
+  file delete $copy
+}
+
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
@@ -678,10 +710,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
 # kept load (RSZ-3006) or a move on a kept net (ODB-0372) stops the tool.
 # Without this round the change on run 10's slice missed setup by
 # 1010.8 ps at SS.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/eco_masked_route.spef
-read_spef build/$level/eco_masked_route.spef
+extract_apart route
 puts "eco_masked: routed, before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -782,9 +811,7 @@ if {[dict size $repaired]} {
 # The swaps are made on the database directly: the resizer's swap move on
 # the routed database had the global router take 44 nets off their wires
 # after the last detailed route (run 18's first ECO, 44 opens at sign-off).
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/eco_masked_repair.spef
-read_spef build/$level/eco_masked_repair.spef
+extract_apart repair
 set worst [sta::worst_slack -max]
 puts "eco_masked: routed after repair, [format %.1f $worst] ps"
 
