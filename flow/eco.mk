@@ -84,3 +84,118 @@ signoff: eco-signoff
 # Sources only: bench, mutants and coverage of the patched copy
 eco-ci: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_$(ECO_LEVEL)
+
+# ----------------------------------------------------------------------------
+# The ECO slice's abstract and timing views
+# ----------------------------------------------------------------------------
+
+# The LEF and one timing model a corner, each corner in a session of its
+# own, by the flow's abstract script run in the patched copy
+ECO_ABSTRACT := $(ECO_BUILD)/views/match_slice.lef \
+  $(foreach corner,slow typical fast,$(ECO_BUILD)/views/match_slice_$(corner).lib)
+
+.PHONY: eco-abstract eco-top-gds eco-top-signoff eco-flat-sta eco-views
+
+eco-abstract: $(ECO_ABSTRACT)
+
+$(ECO_ABSTRACT) &: $(ECO_BUILD)/final.odb
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl,../abstract_slow.log)
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl,../abstract_typical.log)
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl,../abstract_fast.log)
+
+$(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# The top with the ECO slice
+# ----------------------------------------------------------------------------
+
+# The ECO keeps the slice's outline, pins and pin order, so the top's
+# routed layout stands as it is. The folder below is laid out as the
+# flow's build folder, with the top's final files, the ECO slice and the
+# delivery partition, so that gds.sh and flat_sta.tcl run on it unchanged.
+ECO_TOP := $(BUILD)/moat_egret_eco
+
+$(ECO_TOP)/linked: $(BUILD)/moat_egret/final.odb $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_TOP)
+	mkdir -p $(ECO_TOP)/src/build
+	ln -s $(abspath flow) $(ECO_TOP)/src/flow
+	ln -s $(abspath $(ECO_TOP)) $(ECO_TOP)/src/build/moat_egret
+	ln -s $(abspath $(ECO_BUILD)) $(ECO_TOP)/src/build/match_slice
+	ln -s $(abspath $(BUILD)/delivery) $(ECO_TOP)/src/build/delivery
+	for file in final.odb 6_final.def 6_final.v 6_final.spef; do \
+	  ln -s $(abspath $(BUILD)/moat_egret)/$$file $(ECO_TOP)/$$file; done
+	touch $@
+
+eco-top-gds: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/linked $(ECO_BUILD)/final.gds $(ECO_ABSTRACT) $(BUILD)/delivery/final.gds \
+  $(SCRIPTS)/gds.sh $(SCRIPTS)/stream.py
+	cd $(ECO_TOP)/src && $(call run,LEVEL=moat_egret bash flow/scripts/gds.sh,../6_gds.log)
+
+# The top signed off again with the ECO slice in all four placements: its
+# levels check reads the ECO slice's own sign-off run, so that run comes
+# first (make -o eco-signoff skips it when it has already been made)
+eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_BUILD)/1_synth.v eco-signoff
+	$(SIGNOFF) run signoff/moat_egret_eco.toml
+
+# Flat timing over the top, the four ECO slice placements and delivery,
+# with extracted parasitics at SS and FF
+eco-flat-sta: $(ECO_TOP)/linked
+	status=0; for corner in slow fast; do for mode in $(MODES); do \
+	  CORNER=$$corner MODE=$$mode FLAT_DIR=$(ECO_TOP)/src/build REPORT_DIR=$(BUILD)/flat_sta_eco/$${corner}_$$mode \
+	    taskset -c $(CPUS) sta -exit -no_init -threads $(THREADS) scripts/flat_sta.tcl \
+	    > $(BUILD)/flat_sta_eco_$${corner}_$$mode.log 2>&1 || { tail -20 $(BUILD)/flat_sta_eco_$${corner}_$$mode.log; status=1; }; \
+	done; done; exit $$status
+
+signoff: eco-top-signoff eco-flat-sta
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO slice and of the top that holds it
+# ----------------------------------------------------------------------------
+
+# Written beside their place and checked before they are moved there, as
+# views.mk does for the frozen levels. The top's netlist, parasitics and
+# constraints are the frozen top's (moat_egret-views); only its GDS differs.
+ECO_HANDOFF := $(HANDOFF)/match_slice_eco
+
+define eco_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@.part
+	$(CHECK_VIEW) $(3) $$@.part $(4)
+	mv $$@.part $$@
+endef
+
+$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.gds,$(ECO_BUILD)/final.gds,gds,match_slice))
+$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.lef,$(ECO_BUILD)/views/match_slice.lef,lef,match_slice))
+$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.v,$(ECO_BUILD)/6_final.v,v,match_slice))
+$(foreach corner,$(CORNERS),$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice_$(corner).lib,$(ECO_BUILD)/views/match_slice_$(corner).lib,lib,match_slice_$(corner))))
+$(eval $(call eco_copy,$(HANDOFF)/moat_egret_eco/moat_egret.gds,$(ECO_TOP)/final.gds,gds,moat_egret))
+
+define eco_spef
+$(ECO_HANDOFF)/match_slice_$(1).spef: $(ECO_BUILD)/6_final.spef
+	@mkdir -p $$(@D)
+	{ head -n 1 $$<; \
+	  echo "// Corner $(1): the kit's one extraction rule set, the same parasitics as every other corner"; \
+	  tail -n +2 $$<; } > $$@.part
+	$(CHECK_VIEW) spef $$@.part match_slice
+	mv $$@.part $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_spef,$(corner))))
+
+define eco_sdc
+$(ECO_HANDOFF)/match_slice_$(1).sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_final.spef
+	@mkdir -p $$(@D)
+	cd $(ECO_SOURCE) && $$(call run,LEVEL=match_slice MODE=$(1) SDC_OUT=$$(abspath $$@).part $(OPENROAD) flow/scripts/write_sdc.tcl,../write_sdc_$(1).log)
+	$(CHECK_VIEW) sdc $$@.part match_slice
+	mv $$@.part $$@
+endef
+$(foreach mode,$(MODES),$(eval $(call eco_sdc,$(mode))))
+
+eco_views := $(ECO_HANDOFF)/match_slice.gds $(ECO_HANDOFF)/match_slice.lef $(ECO_HANDOFF)/match_slice.v \
+  $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/match_slice_$(corner).lib $(ECO_HANDOFF)/match_slice_$(corner).spef) \
+  $(foreach mode,$(MODES),$(ECO_HANDOFF)/match_slice_$(mode).sdc) \
+  $(HANDOFF)/moat_egret_eco/moat_egret.gds
+
+eco-views: $(eco_views)
+	@ls -l $^
