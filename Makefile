@@ -162,7 +162,8 @@ $(BUILD)/$(1)/route.stamp: FORCE | $(BUILD)/$(1)/5_1_grt.odb
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$(call run,LEVEL=$(1) $(early_env_$(1)) $(OPENROAD) $(SCRIPTS)/detail_route.tcl,$(BUILD)/$(1)/5_route.log)
 
-$(BUILD)/$(1)/eco.stamp: FORCE | $(BUILD)/$(1)/5_route.odb
+$(BUILD)/$(1)/eco.stamp: FORCE | $(BUILD)/$(1)/5_route.odb $(blocks_all_$(1)) \
+  $(foreach level,$(if $(blocks_all_$(1)),$(PARTITIONS)),$(BUILD)/$(level)/views/$(level).lef)
 	@$(STAMP) $$@ $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill.tcl $(eco_scripts_$(1)) $(call loaded,$(1)) $(BUILD)/$(1)/5_route.odb \
 	  $(blocks_all_$(1)) $(foreach level,$(if $(blocks_all_$(1)),$(PARTITIONS)),$(BUILD)/$(level)/views/$(level).lef)
 

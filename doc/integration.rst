@@ -379,3 +379,27 @@ that corner.
   partitions, with the top's own SDC and the partitions' timing models.
 - The top's timing model drives only ``core_clk`` ideally, so its
   ``fabric_clk`` arcs count the SDC's driving cell.
+
+6.4 The masked-equality slice
+-----------------------------
+
+The masked-equality ECO (``flow/eco.mk``) changes the slice's logic and
+keeps its outline, pins, pin order and clock tree, so the top's routed
+layout holds the ECO slice unchanged and only the top's GDS differs.
+
+=============================  ==================================================================
+Make target                    Result
+=============================  ==================================================================
+``eco-gds``                    the ECO slice's ``final.odb``, netlist, SPEF and GDS under ``build/match_slice_eco/``
+``eco-abstract``               its LEF and a timing model a corner, each corner in a session of its own
+``eco-top-gds``                the top's GDS with the ECO slice's, ``build/moat_egret_eco/final.gds``
+``eco-signoff``                sign-off of the ECO slice (``signoff/match_slice_eco.toml``)
+``eco-top-signoff``            sign-off of the top with the ECO slice (``signoff/moat_egret_eco.toml``)
+``eco-flat-sta``               flat timing over the top, four ECO slice placements and delivery
+``eco-views``                  the ECO slice's views under ``build/handoff/match_slice_eco/``, named
+                               as the frozen slice's, and the top's GDS under
+                               ``build/handoff/moat_egret_eco/``
+=============================  ==================================================================
+
+The top's netlist, parasitics and constraints with the ECO slice are those
+of ``make moat_egret-views``.

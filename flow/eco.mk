@@ -81,9 +81,13 @@ eco-signoff: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/final.gds eco-touch eco-touch-c
 # The full sign-off run takes the ECO in
 signoff: eco-signoff
 
-# Sources only: bench, mutants and coverage of the patched copy
+# Sources only: bench, mutants and coverage of the patched copy, for the
+# slice and for the top that holds it; continuous integration runs both
 eco-ci: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_$(ECO_LEVEL)
+	$(SIGNOFF) run signoff/moat_egret_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_moat_egret_eco
+
+ci: eco-ci
 
 # ----------------------------------------------------------------------------
 # The ECO slice's abstract and timing views
@@ -113,6 +117,8 @@ $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.def: $(ECO
 # routed layout stands as it is. The folder below is laid out as the
 # flow's build folder, with the top's final files, the ECO slice and the
 # delivery partition, so that gds.sh and flat_sta.tcl run on it unchanged.
+# The DEF is a copy, not a link: the GDS's technology file finds its LEFs
+# relative to the DEF's folder.
 ECO_TOP := $(BUILD)/moat_egret_eco
 
 $(ECO_TOP)/linked: $(BUILD)/moat_egret/final.odb $(ECO_BUILD)/final.odb
@@ -122,8 +128,9 @@ $(ECO_TOP)/linked: $(BUILD)/moat_egret/final.odb $(ECO_BUILD)/final.odb
 	ln -s $(abspath $(ECO_TOP)) $(ECO_TOP)/src/build/moat_egret
 	ln -s $(abspath $(ECO_BUILD)) $(ECO_TOP)/src/build/match_slice
 	ln -s $(abspath $(BUILD)/delivery) $(ECO_TOP)/src/build/delivery
-	for file in final.odb 6_final.def 6_final.v 6_final.spef; do \
+	for file in final.odb 6_final.v 6_final.spef; do \
 	  ln -s $(abspath $(BUILD)/moat_egret)/$$file $(ECO_TOP)/$$file; done
+	cp $(BUILD)/moat_egret/6_final.def $(ECO_TOP)/6_final.def
 	touch $@
 
 eco-top-gds: $(ECO_TOP)/final.gds
