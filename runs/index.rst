@@ -101,6 +101,10 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 18b    moat_egret   ECO           +63.9     0          -8.8      \          0         3      round 1, routed clean       seventh_pass.rst
 18b    moat_egret   sign-off      +63.5     0          +8.2      \          0         3      SIGNOFF FAIL: slew, 4 pins  seventh_pass.rst
 18b    moat_egret   flat timing   +6.6      0          +7.6      \          \         3      flat skew 77.3 ps at SS     seventh_pass.rst
+18     match_slice  masked ECO    +7.2      0          +7.3      \          fail      3      SIGNOFF FAIL: routing, drc  seventh_pass.rst
+19     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      3.27%, SIGNOFF PASS         eighth_pass.rst
+19     moat_egret   flat timing   +3.2      0          +7.6      \          \         3      ECO slices, run 18b top     eighth_pass.rst
+19     moat_egret   sign-off      +63.5     0          +8.2      \          0         3      ECO slices, 18b: slew       eighth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -223,6 +223,7 @@ the checkout.
 | `make LEVEL-measure`, `flat-sta`, `four-state`, `measure-cases` | the own checks |
 | `make views`, `make LEVEL-views`, `make views-cases` | the hand-off views of every level under `build/handoff/LEVEL/`, each checked as it is written, and the check's planted bad views |
 | `make eco-source`, `eco-synth`, `eco-gds`, `eco-touch`, `eco-signoff` | the masked-equality ECO: the patched copy, its synthesis, the layout change to GDS, the instance count and its sign-off |
+| `make eco-abstract`, `eco-top-gds`, `eco-top-signoff`, `eco-flat-sta`, `eco-views` | the ECO slice's LEF and timing models, the top's GDS with the ECO slice, the top's sign-off with it (`signoff/moat_egret_eco.toml`), flat timing over the four ECO slice placements, and the ECO slice's hand-off views |
 | `make formal` | the equivalence proofs of the surviving mutants |
 | `make ci`, `make -k signoff` | the continuous-integration checks, and the full rebuild |
 
