@@ -111,10 +111,10 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    404.4  \      293.8  run 18b, ``scripts/flat_sta.tcl``
-Flat skew                                     100    77.3   \      74.8   run 18b, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    399.7  322.1  293.8  run 18b, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    71.6   64.5   74.8   run 18b, ``scripts/clock_report.tcl``
+Flat insertion, ``core_clk`` pin to any sink  595    405.4  \      301.4  run 19, ``scripts/flat_sta.tcl``
+Flat skew                                     100    75.7   \      79.1   run 19, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    402.6  330.2  301.4  run 19, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    72.7   71.1   79.1   run 19, ``scripts/clock_report.tcl``
 Slice insertion from its clock pin            350    257.7  195.0  162.9  run 18, ``make match_slice-measure``
 Slice skew                                    80     52.1   38.7   31.5   run 18, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 18, ``make match_slice-views``
@@ -124,7 +124,7 @@ Delivery mean arrival                         \      217.5  \      \      run 18
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. Flat insertion and flat skew meet their limits at
-both corners (runs 18 and 18b), and the slice's and delivery's trees meet their
+both corners (run 19, the clean build of commit aa705ec), and the slice's and delivery's trees meet their
 partition limits at every corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
@@ -215,8 +215,8 @@ Check                                  Result                                   
 Slice, every path and corner           setup +10.7 ps (SS)                        run 18, sign-off
 Slice, every path, hold                hold +8.0 ps (worst corner)                run 18, sign-off
 Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 18, sign-off
-Flat, four slice placements, setup     +6.6 ps at SS, +190.6 ps at FF             run 18b, ``scripts/flat_sta.tcl``
-Flat, hold                             +20.8 ps at SS, +7.6 ps at FF              run 18b, ``scripts/flat_sta.tcl``
+Flat, four slice placements, setup     +13.9 ps at SS, +198.2 ps at FF            run 19, ``scripts/flat_sta.tcl``
+Flat, hold                             +18.7 ps at SS, +0.5 ps at FF              run 19, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -227,6 +227,9 @@ same reference register as sign-off's. Run 10's input-port paths,
 through chains of five hold buffers, missed by 279.1 ps. Run 17's flat hold
 misses, boundary paths into the top's late-clocked relay registers, were
 gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
+In run 19 the flat hold margin at FF is 0.5 ps, on the credit from
+delivery's queue register to the top relay's ``far_credit`` register
+(``runs/eighth_pass.rst``, section 4).
 
 4 Power and IR drop
 ===================
@@ -245,10 +248,10 @@ Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
 match_slice  4       38.0        1%          0.57% / 0.56%       run 18, sign-off
 delivery     1       14.3        1%          0.61% / 0.68%       run 18, sign-off
-moat_egret   1       200.8       2%          1.35% / 1.28%       run 18b, sign-off
+moat_egret   1       200.9       2%          1.35% / 1.28%       run 19, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
-The top's sign-off counts the partitions' power with its own (200.8 mW
+The top's sign-off counts the partitions' power with its own (200.9 mW
 for the whole engine). Every level meets its drop share. The top's drop
 peaks at a clock leaf beside delivery on VDD and at a register file's clock
 buffer on VSS; with each partition strap drawn as one rectangle, the

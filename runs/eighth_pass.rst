@@ -137,9 +137,109 @@ and each passed its view check.
 4 Clean build
 =============
 
-Not yet written.
+One ``make -k -j3 CPUS=0-11 signoff`` in a fresh clone of commit aa705ec,
+with ``build/`` a new link to an empty cache folder, four threads a tool.
+It started at 22:14 and ended at 02:05 (3 hours 50 minutes). A first clean
+build of commit a3d7bb6 was stopped after the top's ECO stopped on the
+slice's missing timing view, since the slice was still in detailed
+routing (fixed in aa705ec, section 1); an earlier one of 165a558 was
+stopped to take in the ECO's fix. The clone stood outside the project's
+parent folder, so ``lock`` found no locked copy there and read N/A.
+
+==========================  ==============  ==============  ==============  ==============
+Level                       Synthesis to    Detailed route  ECO and final   Sign-off ends
+                            global route    ends            end
+==========================  ==============  ==============  ==============  ==============
+delivery                    22:14 to 22:20  22:43           23:01           23:17, PASS
+match_slice                 22:14 to 22:29  23:25           00:17           00:34, PASS
+match_slice_eco             \               \               00:17 to 01:10  01:24, PASS
+moat_egret                  22:14 to 22:52  23:34           00:20 to 01:12  02:03, FAIL
+moat_egret_eco              \               \               GDS 01:25       02:04, FAIL
+==========================  ==============  ==============  ==============  ==============
+
+The top's ECO waited from 23:34 to 00:20 for the slice's routed views.
+
+=========================  ==========================  ==========================
+Sign-off, run 19           Verdict                     Figures
+=========================  ==========================  ==========================
+match_slice                SIGNOFF PASS, 28 checks     setup +10.7 ps, hold +8.0 ps,
+                                                       IR 0.57%, 27,590 cells
+delivery                   SIGNOFF PASS, 28 checks     setup +16.0 ps, hold +2.1 ps,
+                                                       IR 0.68%, 12,401 cells
+match_slice_eco            SIGNOFF PASS, 30 checks     setup +7.2 ps, hold +7.3 ps,
+                                                       3.27% touched
+moat_egret                 SIGNOFF FAIL, 28 pass,      setup +75.3 ps, hold +8.0 ps,
+                           ``electrical`` fails        IR 1.35% / 1.28%, clock slew
+                                                       47.1 ps at TT, port skew 42.2 ps
+moat_egret_eco             SIGNOFF FAIL, 27 pass,      as moat_egret; levels, DRC and
+                           ``electrical``, ``record``  LVS pass
+=========================  ==========================  ==========================
+
+The partitions' and the ECO slice's figures equal those of runs 18 and
+19 in the main tree to the last digit (wire length, vias, slack, power).
+
+The top's one failure:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst wire6086/A 0.3746 ns (at most 0.32)
+
+``wire6086`` is the second of two repair buffers (BUFx12f) on the credit
+return from ``u_tap3.event_credit_return`` in the south rail (194.3,
+20.8 um) to the credit logic at the west strip's middle (66.4, 114.5 um).
+Between the buffers (171.2, 21.3 um and 127.1, 108.0 um) the router took
+the net west along the south rail on M2 to the west channel, up it on M3
+and east along the middle channel on M2, about 240 um of M2 and M3,
+against 131 um straight. The ECO's round 1 left the pin at 374.6 ps
+(its own report after the round), and round 2's repair did not buffer it.
+The planned ``test_mode`` branch of a72b4b0 closed run 18b's four pins.
+
+============================  ==================  ==================  ==================
+Top ``electrical``            Run 18              Run 18b             Run 19 (clean)
+============================  ==================  ==================  ==================
+Worst slew at SS              441.7 ps            415.0 ps            374.6 ps
+Pins over 320 ps              10                  4                   1
+Net                           scan-out gates'     ``test_mode`` of    credit return of
+                              outputs             scan-out gates      ``u_tap3``
+============================  ==================  ==================  ==================
+
+After three builds the row stays in ``signoff/pending`` with run 19's
+figure. The fix would give the taps' credit returns a planned repeater
+chain round a channel (``detour_chain`` in ``broadcast_top.tcl``); it is
+not written.
+
+Own checks in the same make: scan shift passed on every chain of every
+level; the clock reports passed at every corner and mode (slice 257.7 ps
+insertion and 52.1 ps skew at SS, delivery 231.8 and 33.2, the top's
+registers 402.6 ps and 72.7 / 71.1 / 79.1 ps at SS / TT / FF); utilization,
+channels (11.7 and 10.8 um) and SLVT share (8.9%, 4.7%, 7.7%) passed; the
+four-state simulation and every planted bad input of the own checks
+failed as they should. Flat timing passed at SS and FF in both modes:
+
+======================  ==============  ==============  ==============
+Flat timing, run 19     Frozen slices   ECO slices      Limit
+======================  ==============  ==============  ==============
+Setup, SS               +13.9 ps        +10.9 ps        0
+Hold, SS                +18.7 ps        +18.8 ps        0
+Setup, FF               +198.2 ps       +197.6 ps       0
+Hold, FF                +0.5 ps         +0.5 ps         0
+Insertion, SS / FF      405.4 / 301.4   406.3 / 301.4   595 ps
+Skew, SS / FF           75.7 / 79.1     76.4 / 79.1     100 ps
+======================  ==============  ==============  ==============
+
+Hold at FF in flat timing is 0.5 ps, against +8.0 ps in the top's own
+sign-off and +7.6 ps in run 18b's flat timing. Its path runs from
+delivery's ``gen_queue[1].u_queue.match_credit`` register, clocked at
+245.5 ps at FF, through delivery's output buffer and one AND2 to
+``u_match_relay1.far_credit``, clocked at 324.0 ps: the two registers are
+78.5 ps apart in the flat tree, inside the 100 ps flat skew limit.
 
 5 Still open
 ============
 
-- The clean build of section 4.
+- The top's ``electrical`` row (section 4).
+- Flat hold at FF has 0.5 ps of margin, on the credit from delivery to
+  the top relay (section 4).
+- The clean clone stood outside the project's parent folder, so ``lock``
+  was not judged in that run.

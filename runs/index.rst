@@ -105,6 +105,11 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 19     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      3.27%, SIGNOFF PASS         eighth_pass.rst
 19     moat_egret   flat timing   +3.2      0          +7.6      \          \         3      ECO slices, run 18b top     eighth_pass.rst
 19     moat_egret   sign-off      +63.5     0          +8.2      \          0         3      ECO slices, 18b: slew       eighth_pass.rst
+19c    delivery     sign-off      +16.0     0          +2.1      \          0         3      clean build, SIGNOFF PASS   eighth_pass.rst
+19c    match_slice  sign-off      +10.7     0          +8.0      \          0         3      clean build, SIGNOFF PASS   eighth_pass.rst
+19c    match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   eighth_pass.rst
+19c    moat_egret   sign-off      +75.3     0          +8.0      \          0         3      clean build, FAIL: slew     eighth_pass.rst
+19c    moat_egret   flat timing   +13.9     0          +0.5      \          \         3      flat skew 79.1 ps at FF     eighth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are
