@@ -13,89 +13,99 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 18b, written by
-`flow/scripts/report.tcl` from `final.odb`): the west strip with the event
-FIFO, the four slices in two rows with the broadcast rails above and below
-them, and delivery at the east edge, with the descriptor ports' strip east of
-it. The pictures of the routed slice and delivery, from run 17, are
-`doc/images/match_slice_final.png` and `doc/images/delivery_final.png`, and
-the placed levels are in `doc/images/` too.
+The picture shows the top level after its ECO (run 19, the clean build of
+commit aa705ec; written by `flow/scripts/report.tcl` with `STAGE=final`
+from `final.odb`): the west strip with the event FIFO, the four slices in
+two rows with the broadcast rails above and below them, and delivery at
+the east edge, with the descriptor ports' strip east of it. The pictures
+of the routed slice and delivery, from run 17, are
+`doc/images/match_slice_final.png` and `doc/images/delivery_final.png`,
+and the placed levels are in `doc/images/` too.
 
 ## Status
 
-Run 18 (`runs/seventh_pass.rst`) took both partitions through their ECO
-again on the flow of commit b7e878b, wrote their views with the supply pins
-in pieces (the `abstract.tcl` of commit ce2b594), and built the top from its
-floorplan on commit ce2b594, by make in one working tree; run 18b built the
-top again from its placement on commit a4b9a3f. It is not the `make -k
-signoff` from a clean checkout that closure asks for, so its runs are
-evidence of each change, not of closure. The figures below are from run 18,
-or from run 18b where marked (18b); the top's rows of `runs/signoff.csv`
-are run 18b's.
+Run 19 (`runs/eighth_pass.rst`) is the `make -k signoff` from a clean
+checkout that closure asks for: one make in a fresh clone of commit aa705ec,
+with `build/` a new link to an empty cache folder, on twelve cores at four
+threads a tool. It built every level from its RTL to GDS, the
+masked-equality ECO and the top with the ECO slice, and ran every sign-off
+and own check; it took 3 hours 50 minutes. The clone stood outside the project's
+parent folder, so sign-off's `lock` check had no locked copy to compare and
+read N/A there; in the main tree it passes. Every figure below is from that
+run unless the row says otherwise.
 
-- **match_slice is signed off**: SIGNOFF PASS in func and shift, setup
-  +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean; its record
-  rows held.
-- **delivery is signed off**: SIGNOFF PASS, setup +16.0 ps at SS, hold
-  +2.1 ps; its record rows held.
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (28 checks),
+  setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
+- **delivery is signed off**: SIGNOFF PASS (28 checks), setup +16.0 ps at
+  SS, hold +2.1 ps, IR drop 0.68%.
+- **The masked-equality ECO slice is signed off**: SIGNOFF PASS
+  (`signoff/match_slice_eco.toml`, 30 checks) at the slice's locked limits:
+  3.27% of the slice's instances touched (877 added, 25 resized, none moved
+  or removed), setup +7.2 ps, hold +7.3 ps, routing, DRC and LVS clean,
+  equivalence against the patched RTL, its bench with mutants and coverage.
+  Its routing, DRC and LVS failures of run 18 came from an extraction in the
+  ECO's own session after its last route, which reordered every net's wires
+  and dropped the router's patches (`runs/eighth_pass.rst`, section 2).
 - **moat_egret is not signed off**: SIGNOFF FAIL with 28 checks passing and
-  one failing (run 18b, laid out on commit a4b9a3f). Clocks (clock-pin slew
-  51.5 ps at TT, port registers within 40.3 ps of the mean), static IR drop
-  (1.35% on VDD, 1.28% on VSS), setup (+63.5 ps) and hold (+8.2 ps) at
-  every corner and mode, DRC, LVS, levels, bench, mutants and equivalence
-  pass. `electrical` fails on 4 pins at up to 415.0 ps of slew at SS (limit
-  320): the `test_mode` inputs of one north slice's scan-out gates hang on
-  a repair buffer 95 um away across the slice. Run 18 (commit ce2b594) had
-  failed the same check on 10 pins at 441.7 ps, on the gates' outputs.
-  Commit a72b4b0 gives those inputs a planned branch round by a channel; it
-  was tried on a placement only.
-- **Flat timing passes**: over the top, the four slice placements and
-  delivery on their extracted parasitics (run 18b), setup +6.6 ps and hold
-  +20.8 ps at SS, +190.6 ps and +7.6 ps at FF; flat skew 77.3 ps at SS and
-  74.8 ps at FF (limit 100), flat insertion 404.4 ps at SS (limit 595).
-- The masked-equality ECO script was reworked (commits 3b228fb, 8930a31 and
-  8abef92). On run 18's slice it touches 3.27% of the instances, and its
-  sign-off (27 checks passing) meets setup (+7.2 ps) and hold (+7.3 ps) at
-  every corner and passes slew, the frozen table,
-  equivalence against the patched RTL, bench, mutants and coverage, but
-  fails routing (4,359 corner-spacing and 8,529 minimum-area findings on
-  M2 to M5 around the comparators), DRC and LVS (eight wires of the
-  database missing from the GDS); the cause was not traced
-  (`runs/seventh_pass.rst`, section 9).
+  one failing. Setup (+75.3 ps) and hold (+8.0 ps) at every corner and mode,
+  clocks, static IR drop (1.35% on VDD, 1.28% on VSS), DRC, LVS, levels,
+  bench, mutants and equivalence pass. `electrical` fails on one pin, 374.6
+  ps of slew at SS (limit 320): a credit return from the south-east tap
+  register to the west strip, whose wire between two repair buffers the
+  router took round the west channel on M2 and M3 (about 240 um). Runs 18
+  and 18b failed the same check on other nets that cross the slices (441.7
+  ps on 10 pins, 415.0 ps on 4); after three builds it stays in
+  `signoff/pending` with this figure. The fix, a planned repeater chain
+  round a channel for the taps' credit returns as the scan and `test_mode`
+  nets have, is not written yet.
+- **The top with the ECO slice** (`signoff/moat_egret_eco.toml`): SIGNOFF
+  FAIL with 27 checks passing. `levels` passes on the ECO slice's own run
+  and on delivery's, and DRC, LVS, slack, bench, mutants and coverage pass
+  on the GDS with the ECO slice and the patched RTL. It fails `electrical`
+  on the top's pin above, since the layout is the same, and `record`, since
+  `runs/signoff.csv` had no rows for it at that commit; a `--record` run in
+  the same clone afterwards wrote its 20 rows (committed in
+  `runs/signoff.csv`) and failed `electrical` alone.
+- **Flat timing passes** over the top, the four slice placements and
+  delivery on their extracted parasitics: setup +13.9 ps and hold +18.7 ps
+  at SS, +198.2 ps and +0.5 ps at FF; flat skew 75.7 ps at SS and 79.1 ps at
+  FF (limit 100), flat insertion 405.4 ps at SS (limit 595). With the four
+  ECO slices it passes too (setup +10.9 ps and hold +18.8 ps at SS, +197.6
+  ps and +0.5 ps at FF, skew 76.4 ps and 79.1 ps).
 
-The targets of the specification against what has been measured are listed
-below, each with the run behind it.
+The targets of the specification against what run 19 measured are listed
+below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; top +63.5 ps, +8.2 ps (18b) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +75.3 ps, +8.0 ps | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
 | Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
-| Top's registers, insertion and skew | at most 595 ps and 100 ps | 399.7 ps and 71.8 ps at SS, 71.0 ps at TT, 81.6 ps at FF | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 404.4 ps at SS, 293.8 ps at FF (18b) | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 77.3 ps at SS, 74.8 ps at FF (18b) | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup +6.6 / +190.6 ps, hold +20.8 / +7.6 ps at SS / FF (18b) | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice and delivery pass; top 51.5 ps (18b) | sign-off `clocks` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | slice and delivery pass; top fails, 415.0 ps on 4 pins at SS (18b) | sign-off `electrical` |
-| Starting utilization | 54% slice, 52% delivery | 53.8% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
+| Top's registers, insertion and skew | at most 595 ps and 100 ps | 402.6 ps and 72.7 ps at SS, 71.1 ps at TT, 79.1 ps at FF | `scripts/clock_report.tcl` |
+| Flat insertion delay | at most 595 ps | 405.4 ps at SS, 301.4 ps at FF; with the ECO slices 406.3 ps and 301.4 ps | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 75.7 ps at SS, 79.1 ps at FF; with the ECO slices 76.4 ps and 79.1 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | setup +13.9 / +198.2 ps, hold +18.7 / +0.5 ps at SS / FF; with the ECO slices +10.9 / +197.6 ps and +18.8 / +0.5 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 47.1 ps | sign-off `clocks` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | slice, delivery and ECO slice pass; top fails, 374.6 ps on 1 pin at SS | sign-off `electrical` |
+| Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
 | Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
-| Channels between partitions | at most 12 um | 11.664 um and 10.8 um | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 8.7% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.35% / 1.28% (VDD / VSS, 18b) | sign-off `ir` |
-| DRC and LVS of the GDS | clean | slice, delivery and top clean | sign-off `drc`, `lvs` |
+| Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.7% | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.35% / 1.28% (VDD / VSS) | sign-off `ir` |
+| DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 135,149 standard cells besides fill and tap cells: the top's 12,388, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 135,118 standard cells besides fill and tap cells: the top's 12,357, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
-| Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100% (96.7% by its own bench, without the extra `test=carry` run), top 96.7% and 100% | CI on commit 7615edf |
-| Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0% | CI on commit 7615edf |
-| Masked-equality ECO | under 5% of slice instances | 3.27% (877 added, 25 resized) on run 18's slice; its sign-off fails routing, DRC and LVS | `scripts/eco_touch.py`, `make eco-signoff` |
+| Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100%, top 96.7% and 100%, ECO slice 100% and 95% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0%, ECO slice 100% / 100% | sign-off `coverage` |
+| Masked-equality ECO | under 5% of slice instances | 3.27% (877 added, 25 resized, none moved or removed); SIGNOFF PASS | `scripts/eco_touch.py`, sign-off of `match_slice_eco` |
 
 The event rate of 64 cycles is stated for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
@@ -111,14 +121,34 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **moat_egret slew** (`signoff/pending`): 415.0 ps at SS on 4 pins, the
-  `test_mode` inputs of u_slice1's scan-out gates (run 18b). The fix
-  (commit a72b4b0) has passed a placement trial only.
-- `make -k signoff` from a clean checkout has not been run. On run 18's
-  stage times it needs about five hours.
-- The masked-equality ECO has not been signed off: its route fails the
-  routing, DRC and LVS checks (see Status), and the top has not been built
-  with the post-ECO slice.
+- **moat_egret slew** (`signoff/pending`): 374.6 ps at SS on 1 pin,
+  `wire6086/A`, on the credit return from `u_tap3` to the west strip (run
+  19). Runs 18, 18b and 19 each missed this check on another net that
+  crosses or goes round the slices (441.7 ps on 10 pins, 415.0 ps on 4,
+  374.6 ps on 1), so the top is not signed off; the planned repeater chain
+  for the taps' credit returns is not written. The top with the ECO slice
+  has the same pin open.
+- **moat_egret_eco record**: the clean build's sign-off of the top with the
+  ECO slice failed `record` because `runs/signoff.csv` held no rows for it
+  at commit aa705ec. A `--record` run of it in the same clone afterwards
+  wrote its 20 rows, now committed, and failed only `electrical`; the next
+  clean build reads them.
+- `signoff run --release` was run on `match_slice` only (SIGNOFF PASS, in
+  the main tree on run 18's layout, whose sign-off figures run 19 repeats to
+  the last digit); it was not run on delivery,
+  the ECO slice or the top, and the top cannot pass it while `electrical`
+  is open.
+- The top's hand-off views (`make moat_egret-views`) have not been built;
+  the partitions' and the ECO slice's have (`make match_slice-views
+  delivery-views`, run 18; `make eco-views`, run 19 in the main tree).
+- Flat hold at FF is met by 0.5 ps, on the credit from delivery's queue
+  register to the top relay's `far_credit` register, whose clocks stand
+  78.5 ps apart (`runs/eighth_pass.rst`, section 4).
+- The hit queue's row-gate proof (`make formal`) assumes that hits and an
+  event end reach a queue only three cycles after a cycle in which it had
+  room, as the sweep control issues them. Sign-off's benches may not reach
+  inside the design, so no bench checks that assumption, and no proof of
+  the sweep control states it.
 - The partitions' supply pins are drawn in the LEF in pieces that end
   midway between the top's M7 strap pairs. The pieces' phase (1.136 um in
   a 10.8 um pitch) is set for the top's M7 offset and the partitions'
@@ -164,11 +194,14 @@ one predicate SRAM, so four slices hold 12 rather than 16.
     bash .ci/run
 
 It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
-every level, the four-state simulation of the top, synthesis and placement of
-`match_slice` with the project's constraint, floorplan and planted-fault
-checks, and `signoff run --early` on every level. It passed on commit
-393adac in a clean clone with an empty `HOME`, in 11 minutes on four cores
-while other runs held the rest; the commit after it changes records only.
+every level, on the ECO slice and on the top with the ECO slice, the
+four-state simulation of the top, synthesis and placement of `match_slice`
+with the project's constraint, floorplan and planted-fault checks, and
+`signoff run --early` on every level. It passed on commit efb9eeb in a
+clean clone with an empty `HOME` in 59 minutes on three cores, while the
+clean build of run 19 held the other twelve; on commit 393adac, before the
+ECO's two runs were added, it took 11 minutes on four cores. Its time on
+free cores with the ECO's runs was not measured.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -176,14 +209,11 @@ every chain, clock insertion delay, skew and slew at every corner and mode,
 utilization, channels and SLVT share, flat timing across the hierarchy at the
 slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
-(`flow/eco.mk`) and runs its sign-off and instance count. It runs outside CI
-and has not yet been run from a clean checkout. On four threads a level,
-the slice took about 12 minutes from placement through its tree stage, 41
-minutes for global and detailed routing with extraction and about 50
-minutes for its ECO (run 17); the top took about 30 minutes from floorplan
-through global routing, 33 minutes for detailed routing and about 60 for
-its ECO (run 18); a sign-off run took about 20 minutes for delivery, 30 for
-the slice and 40 for the top.
+(`flow/eco.mk`), runs its sign-off and instance count, and signs off the top
+again with the ECO slice, with flat timing over the four ECO slice
+placements. Run 19 ran it from a clean clone of commit aa705ec in 3 hours
+50 minutes on twelve cores (`make -k -j3 CPUS=0-11 signoff`, four threads a
+tool); the stage times are in `runs/eighth_pass.rst`.
 
 ## Tools
 
