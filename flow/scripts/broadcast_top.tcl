@@ -525,3 +525,182 @@ puts "broadcast: [llength $detour_buffers] placement buffers taken off [llength 
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -max_wire_length 150 -slew_margin 20
+
+# ----------------------------------------------------------------------------
+# Hops round a partition
+# ----------------------------------------------------------------------------
+
+# The placer and the repair above buffer a long wire on the straight line
+# from its driver to its loads. Where a partition stands across every
+# monotone way between two of them, the router takes the wire round by a
+# channel, far longer than the repair timed it: in run 19 the credit
+# return from u_tap3 ran about 240 um between two repair buffers on either
+# side of u_slice2 (374.6 ps of slew at SS against 320), and 18 other
+# nets of that placement had 120 to 215 um to go round (up to 279 ps).
+# Each driver and group of its loads that a partition separates so, with
+# over 120 um on the shortest way round, gets a planned repeater chain
+# along that way: along its rail or channel to the nearest channel across
+# the partition's row or column, through it, and along the far side.
+set hop_limit [expr {round(120.0 * $dbu)}]
+# Only the partitions count: they obstruct M1 to M6, while wires cross
+# the event FIFO's register files (M1 to M4) above them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M6"} {
+      lappend macro_boxes [$inst getBBox]
+      break
+    }
+  }
+}
+set bands [list $south_y $middle_y $north_y]
+
+# The macro that lies across every monotone way between two points, with
+# v when one point is above it and one below, h when they stand on either
+# side of it, or an empty list when a monotone way is free
+proc separation {ax ay bx by} {
+  set x0 [expr {min($ax, $bx)}]
+  set x1 [expr {max($ax, $bx)}]
+  set y0 [expr {min($ay, $by)}]
+  set y1 [expr {max($ay, $by)}]
+  foreach box $::macro_boxes {
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] > $y0 && [$box yMax] < $y1} {
+      return [list v $box]
+    }
+    if {[$box yMin] <= $y0 && [$box yMax] >= $y1 && [$box xMin] > $x0 && [$box xMax] < $x1} {
+      return [list h $box]
+    }
+  }
+  return {}
+}
+
+# A way whose straight pieces cross no macro
+proc way_is_free {corners} {
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set xl [expr {min($x0, $x1)}]
+    set xh [expr {max($x0, $x1)}]
+    set yl [expr {min($y0, $y1)}]
+    set yh [expr {max($y0, $y1)}]
+    foreach box $::macro_boxes {
+      if {$xh > [$box xMin] && $xl < [$box xMax] && $yh > [$box yMin] && $yl < [$box yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The shortest free way round the macro, as its length and corners: by
+# a channel or rail, or close past one of the macro's own ends (the event
+# FIFO's register files stand alone in the west strip). An empty list
+# when no way is free.
+proc way_round {ax ay bx by kind box} {
+  set margin [expr {round(2.0 * $::dbu)}]
+  set best {}
+  if {$kind eq "v"} {
+    set lines [concat $::channels [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]]
+  } else {
+    set lines [concat $::bands [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]]
+  }
+  foreach line $lines {
+    if {$kind eq "v"} {
+      set length [expr {abs($ax - $line) + abs($bx - $line) + abs($ay - $by)}]
+      set corners [list [list $ax $ay] [list $line $ay] [list $line $by] [list $bx $by]]
+    } else {
+      set length [expr {abs($ay - $line) + abs($by - $line) + abs($ax - $bx)}]
+      set corners [list [list $ax $ay] [list $ax $line] [list $bx $line] [list $bx $by]]
+    }
+    if {[way_is_free $corners] && ($best eq {} || $length < [lindex $best 0])} {
+      set best [list $length $corners]
+    }
+  }
+  return $best
+}
+
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [far_location $term]
+  }
+  lassign [$term getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Called by place.tcl after the placement's last repair: in run 19 the
+# repair in place.tcl made most of these hops, after this script. Returns
+# the new repeaters.
+proc plan_hops {} {
+  global block dbu hop_limit detour_repeaters
+  set hop_chains 0
+  set hop_unplanned 0
+  set hop_start [llength $detour_repeaters]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver $bterm
+        }
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[string match *dbITerm* $driver] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [term_location $driver] ax ay
+
+    # Loads that a macro separates from the driver, grouped by kind and side
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [term_location $iterm] bx by
+      lassign [separation $ax $ay $bx $by] kind box
+      if {$kind ne ""} {
+        set side [expr {$kind eq "v" ? $by > $ay : $bx > $ax}]
+        dict lappend groups [list $kind $side [$box xMin] [$box yMin]] [list $iterm $bx $by $box]
+      }
+    }
+    dict for {key loads} $groups {
+      set count [llength $loads]
+      set bx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]]] / $count)}]
+      set by [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]]] / $count)}]
+      set way [way_round $ax $ay $bx $by [lindex $key 0] [lindex $loads 0 3]]
+      if {$way eq {}} {
+        puts "hops: WARNING no free way round a macro for net [$net getName] from ([expr {$ax / double($dbu)}], [expr {$ay / double($dbu)}]); left to the repair"
+        incr hop_unplanned
+        continue
+      }
+      lassign $way length corners
+      if {$length <= $hop_limit} {
+        continue
+      }
+      set end [detour_chain $net $corners hop_detour]
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $end
+      }
+      incr hop_chains
+      puts "hops: [$net getName] round by [expr {$length / double($dbu)}] um to $count loads"
+    }
+  }
+  set hop_repeaters [lrange $detour_repeaters $hop_start end]
+  global_connect
+  foreach repeater $hop_repeaters {
+    $repeater setDoNotTouch 1
+  }
+  puts "hops: $hop_chains hops round a partition, [llength $hop_repeaters] repeaters, $hop_unplanned with no free way"
+  return $hop_repeaters
+}

@@ -500,11 +500,12 @@ split_tied_ports
 if {$kind eq "top"} {
   source flow/scripts/clock_top_eco.tcl
 }
-# The broadcast repeaters were kept from the repairs on placement
-# estimates. Here they are timed on their routed wires, and repair may
-# buffer their nets (a dont_touch repeater as a load stopped it, RSZ-3006).
+# The broadcast repeaters and the chains round the partitions
+# (broadcast_top.tcl) were kept from the repairs on placement estimates.
+# Here they are timed on their routed wires, and repair may buffer their
+# nets (a dont_touch repeater as a load stopped it, RSZ-3006).
 foreach inst [$block getInsts] {
-  if {[string match bcast_repeater_* [$inst getName]]} {
+  if {[string match bcast_repeater_* [$inst getName]] || [string match hop_detour_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -63,7 +63,21 @@ foreach inst $broadcast_repeaters {
 # above timed them, which cost the top's desc_valid over 100 ps.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# Top: planned repeater chains round the partitions on long hops that
+# one separates (broadcast_top.tcl), then the slews on the new nets, and
+# a second look at what that repair added
+set hop_repeaters {}
+if {$kind eq "top"} {
+  lappend hop_repeaters {*}[plan_hops]
+  estimate_parasitics -placement
+  repair_design -max_wire_length 150 -slew_margin 20
+  lappend hop_repeaters {*}[plan_hops]
+}
 detailed_placement
+foreach inst $hop_repeaters {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # Supplies of the new cells
