@@ -56,11 +56,11 @@ moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.008228
+moat_egret,hold_slack_ns,0.008349
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
 moat_egret,power_mw,200.823
-moat_egret,setup_slack_ns,0.063456
+moat_egret,setup_slack_ns,0.030828
 moat_egret,synth_cells,6537
 moat_egret,timed_endpoints,16843
 moat_egret,wire_length_um,333646
@@ -76,11 +76,11 @@ moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
 moat_egret_eco,exceptions,7
-moat_egret_eco,hold_slack_ns,0.007982
+moat_egret_eco,hold_slack_ns,0.008349
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
 moat_egret_eco,power_mw,200.937
-moat_egret_eco,setup_slack_ns,0.075256
+moat_egret_eco,setup_slack_ns,0.030828
 moat_egret_eco,synth_cells,6537
 moat_egret_eco,timed_endpoints,16843
 moat_egret_eco,wire_length_um,333363
