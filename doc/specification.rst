@@ -449,6 +449,15 @@ the source's clock-to-output, the tap's setup time and the uncertainty leaves
 more than 450 ps of the 941 ps cycle for skew between source and taps and for
 detours. The repeaters are fixed once legalized and kept from repair.
 
+Wires elsewhere at the top that a partition separates from their loads go
+round it by a channel, since no rows stand over a partition for a repeater.
+The north slices' scan and ``test_mode`` nets take the nearest vertical
+channel to the south edge, with a BUFx6f where they turn and at most every
+80 um. After the placement's last repair, every other driver and group of
+its loads that a partition separates, with over 120 um on the shortest way
+round, gets such a chain along that way; the repair's own buffers stand on
+the straight line and leave the wire between them to go round unbuffered.
+
 Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the top's
 power. Each partition's grid ends on M6 and is joined from the top by M7 straps.
 The static IR-drop limit of 3% per rail is shared out as 1% inside each

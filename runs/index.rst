@@ -110,6 +110,14 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 19c    match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   eighth_pass.rst
 19c    moat_egret   sign-off      +75.3     0          +8.0      \          0         3      clean build, FAIL: slew     eighth_pass.rst
 19c    moat_egret   flat timing   +13.9     0          +0.5      \          \         3      flat skew 79.1 ps at FF     eighth_pass.rst
+20     moat_egret   placement     \         \          \         \          \         3      19 hops, 103 repeaters      ninth_pass.rst
+20     moat_egret   global route  -26.2     -26.2      +2.5      0          \         3      on the early views          ninth_pass.rst
+20     moat_egret   ECO           +28.7     0          -12.7     \          0         3      round 1, routed clean       ninth_pass.rst
+20     delivery     sign-off      +16.0     0          +2.1      \          0         3      clean build, SIGNOFF PASS   ninth_pass.rst
+20     match_slice  sign-off      +10.7     0          +8.0      \          0         3      clean build, SIGNOFF PASS   ninth_pass.rst
+20     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   ninth_pass.rst
+20     moat_egret   sign-off      +30.8     0          +8.3      \          0         3      clean build, FAIL: record   ninth_pass.rst
+20     moat_egret   flat timing   +13.9     0          +8.0      \          \         3      flat skew 84.2 ps at SS     ninth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

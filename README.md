@@ -13,8 +13,8 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 19, the clean build of
-commit aa705ec; written by `flow/scripts/report.tcl` with `STAGE=final`
+The picture shows the top level after its ECO (run 20, the clean build of
+commit 432a14a; written by `flow/scripts/report.tcl` with `STAGE=final`
 from `final.odb`): the west strip with the event FIFO, the four slices in
 two rows with the broadcast rails above and below them, and delivery at
 the east edge, with the descriptor ports' strip east of it. The pictures
@@ -24,56 +24,59 @@ and the placed levels are in `doc/images/` too.
 
 ## Status
 
-Run 19 (`runs/eighth_pass.rst`) is the `make -k signoff` from a clean
-checkout that closure asks for: one make in a fresh clone of commit aa705ec,
-with `build/` a new link to an empty cache folder, on twelve cores at four
-threads a tool. It built every level from its RTL to GDS, the
-masked-equality ECO and the top with the ECO slice, and ran every sign-off
-and own check; it took 3 hours 50 minutes. The clone stood outside the project's
-parent folder, so sign-off's `lock` check had no locked copy to compare and
-read N/A there; in the main tree it passes. Every figure below is from that
-run unless the row says otherwise.
+Run 20 (`runs/ninth_pass.rst`) is the `make -k signoff` from a clean
+checkout that closure asks for: one make in a fresh clone of commit 432a14a
+beside the main working tree, with `build/` a new link to an empty cache
+folder, on twelve cores at four threads a tool. It built every level from
+its RTL to GDS, the masked-equality ECO and the top with the ECO slice, and
+ran every sign-off and own check; it took 3 hours 50 minutes. Every figure
+below is from that run unless the row says otherwise.
 
-- **match_slice is signed off**: SIGNOFF PASS in func and shift (28 checks),
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
-- **delivery is signed off**: SIGNOFF PASS (28 checks), setup +16.0 ps at
+- **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
   SS, hold +2.1 ps, IR drop 0.68%.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/match_slice_eco.toml`, 30 checks) at the slice's locked limits:
+  (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
   3.27% of the slice's instances touched (877 added, 25 resized, none moved
   or removed), setup +7.2 ps, hold +7.3 ps, routing, DRC and LVS clean,
   equivalence against the patched RTL, its bench with mutants and coverage.
-  Its routing, DRC and LVS failures of run 18 came from an extraction in the
-  ECO's own session after its last route, which reordered every net's wires
-  and dropped the router's patches (`runs/eighth_pass.rst`, section 2).
-- **moat_egret is not signed off**: SIGNOFF FAIL with 28 checks passing and
-  one failing. Setup (+75.3 ps) and hold (+8.0 ps) at every corner and mode,
-  clocks, static IR drop (1.35% on VDD, 1.28% on VSS), DRC, LVS, levels,
-  bench, mutants and equivalence pass. `electrical` fails on one pin, 374.6
-  ps of slew at SS (limit 320): a credit return from the south-east tap
-  register to the west strip, whose wire between two repair buffers the
-  router took round the west channel on M2 and M3 (about 240 um). Runs 18
-  and 18b failed the same check on other nets that cross the slices (441.7
-  ps on 10 pins, 415.0 ps on 4); after three builds it stays in
-  `signoff/pending` with this figure. The fix, a planned repeater chain
-  round a channel for the taps' credit returns as the scan and `test_mode`
-  nets have, is not written yet.
-- **The top with the ECO slice** (`signoff/moat_egret_eco.toml`): SIGNOFF
-  FAIL with 27 checks passing. `levels` passes on the ECO slice's own run
-  and on delivery's, and DRC, LVS, slack, bench, mutants and coverage pass
-  on the GDS with the ECO slice and the patched RTL. It fails `electrical`
-  on the top's pin above, since the layout is the same, and `record`, since
-  `runs/signoff.csv` had no rows for it at that commit; a `--record` run in
-  the same clone afterwards wrote its 20 rows (committed in
-  `runs/signoff.csv`) and failed `electrical` alone.
+- **moat_egret passed sign-off, but not in the clean make**: the clean
+  make's own sign-off gave SIGNOFF FAIL with 29 checks passing and only
+  `record` failing. Setup (+30.8 ps) and hold (+8.3 ps) at every corner
+  and mode, `electrical` (worst slew 265.3 ps at SS, limit 320), clocks,
+  static IR drop (1.41% on VDD, 1.28% on VSS), DRC, LVS, levels, bench,
+  mutants and equivalence pass. `record` failed because run 20's fix,
+  planned repeater chains for the top's wires that go round a partition,
+  moved the setup slack from the recorded +63.5 ps (run 18b) to +30.8 ps,
+  outside the record's 18.8 ps (2% of the period). The new figures were
+  then written by `signoff run --record --only slack,size` on the same
+  layout (commit bd52796), and `signoff run --release` at bd52796 on that
+  layout gave SIGNOFF PASS (30 checks). Closure asks for SIGNOFF PASS in
+  one clean make, which has not been run since.
+- **The top with the ECO slice** (`signoff/moat_egret_eco.toml`): the
+  same, SIGNOFF FAIL on `record` alone in the clean make (recorded +75.3
+  ps, run 19) and SIGNOFF PASS (30 checks) in its release run at bd52796.
+  `levels` passes on the ECO slice's own run and on delivery's, and DRC,
+  LVS, slack, electrical, bench, mutants and coverage pass on the GDS with
+  the ECO slice and the patched RTL.
 - **Flat timing passes** over the top, the four slice placements and
-  delivery on their extracted parasitics: setup +13.9 ps and hold +18.7 ps
-  at SS, +198.2 ps and +0.5 ps at FF; flat skew 75.7 ps at SS and 79.1 ps at
-  FF (limit 100), flat insertion 405.4 ps at SS (limit 595). With the four
-  ECO slices it passes too (setup +10.9 ps and hold +18.8 ps at SS, +197.6
-  ps and +0.5 ps at FF, skew 76.4 ps and 79.1 ps).
+  delivery on their extracted parasitics: setup +13.9 ps and hold +9.5 ps
+  at SS, +194.9 ps and +8.0 ps at FF; flat skew 84.2 ps at SS and 77.8 ps
+  at FF (limit 100), flat insertion 410.5 ps at SS (limit 595). With the
+  four ECO slices it passes too (setup +10.9 ps and hold +9.5 ps at SS,
+  +195.6 ps and +7.6 ps at FF, skew 84.1 ps and 77.8 ps).
+- **Release runs**: `signoff run --release` gave SIGNOFF PASS on every
+  level, each in a run of its own on run 20's layouts in the clean clone:
+  delivery, match_slice and the ECO slice at 432a14a, the top and the top
+  with the ECO slice at bd52796 (`runs/ninth_pass.rst`, section 4).
+- **Hand-off views**: `make views eco-views` wrote every level's views
+  from run 20's layouts, the top's for the first time (45 files, each
+  checked as it was written).
+- **Not released**: release 1.0 asks for its figures from one clean make
+  at the release commit, and run 20's make failed the tops' `record`.
 
-The targets of the specification against what run 19 measured are listed
+The targets of the specification against what run 20 measured are listed
 below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
@@ -81,25 +84,25 @@ below, each with the check behind it.
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +75.3 ps, +8.0 ps | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +30.8 ps, +8.3 ps | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
 | Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
-| Top's registers, insertion and skew | at most 595 ps and 100 ps | 402.6 ps and 72.7 ps at SS, 71.1 ps at TT, 79.1 ps at FF | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 405.4 ps at SS, 301.4 ps at FF; with the ECO slices 406.3 ps and 301.4 ps | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 75.7 ps at SS, 79.1 ps at FF; with the ECO slices 76.4 ps and 79.1 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup +13.9 / +198.2 ps, hold +18.7 / +0.5 ps at SS / FF; with the ECO slices +10.9 / +197.6 ps and +18.8 / +0.5 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 47.1 ps | sign-off `clocks` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | slice, delivery and ECO slice pass; top fails, 374.6 ps on 1 pin at SS | sign-off `electrical` |
+| Top's registers, insertion and skew | at most 595 ps and 100 ps | 399.5 ps and 72.0 ps at SS, 70.7 ps at TT, 77.8 ps at FF | `scripts/clock_report.tcl` |
+| Flat insertion delay | at most 595 ps | 410.5 ps at SS, 298.2 ps at FF; with the ECO slices 411.4 ps and 298.2 ps | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 84.2 ps at SS, 77.8 ps at FF; with the ECO slices 84.1 ps and 77.8 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | setup +13.9 / +194.9 ps, hold +9.5 / +8.0 ps at SS / FF; with the ECO slices +10.9 / +195.6 ps and +9.5 / +7.6 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 59.0 ps | sign-off `clocks` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 265.3 ps at SS | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
 | Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
 | SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.7% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.35% / 1.28% (VDD / VSS) | sign-off `ir` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.41% / 1.28% (VDD / VSS) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 135,118 standard cells besides fill and tap cells: the top's 12,357, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 135,247 standard cells besides fill and tap cells: the top's 12,486, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
@@ -121,29 +124,31 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **moat_egret slew** (`signoff/pending`): 374.6 ps at SS on 1 pin,
-  `wire6086/A`, on the credit return from `u_tap3` to the west strip (run
-  19). Runs 18, 18b and 19 each missed this check on another net that
-  crosses or goes round the slices (441.7 ps on 10 pins, 415.0 ps on 4,
-  374.6 ps on 1), so the top is not signed off; the planned repeater chain
-  for the taps' credit returns is not written. The top with the ECO slice
-  has the same pin open.
-- **moat_egret_eco record**: the clean build's sign-off of the top with the
-  ECO slice failed `record` because `runs/signoff.csv` held no rows for it
-  at commit aa705ec. A `--record` run of it in the same clone afterwards
-  wrote its 20 rows, now committed, and failed only `electrical`; the next
-  clean build reads them.
-- `signoff run --release` was run on `match_slice` only (SIGNOFF PASS, in
-  the main tree on run 18's layout, whose sign-off figures run 19 repeats to
-  the last digit); it was not run on delivery,
-  the ECO slice or the top, and the top cannot pass it while `electrical`
-  is open.
-- The top's hand-off views (`make moat_egret-views`) have not been built;
-  the partitions' and the ECO slice's have (`make match_slice-views
-  delivery-views`, run 18; `make eco-views`, run 19 in the main tree).
-- Flat hold at FF is met by 0.5 ps, on the credit from delivery's queue
-  register to the top relay's `far_credit` register, whose clocks stand
-  78.5 ps apart (`runs/eighth_pass.rst`, section 4).
+- **Closure and release 1.0**: run 20's clean make gave both top
+  sign-offs SIGNOFF FAIL on `record` alone (setup +30.8 ps against the
+  recorded +63.5 ps and +75.3 ps). The rows were renewed on the same
+  layout afterwards (bd52796, `signoff run --record --only slack,size`),
+  and both tops' release runs then passed; a clean `make -k signoff` that
+  reads the renewed rows has not been run, so closure is not reached and
+  there is no release.
+- The top's sign-off slack fell from +75.3 ps (run 19) to +30.8 ps. The
+  worst path, `core_synchronized_n` to `evt_ready`, gained a slew buffer
+  from the ECO in the west channel, where the new chains run
+  (`runs/ninth_pass.rst`, section 2).
+- The top's clock-pin slew at TT is 59.0 ps against sign-off's 60 ps, on
+  `u_tap0.source_valid` (run 19: 47.1 ps); its port skew is 42.3 ps
+  against 47.05 ps.
+- Flat skew at SS rose to 84.2 ps (limit 100; run 19: 75.7 ps).
+- The top's planned chains round the partitions (`plan_hops` in
+  `flow/scripts/broadcast_top.tcl`) take one partition as the obstacle of a
+  hop; a hop that two partitions block together, and wires that later
+  repairs make round a partition, are left to sign-off's `electrical`
+  check. On run 19's and run 20's layouts the tree, global-route and ECO
+  stages added no such hop.
+- The masked ECO's stages in `flow/eco.mk` follow file dates, not content:
+  the patched copy and everything after it are made again whenever a file
+  under `rtl/`, `tb/`, `models/`, `designs/`, `constraints/` or `flow/` is
+  newer than the copy.
 - The hit queue's row-gate proof (`make formal`) assumes that hits and an
   event end reach a queue only three cycles after a cycle in which it had
   room, as the sweep control issues them. Sign-off's benches may not reach
@@ -197,11 +202,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, and
-`signoff run --early` on every level. It passed on commit efb9eeb in a
-clean clone with an empty `HOME` in 59 minutes on three cores, while the
-clean build of run 19 held the other twelve; on commit 393adac, before the
-ECO's two runs were added, it took 11 minutes on four cores. Its time on
-free cores with the ECO's runs was not measured.
+`signoff run --early` on every level. The project's CI ran it on commit
+0427738, with the ECO's runs, and passed in 1,056 s (17.6 minutes).
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -211,9 +213,9 @@ slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`), runs its sign-off and instance count, and signs off the top
 again with the ECO slice, with flat timing over the four ECO slice
-placements. Run 19 ran it from a clean clone of commit aa705ec in 3 hours
+placements. Run 20 ran it from a clean clone of commit 432a14a in 3 hours
 50 minutes on twelve cores (`make -k -j3 CPUS=0-11 signoff`, four threads a
-tool); the stage times are in `runs/eighth_pass.rst`.
+tool); the stage times are in `runs/ninth_pass.rst`.
 
 ## Tools
 
@@ -257,4 +259,8 @@ the checkout.
 | `make formal` | the equivalence proofs of the surviving mutants |
 | `make ci`, `make -k signoff` | the continuous-integration checks, and the full rebuild |
 
-Each stage is redone when the content of its inputs changes, not their dates.
+Each stage is redone when the content of its inputs changes, not their
+dates, except the masked ECO's stages in `flow/eco.mk` (see Open items).
+
+No release has been made: release 1.0 waits for one clean `make -k signoff`
+with every level SIGNOFF PASS at the release commit.
