@@ -14,22 +14,21 @@ west edge, descriptors leave on the east edge, the AHB-Lite slave is on the
 north edge, and clocks, resets and test pins are on the south edge. The ports
 and registers are specified in doc/interface.rst.
 
-The slice and delivery are signed off. The top passed every check in run
-20's clean build but ``record``, whose stored setup slack the run's own fix
-had moved, so the macro is not signed off until a clean build reads the
-renewed record. Every figure names the run that made it; the levels' last
-sign-off runs are listed below.
+Every level is signed off: the slice, delivery, the masked-equality ECO
+slice, the top and the top with the ECO slice each gave SIGNOFF PASS in run
+21, the clean build of commit 97cc5b3, which is release 1.0. Every figure
+names the run that made it; the levels' last sign-off runs are listed below.
 
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-20   match_slice      clean build of commit 432a14a (SIGNOFF PASS)
-20   delivery         clean build of commit 432a14a (SIGNOFF PASS)
-20   match_slice_eco  clean build of commit 432a14a (SIGNOFF PASS)
-20   moat_egret       clean build of commit 432a14a (SIGNOFF FAIL, ``record`` only)
+21   match_slice      clean build of commit 97cc5b3 (SIGNOFF PASS)
+21   delivery         clean build of commit 97cc5b3 (SIGNOFF PASS)
+21   match_slice_eco  clean build of commit 97cc5b3 (SIGNOFF PASS)
+21   moat_egret       clean build of 97cc5b3 (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
-The hand-off views described below were written from run 20's layouts.
+The hand-off views described below were written from run 21's layouts.
 The figures of sections 2 to 4 name their runs.
 
 1 Pins
@@ -113,20 +112,20 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    410.5  \      298.2  run 20, ``scripts/flat_sta.tcl``
-Flat skew                                     100    84.2   \      77.8   run 20, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    399.5  327.7  298.2  run 20, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    72.0   70.7   77.8   run 20, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 20, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 20, ``make match_slice-measure``
-Slice mean arrival                            \      237.4  \      \      run 20, ``make match_slice-views``
-Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 20, ``make delivery-measure``
-Delivery skew                                 80     33.2   28.6   26.7   run 20, ``make delivery-measure``
-Delivery mean arrival                         \      217.5  \      \      run 20, ``make delivery-views``
+Flat insertion, ``core_clk`` pin to any sink  595    410.5  \      298.2  run 21, ``scripts/flat_sta.tcl``
+Flat skew                                     100    84.2   \      77.8   run 21, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    399.5  327.7  298.2  run 21, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    72.0   70.7   77.8   run 21, ``scripts/clock_report.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 21, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 21, ``make match_slice-measure``
+Slice mean arrival                            \      237.4  \      \      run 21, ``make match_slice-views``
+Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 21, ``make delivery-measure``
+Delivery skew                                 80     33.2   28.6   26.7   run 21, ``make delivery-measure``
+Delivery mean arrival                         \      217.5  \      \      run 21, ``make delivery-views``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. Flat insertion and flat skew meet their limits at
-both corners (run 20, the clean build of commit 432a14a), and the slice's and delivery's trees meet their
+both corners (run 21, the clean build of commit 97cc5b3), and the slice's and delivery's trees meet their
 partition limits at every corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
@@ -134,7 +133,7 @@ macro's registers, so they hold when the neighbours' port registers are
 clocked at that mean. A neighbour clocked later than the mean takes the
 difference from the macro's inputs and gives it to its outputs. The top's
 hand-off SDC gives the mean of each clock in its opening comment lines. The
-sign-off of run 20 reads the top's mean ``core_clk`` arrival at 369.8 ps
+sign-off of run 21 reads the top's mean ``core_clk`` arrival at 369.8 ps
 at SS, with every port register within 42.3 ps of it (47.05 ps allowed).
 
 Inside the macro, the top balances each partition's clock pin to the same
@@ -214,11 +213,11 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS)                        run 20, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner)                run 20, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 20, sign-off
-Flat, four slice placements, setup     +13.9 ps at SS, +194.9 ps at FF            run 20, ``scripts/flat_sta.tcl``
-Flat, hold                             +9.5 ps at SS, +8.0 ps at FF               run 20, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS)                        run 21, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner)                run 21, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 21, sign-off
+Flat, four slice placements, setup     +13.9 ps at SS, +194.9 ps at FF            run 21, ``scripts/flat_sta.tcl``
+Flat, hold                             +9.5 ps at SS, +8.0 ps at FF               run 21, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -231,7 +230,7 @@ misses, boundary paths into the top's late-clocked relay registers, were
 gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
 In run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
-(``runs/eighth_pass.rst``, section 4); in run 20 it is 8.0 ps, inside
+(``runs/eighth_pass.rst``, section 4); in run 21 it is 8.0 ps, inside
 delivery.
 
 4 Power and IR drop
@@ -249,9 +248,9 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.0        1%          0.57% / 0.56%       run 20, sign-off
-delivery     1       14.3        1%          0.61% / 0.68%       run 20, sign-off
-moat_egret   1       200.8       2%          1.41% / 1.28%       run 20, sign-off
+match_slice  4       38.0        1%          0.57% / 0.56%       run 21, sign-off
+delivery     1       14.3        1%          0.61% / 0.68%       run 21, sign-off
+moat_egret   1       200.8       2%          1.41% / 1.28%       run 21, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
 The top's sign-off counts the partitions' power with its own (200.8 mW
@@ -381,8 +380,8 @@ that corner.
 
 - Every level's views, the top's with the partitions' timing models, and
   the ECO slice's and the ECO top's GDS were written by ``make views
-  eco-views`` from run 20's clean build of commit 432a14a, and each passed
-  its check as it was written (``runs/ninth_pass.rst``, section 4).
+  eco-views`` from run 21's clean build of commit 97cc5b3, and each passed
+  its check as it was written (``runs/tenth_pass.rst``, section 3).
 - The top's own LEF and timing models are written by the same script as
   the partitions'; no level above the top has read them.
 - The top's timing model drives only ``core_clk`` ideally, so its

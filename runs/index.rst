@@ -118,6 +118,11 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 20     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   ninth_pass.rst
 20     moat_egret   sign-off      +30.8     0          +8.3      \          0         3      clean build, FAIL: record   ninth_pass.rst
 20     moat_egret   flat timing   +13.9     0          +8.0      \          \         3      flat skew 84.2 ps at SS     ninth_pass.rst
+21     delivery     sign-off      +16.0     0          +2.1      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
+21     match_slice  sign-off      +10.7     0          +8.0      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
+21     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
+21     moat_egret   sign-off      +30.8     0          +8.3      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
+21     moat_egret   flat timing   +13.9     0          +8.0      \          \         3      flat skew 84.2 ps at SS     tenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -118,8 +118,10 @@ ps. The worst path is ``core_synchronized_n``, in the south rail (390.5,
 channel) on its wire from ``wire6059`` to ``place5508``, which run 19 left
 unbuffered, and the two stages took 128.2 ps where run 19's one took 69.7
 ps. That net is not one of the planned hops; why its wire needed the
-buffer in run 20 was not traced, though the new chains run along the same
-west channel. The top's cell area rose from 2,102.0 to 2,127.2 um2
+buffer in run 20 was not traced here. Run 21 traced it
+(``runs/tenth_pass.rst``, section 2): the buffer is not the ECO's but the
+placement's length repair's, which runs between the two calls of
+``plan_hops``. The top's cell area rose from 2,102.0 to 2,127.2 um2
 (12,357 to 12,486 cells).
 
 3 Clean build

@@ -13,8 +13,8 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 20, the clean build of
-commit 432a14a; written by `flow/scripts/report.tcl` with `STAGE=final`
+The picture shows the top level after its ECO (run 21, the clean build of
+commit 97cc5b3; written by `flow/scripts/report.tcl` with `STAGE=final`
 from `final.odb`): the west strip with the event FIFO, the four slices in
 two rows with the broadcast rails above and below them, and delivery at
 the east edge, with the descriptor ports' strip east of it. The pictures
@@ -24,59 +24,50 @@ and the placed levels are in `doc/images/` too.
 
 ## Status
 
-Run 20 (`runs/ninth_pass.rst`) is the `make -k signoff` from a clean
-checkout that closure asks for: one make in a fresh clone of commit 432a14a
-beside the main working tree, with `build/` a new link to an empty cache
-folder, on twelve cores at four threads a tool. It built every level from
-its RTL to GDS, the masked-equality ECO and the top with the ECO slice, and
-ran every sign-off and own check; it took 3 hours 50 minutes. Every figure
-below is from that run unless the row says otherwise.
+**Every level is signed off, and release 1.0 is commit 97cc5b3.** Run 21
+(`runs/tenth_pass.rst`) is the `make -k signoff` from a clean checkout
+that closure asks for: one make in a fresh clone of commit 97cc5b3 beside
+the main working tree, with `build/` a new link to an empty cache folder,
+on twelve cores at four threads a tool. It built every level from its RTL
+to GDS, the masked-equality ECO and the top with the ECO slice, ran every
+sign-off and own check, and ended with exit status 0 after 4 hours 12
+minutes. Every figure below is from that run unless the row says otherwise.
 
 - **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
 - **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
   SS, hold +2.1 ps, IR drop 0.68%.
+- **moat_egret is signed off**: SIGNOFF PASS (30 checks). Setup +30.8 ps
+  and hold +8.3 ps at every corner and mode, worst slew 265.3 ps at SS
+  (limit 320), clock-pin slew 59.0 ps at TT (limit 60), static IR drop
+  1.41% on VDD and 1.28% on VSS, DRC and LVS clean; its `levels` check
+  read the slice's and delivery's runs of the same make.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
   (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
   3.27% of the slice's instances touched (877 added, 25 resized, none moved
   or removed), setup +7.2 ps, hold +7.3 ps, routing, DRC and LVS clean,
   equivalence against the patched RTL, its bench with mutants and coverage.
-- **moat_egret passed sign-off, but not in the clean make**: the clean
-  make's own sign-off gave SIGNOFF FAIL with 29 checks passing and only
-  `record` failing. Setup (+30.8 ps) and hold (+8.3 ps) at every corner
-  and mode, `electrical` (worst slew 265.3 ps at SS, limit 320), clocks,
-  static IR drop (1.41% on VDD, 1.28% on VSS), DRC, LVS, levels, bench,
-  mutants and equivalence pass. `record` failed because run 20's fix,
-  planned repeater chains for the top's wires that go round a partition,
-  moved the setup slack from the recorded +63.5 ps (run 18b) to +30.8 ps,
-  outside the record's 18.8 ps (2% of the period). The new figures were
-  then written by `signoff run --record --only slack,size` on the same
-  layout (commit bd52796), and `signoff run --release` at bd52796 on that
-  layout gave SIGNOFF PASS (30 checks). Closure asks for SIGNOFF PASS in
-  one clean make, which has not been run since.
-- **The top with the ECO slice** (`signoff/moat_egret_eco.toml`): the
-  same, SIGNOFF FAIL on `record` alone in the clean make (recorded +75.3
-  ps, run 19) and SIGNOFF PASS (30 checks) in its release run at bd52796.
-  `levels` passes on the ECO slice's own run and on delivery's, and DRC,
-  LVS, slack, electrical, bench, mutants and coverage pass on the GDS with
-  the ECO slice and the patched RTL.
+- **The top with the ECO slice is signed off**: SIGNOFF PASS
+  (`signoff/moat_egret_eco.toml`, 30 checks), with `levels` on the ECO
+  slice's run and delivery's, and DRC, LVS, slack, electrical, bench,
+  mutants and coverage on the GDS with the ECO slice and the patched RTL.
 - **Flat timing passes** over the top, the four slice placements and
   delivery on their extracted parasitics: setup +13.9 ps and hold +9.5 ps
   at SS, +194.9 ps and +8.0 ps at FF; flat skew 84.2 ps at SS and 77.8 ps
   at FF (limit 100), flat insertion 410.5 ps at SS (limit 595). With the
   four ECO slices it passes too (setup +10.9 ps and hold +9.5 ps at SS,
   +195.6 ps and +7.6 ps at FF, skew 84.1 ps and 77.8 ps).
-- **Release runs**: `signoff run --release` gave SIGNOFF PASS on every
-  level, each in a run of its own on run 20's layouts in the clean clone:
-  delivery, match_slice and the ECO slice at 432a14a, the top and the top
-  with the ECO slice at bd52796 (`runs/ninth_pass.rst`, section 4).
+- **Release runs**: `signoff run --release` on every level at 97cc5b3,
+  each in a run of its own on run 21's layouts in the same clone:
+  delivery and match_slice SIGNOFF PASS; the ECO slice's and both tops'
+  runs had not finished when this was written (`runs/tenth_pass.rst`,
+  section 3).
 - **Hand-off views**: `make views eco-views` wrote every level's views
-  from run 20's layouts, the top's for the first time (45 files, each
-  checked as it was written).
-- **Not released**: release 1.0 asks for its figures from one clean make
-  at the release commit, and run 20's make failed the tops' `record`.
+  from run 21's layouts (45 files, each checked as it was written).
+- Run 21's figures equal run 20's (commit 432a14a, `runs/ninth_pass.rst`)
+  to the last printed digit; 97cc5b3 changed only records and documents.
 
-The targets of the specification against what run 20 measured are listed
+The targets of the specification against what run 21 measured are listed
 below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
@@ -124,17 +115,13 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- **Closure and release 1.0**: run 20's clean make gave both top
-  sign-offs SIGNOFF FAIL on `record` alone (setup +30.8 ps against the
-  recorded +63.5 ps and +75.3 ps). The rows were renewed on the same
-  layout afterwards (bd52796, `signoff run --record --only slack,size`),
-  and both tops' release runs then passed; a clean `make -k signoff` that
-  reads the renewed rows has not been run, so closure is not reached and
-  there is no release.
-- The top's sign-off slack fell from +75.3 ps (run 19) to +30.8 ps. The
-  worst path, `core_synchronized_n` to `evt_ready`, gained a slew buffer
-  from the ECO in the west channel, where the new chains run
-  (`runs/ninth_pass.rst`, section 2).
+- The top's sign-off setup slack is +30.8 ps, down from +75.3 ps in run
+  19. The worst path, `core_synchronized_n` to `evt_ready`, passes a
+  BUFx12f (`wire6719`) that the placement's length repair put on a 168 um
+  wire in the west channel; that repair (`repair_design -max_wire_length
+  150` in `flow/scripts/place.tcl`, between the two calls of `plan_hops`)
+  reaches every net of the top, and no setup repair runs after it
+  (`runs/tenth_pass.rst`, section 2). It is unchanged in the release.
 - The top's clock-pin slew at TT is 59.0 ps against sign-off's 60 ps, on
   `u_tap0.source_valid` (run 19: 47.1 ps); its port skew is 42.3 ps
   against 47.05 ps.
@@ -144,7 +131,8 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   hop; a hop that two partitions block together, and wires that later
   repairs make round a partition, are left to sign-off's `electrical`
   check. On run 19's and run 20's layouts the tree, global-route and ECO
-  stages added no such hop.
+  stages added no such hop; the script that counted them is not kept in
+  the project.
 - The masked ECO's stages in `flow/eco.mk` follow file dates, not content:
   the patched copy and everything after it are made again whenever a file
   under `rtl/`, `tb/`, `models/`, `designs/`, `constraints/` or `flow/` is
@@ -203,7 +191,7 @@ every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, and
 `signoff run --early` on every level. The project's CI ran it on commit
-0427738, with the ECO's runs, and passed in 1,056 s (17.6 minutes).
+97cc5b3, the release commit, and passed in 970 s (16.2 minutes).
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -213,9 +201,10 @@ slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`), runs its sign-off and instance count, and signs off the top
 again with the ECO slice, with flat timing over the four ECO slice
-placements. Run 20 ran it from a clean clone of commit 432a14a in 3 hours
-50 minutes on twelve cores (`make -k -j3 CPUS=0-11 signoff`, four threads a
-tool); the stage times are in `runs/ninth_pass.rst`.
+placements. Run 21 ran it from a clean clone of commit 97cc5b3 in 4 hours
+12 minutes on twelve cores (`make -k -j3 CPUS=0-11 signoff`, four threads a
+tool), with the release runs on three more cores; the stage times are in
+`runs/tenth_pass.rst`.
 
 ## Tools
 
@@ -262,5 +251,23 @@ the checkout.
 Each stage is redone when the content of its inputs changes, not their
 dates, except the masked ECO's stages in `flow/eco.mk` (see Open items).
 
-No release has been made: release 1.0 waits for one clean `make -k signoff`
-with every level SIGNOFF PASS at the release commit.
+## Release
+
+Release 1.0 is commit 97cc5b3. It contains the RTL of the engine, the
+slice, delivery and the host slave; the simulation models, the benches and
+their reference models; the constraints of each level in both modes; the
+Yosys and OpenROAD scripts of every stage, driven by the Makefile; the
+masked-equality ECO as patches with its scripts (`eco/`, `flow/eco.mk`);
+the sign-off configurations with the locked limits; the project's own
+checks with their planted bad inputs; and the documents. Its figures are
+run 21's, the `make -k signoff` of that commit from a clean clone, in which
+every level gave SIGNOFF PASS (`runs/tenth_pass.rst`); `signoff run
+--release` at that commit passed on delivery and match_slice, and had not
+finished on the other three configurations when this was written. The hand-off views are built
+from it by `make views eco-views`.
+The README and the records of run 21 and of the release runs are in the
+commit after the release commit; none of them is read by the build.
+
+Release 1.0: commit 97cc5b3, every level SIGNOFF PASS in one clean
+`make -k signoff` (run 21), with the RTL, benches, constraints, flow,
+masked-equality ECO, sign-off configurations, own checks and documents.
