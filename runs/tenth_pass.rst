@@ -130,16 +130,19 @@ placement's setup repair after it.
 97cc5b3, each with its own ``--out`` under ``build/release/``, on run 21's
 layouts. Delivery's, the slice's and the ECO slice's runs ran on cores 12
 to 14 while the make ran, each as soon as the make's own sign-off of that
-level had passed; the tops' after the make, on five cores each.
+level had passed (09:10 to 09:29, 10:30 to 11:09 and 11:35 to 12:46); the
+tops' after the make, on five cores each (12:27 to 13:22 and 13:23). Every
+run's ``record`` check compared its figures with ``runs/signoff.csv`` of 97cc5b3 and
+passed.
 
 =================  ==========  ==============================================
 Level              Commit      Result
 =================  ==========  ==============================================
 delivery           97cc5b3     SIGNOFF PASS, 29 checks
 match_slice        97cc5b3     SIGNOFF PASS, 29 checks
-match_slice_eco    97cc5b3     not finished when this was written
-moat_egret         97cc5b3     not finished when this was written
-moat_egret_eco     97cc5b3     not finished when this was written
+match_slice_eco    97cc5b3     SIGNOFF PASS, 31 checks
+moat_egret         97cc5b3     SIGNOFF PASS, 30 checks
+moat_egret_eco     97cc5b3     SIGNOFF PASS, 30 checks
 =================  ==========  ==============================================
 
 ``make -k -j2 CPUS=10-11 THREADS=2 views eco-views`` in the same clone after

@@ -59,9 +59,8 @@ minutes. Every figure below is from that run unless the row says otherwise.
   +195.6 ps and +7.6 ps at FF, skew 84.1 ps and 77.8 ps).
 - **Release runs**: `signoff run --release` on every level at 97cc5b3,
   each in a run of its own on run 21's layouts in the same clone:
-  delivery and match_slice SIGNOFF PASS; the ECO slice's and both tops'
-  runs had not finished when this was written (`runs/tenth_pass.rst`,
-  section 3).
+  SIGNOFF PASS on delivery, match_slice, the ECO slice, the top and the
+  top with the ECO slice (`runs/tenth_pass.rst`, section 3).
 - **Hand-off views**: `make views eco-views` wrote every level's views
   from run 21's layouts (45 files, each checked as it was written).
 - Run 21's figures equal run 20's (commit 432a14a, `runs/ninth_pass.rst`)
@@ -262,8 +261,8 @@ the sign-off configurations with the locked limits; the project's own
 checks with their planted bad inputs; and the documents. Its figures are
 run 21's, the `make -k signoff` of that commit from a clean clone, in which
 every level gave SIGNOFF PASS (`runs/tenth_pass.rst`); `signoff run
---release` at that commit passed on delivery and match_slice, and had not
-finished on the other three configurations when this was written. The hand-off views are built
+--release` at that commit, one run a configuration, gave SIGNOFF PASS on
+all five. The hand-off views are built
 from it by `make views eco-views`.
 The README and the records of run 21 and of the release runs are in the
 commit after the release commit; none of them is read by the build.
