@@ -262,11 +262,10 @@ checks with their planted bad inputs; and the documents. Its figures are
 run 21's, the `make -k signoff` of that commit from a clean clone, in which
 every level gave SIGNOFF PASS (`runs/tenth_pass.rst`); `signoff run
 --release` at that commit, one run a configuration, gave SIGNOFF PASS on
-all five. The hand-off views are built
-from it by `make views eco-views`.
+all five. The hand-off views are built from it by `make views eco-views`.
 The README and the records of run 21 and of the release runs are in the
-commit after the release commit; none of them is read by the build.
+commits after the release commit; none of them is read by the build.
 
-Release 1.0: commit 97cc5b3, every level SIGNOFF PASS in one clean
+Release 1.0: commit 97cc5b3 (tag `v1.0`), every level SIGNOFF PASS in one clean
 `make -k signoff` (run 21), with the RTL, benches, constraints, flow,
 masked-equality ECO, sign-off configurations, own checks and documents.
