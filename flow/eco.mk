@@ -14,6 +14,10 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # Start of the ECO: the closed slice's final layout
 ECO_START ?= $(BUILD)/match_slice
 
+# Stamps of the stages run in the patched copy are taken inside it, so that
+# the scripts and RTL that they hash are the patched ones
+ECO_STAMP = cd $(ECO_SOURCE) && $(STAMP) $(abspath $@)
+
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-touch eco-touch-case eco-signoff eco-ci
 
 eco-source: $(ECO_SOURCE)/applied
@@ -25,8 +29,11 @@ eco-gds:    $(ECO_BUILD)/final.gds
 # Patched copy
 # ----------------------------------------------------------------------------
 
+$(ECO_BUILD)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(sort $(shell find $(ECO_TREES) -type f))
+
 # Every hunk must apply exactly, without fuzz, or the copy is not made
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f)
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.stamp
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/build
 	cp -r $(ECO_TREES) $(ECO_SOURCE)/
@@ -41,7 +48,10 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f)
 # Synthesis of the patched RTL, the reference of equivalence
 # ----------------------------------------------------------------------------
 
-$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/applied
+$(ECO_BUILD)/synth.stamp: FORCE | $(ECO_SOURCE)/applied
+	@$(ECO_STAMP) $(SCRIPTS)/synth.tcl $(call common,match_slice) --design designs/match_slice.json
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice $(YOSYS) -c flow/scripts/synth.tcl,../1_synth.log)
 	cp $(ECO_BUILD)/synth.v $@
 	cat $(ECO_BUILD)/synth_cells.txt
@@ -50,16 +60,28 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/applied
 # Layout: the netlist change on the routed start, then GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_START)/final.odb $(ECO_SOURCE)/applied
+# The script reads only the start database, but it carries out the patched
+# RTL, so a change to that RTL makes the ECO again
+$(ECO_BUILD)/eco.stamp: FORCE | $(ECO_SOURCE)/applied $(ECO_START)/final.odb $(ECO_START)/6_final.spef
+	@$(ECO_STAMP) $(SCRIPTS)/eco_masked.tcl $(SCRIPTS)/fill.tcl $(call loaded,match_slice) \
+	  $(abspath $(ECO_START))/final.odb $(abspath $(ECO_START))/6_final.spef --design designs/match_slice.json
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/eco.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice ECO_START=$(abspath $(ECO_START)) \
 	  $(OPENROAD) flow/scripts/eco_masked.tcl,../eco_masked.log)
 	grep "^eco_masked:" $(ECO_BUILD)/eco_masked.log
 
 # Hand-off files and the timing after the change, by the flow's final stage
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/5_3_eco.odb
+$(ECO_BUILD)/final.stamp: FORCE | $(ECO_BUILD)/5_3_eco.odb
+	@$(ECO_STAMP) $(SCRIPTS)/final.tcl $(call loaded,match_slice) $(abspath $(ECO_BUILD))/5_3_eco.odb
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice $(OPENROAD) flow/scripts/final.tcl,../6_final.log)
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/gds.stamp: FORCE | $(ECO_BUILD)/final.odb
+	@$(ECO_STAMP) $(SCRIPTS)/gds.sh $(SCRIPTS)/stream.py $(abspath $(ECO_BUILD))/6_final.def
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice bash flow/scripts/gds.sh,../6_gds.log)
 
 # ----------------------------------------------------------------------------
@@ -102,7 +124,11 @@ ECO_ABSTRACT := $(ECO_BUILD)/views/match_slice.lef \
 
 eco-abstract: $(ECO_ABSTRACT)
 
-$(ECO_ABSTRACT) &: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/abstract.stamp: FORCE | $(ECO_BUILD)/final.odb
+	@$(ECO_STAMP) $(SCRIPTS)/abstract.tcl $(call loaded,match_slice) \
+	  $(abspath $(ECO_BUILD))/final.odb $(abspath $(ECO_BUILD))/6_final.spef
+
+$(ECO_ABSTRACT) &: $(ECO_BUILD)/abstract.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl,../abstract_slow.log)
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl,../abstract_typical.log)
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl,../abstract_fast.log)
@@ -121,22 +147,32 @@ $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.def: $(ECO
 # relative to the DEF's folder.
 ECO_TOP := $(BUILD)/moat_egret_eco
 
-$(ECO_TOP)/linked: $(BUILD)/moat_egret/final.odb $(ECO_BUILD)/final.odb
-	rm -rf $(ECO_TOP)
+# The links are made again in place, so that the stamps and the GDS kept in
+# the folder stand while the top's DEF is the same
+$(ECO_TOP)/linked.stamp: FORCE | $(BUILD)/moat_egret/final.odb $(ECO_BUILD)/final.odb
+	@$(STAMP) $@ $(BUILD)/moat_egret/6_final.def
+
+$(ECO_TOP)/linked: $(ECO_TOP)/linked.stamp
+	rm -rf $(ECO_TOP)/src
 	mkdir -p $(ECO_TOP)/src/build
 	ln -s $(abspath flow) $(ECO_TOP)/src/flow
 	ln -s $(abspath $(ECO_TOP)) $(ECO_TOP)/src/build/moat_egret
 	ln -s $(abspath $(ECO_BUILD)) $(ECO_TOP)/src/build/match_slice
 	ln -s $(abspath $(BUILD)/delivery) $(ECO_TOP)/src/build/delivery
 	for file in final.odb 6_final.v 6_final.spef; do \
-	  ln -s $(abspath $(BUILD)/moat_egret)/$$file $(ECO_TOP)/$$file; done
+	  ln -sfn $(abspath $(BUILD)/moat_egret)/$$file $(ECO_TOP)/$$file; done
 	cp $(BUILD)/moat_egret/6_final.def $(ECO_TOP)/6_final.def
 	touch $@
 
 eco-top-gds: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/linked $(ECO_BUILD)/final.gds $(ECO_ABSTRACT) $(BUILD)/delivery/final.gds \
-  $(SCRIPTS)/gds.sh $(SCRIPTS)/stream.py
+ECO_TOP_BLOCKS := $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/match_slice.lef \
+  $(BUILD)/delivery/final.gds $(BUILD)/delivery/views/delivery.lef
+
+$(ECO_TOP)/gds.stamp: FORCE | $(ECO_TOP)/linked $(ECO_TOP_BLOCKS)
+	@$(STAMP) $@ $(SCRIPTS)/gds.sh $(SCRIPTS)/stream.py $(ECO_TOP)/6_final.def $(ECO_TOP_BLOCKS)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
 	cd $(ECO_TOP)/src && $(call run,LEVEL=moat_egret bash flow/scripts/gds.sh,../6_gds.log)
 
 # The top signed off again with the ECO slice in all four placements: its
@@ -163,12 +199,16 @@ signoff: eco-top-signoff eco-flat-sta
 # Written beside their place and checked before they are moved there, as
 # views.mk does for the frozen levels. The top's netlist, parasitics and
 # constraints are the frozen top's (moat_egret-views); only its GDS differs.
-ECO_HANDOFF := $(HANDOFF)/match_slice_eco
+ECO_HANDOFF        := $(HANDOFF)/match_slice_eco
+ECO_HANDOFF_STAMPS := $(ECO_BUILD)/handoff
 
 define eco_copy
-$(1): $(2)
+$(ECO_HANDOFF_STAMPS)/$(notdir $(1)).stamp: FORCE | $(2)
+	@$(STAMP) $$@ $(SCRIPTS)/check_view.py $(2)
+
+$(1): $(ECO_HANDOFF_STAMPS)/$(notdir $(1)).stamp
 	@mkdir -p $$(@D)
-	cp $$< $$@.part
+	cp $(2) $$@.part
 	$(CHECK_VIEW) $(3) $$@.part $(4)
 	mv $$@.part $$@
 endef
@@ -180,18 +220,25 @@ $(foreach corner,$(CORNERS),$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice_$(
 $(eval $(call eco_copy,$(HANDOFF)/moat_egret_eco/moat_egret.gds,$(ECO_TOP)/final.gds,gds,moat_egret))
 
 define eco_spef
-$(ECO_HANDOFF)/match_slice_$(1).spef: $(ECO_BUILD)/6_final.spef
+$(ECO_HANDOFF_STAMPS)/match_slice_$(1).spef.stamp: FORCE | $(ECO_BUILD)/6_final.spef
+	@$(STAMP) $$@ $(SCRIPTS)/check_view.py $(ECO_BUILD)/6_final.spef
+
+$(ECO_HANDOFF)/match_slice_$(1).spef: $(ECO_HANDOFF_STAMPS)/match_slice_$(1).spef.stamp
 	@mkdir -p $$(@D)
-	{ head -n 1 $$<; \
+	{ head -n 1 $(ECO_BUILD)/6_final.spef; \
 	  echo "// Corner $(1): the kit's one extraction rule set, the same parasitics as every other corner"; \
-	  tail -n +2 $$<; } > $$@.part
+	  tail -n +2 $(ECO_BUILD)/6_final.spef; } > $$@.part
 	$(CHECK_VIEW) spef $$@.part match_slice
 	mv $$@.part $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call eco_spef,$(corner))))
 
 define eco_sdc
-$(ECO_HANDOFF)/match_slice_$(1).sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_final.spef
+$(ECO_HANDOFF_STAMPS)/match_slice_$(1).sdc.stamp: FORCE | $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_final.spef
+	@$$(ECO_STAMP) $(SCRIPTS)/write_sdc.tcl $(call loaded,match_slice) $(abspath $(SCRIPTS))/check_view.py \
+	  $(abspath $(ECO_BUILD))/final.odb $(abspath $(ECO_BUILD))/6_final.spef
+
+$(ECO_HANDOFF)/match_slice_$(1).sdc: $(ECO_HANDOFF_STAMPS)/match_slice_$(1).sdc.stamp
 	@mkdir -p $$(@D)
 	cd $(ECO_SOURCE) && $$(call run,LEVEL=match_slice MODE=$(1) SDC_OUT=$$(abspath $$@).part $(OPENROAD) flow/scripts/write_sdc.tcl,../write_sdc_$(1).log)
 	$(CHECK_VIEW) sdc $$@.part match_slice
