@@ -57,13 +57,13 @@ floorplan_scripts_delivery    := $(SCRIPTS)/pdn.tcl
 floorplan_scripts_moat_egret  := $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/pdn_top.tcl
 place_scripts_match_slice     :=
 place_scripts_delivery        :=
-place_scripts_moat_egret      := $(SCRIPTS)/broadcast_top.tcl
+place_scripts_moat_egret      := $(SCRIPTS)/broadcast_top.tcl $(SCRIPTS)/hop_report.py
 cts_scripts_match_slice       :=
 cts_scripts_delivery          :=
-cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl $(SCRIPTS)/clock_regions_top.tcl
+cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl
 eco_scripts_match_slice       :=
 eco_scripts_delivery          :=
-eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_regions_top.tcl
+eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl
 
 # Early sign-off reads the placed partitions and the top's netlist
 early_match_slice := $(BUILD)/match_slice/3_place.odb
@@ -73,7 +73,7 @@ early_moat_egret  := $(BUILD)/moat_egret/1_synth.v
 # Run a tool into a stage log, printing its tail on failure
 run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 
-.PHONY: all synth floorplan place report ci ci-place ci-early checks early four-state FORCE
+.PHONY: all synth floorplan place report ci ci-place ci-early checks early four-state hop-report-case FORCE
 .PHONY: signoff flat-sta measure-cases $(foreach level,$(LEVELS),$(level)-measure)
 .PHONY: $(foreach level,$(LEVELS),ci-signoff-$(level))
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-cts $(level)-early)
@@ -250,7 +250,7 @@ measure-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 
 # Every level to GDS, its sign-off run in both modes, and the own checks.
 # Run with -k: a failed level leaves the others to finish.
-signoff: $(foreach level,$(LEVELS),$(level)-signoff $(level)-measure) flat-sta measure-cases four-state
+signoff: $(foreach level,$(LEVELS),$(level)-signoff $(level)-measure) flat-sta measure-cases four-state hop-report-case
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -275,15 +275,25 @@ ci-early: match_slice-report delivery-synth moat_egret-synth
 	$(SIGNOFF) run signoff/delivery.toml --early $(BUILD)/delivery/1_synth.v --out $(BUILD)/signoff_early_delivery
 	$(SIGNOFF) run signoff/moat_egret.toml --early $(BUILD)/moat_egret/1_synth.v --out $(BUILD)/signoff_early_moat_egret
 
+# The placement's hop report fails on its bad input, a planned chain
+# across a partition, and on a listing cut short
+hop-report-case:
+	$(PYTHON) $(SCRIPTS)/hop_report.py tests/cases/hop_report_crossing.txt; \
+	  test $$? -eq 1 && echo "caught  hop_report planned hop across a partition"
+	mkdir -p $(BUILD)
+	head -n -1 tests/cases/hop_report_crossing.txt > $(BUILD)/hop_report_cut.txt
+	$(PYTHON) $(SCRIPTS)/hop_report.py $(BUILD)/hop_report_cut.txt; \
+	  test $$? -eq 2 && echo "caught  hop_report listing cut short"
+
 # Four-state simulation of the top: no control output unknown after reset
 four-state:
 	FOUR_STATE_DIR=$(BUILD)/four_state bash scripts/four_state.sh
 
 # Continuous integration: lock, design, bench, mutants and coverage of every
 # level, the four-state simulation, the main partition through placement
-# with its checks, and early sign-off.
+# with its checks, early sign-off and the hop report's bad inputs.
 # A run empties its output folder, so each level writes to its own.
-ci: ci-place ci-early four-state $(foreach level,$(LEVELS),ci-signoff-$(level))
+ci: ci-place ci-early four-state hop-report-case $(foreach level,$(LEVELS),ci-signoff-$(level))
 
 define level_ci
 ci-signoff-$(1):

@@ -557,6 +557,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macro_corners [lmap box $macro_boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 set bands [list $south_y $middle_y $north_y]
 
 # The macro that lies across every monotone way between two points, with
@@ -703,4 +704,71 @@ proc plan_hops {} {
   }
   puts "hops: $hop_chains hops round a partition, [llength $hop_repeaters] repeaters, $hop_unplanned with no free way"
   return $hop_repeaters
+}
+
+# Every driver-to-load pair of the top's signal nets, with the partitions,
+# for hop_report.py. A pair is planned when its net is one of a planned
+# repeater's own.
+proc write_hop_listing {path repeaters} {
+  global block dbu
+  set planned [dict create]
+  foreach repeater $repeaters {
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        dict set planned [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set scale [expr {1.0 / $dbu}]
+  set handle [open $path w]
+  set partitions 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$corners in $::macro_corners} {
+      puts $handle [format "partition %s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] * $scale}] \
+        [expr {[$box yMin] * $scale}] [expr {[$box xMax] * $scale}] [expr {[$box yMax] * $scale}]]
+      incr partitions
+    }
+  }
+  set hops 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver [net_driver $net]
+    set loads {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      } else {
+        lappend loads $bterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set kind [expr {[dict exists $planned [$net getName]] ? "planned" : "open"}]
+    lassign [term_location $driver] ax ay
+    foreach load $loads {
+      lassign [term_location $load] bx by
+      puts $handle [format "hop %s %s %s %s %.3f %.3f %.3f %.3f" $kind [$net getName] [term_name $driver] \
+        [term_name $load] [expr {$ax * $scale}] [expr {$ay * $scale}] [expr {$bx * $scale}] [expr {$by * $scale}]]
+      incr hops
+    }
+  }
+  puts $handle "end $partitions $hops"
+  close $handle
+}
+
+proc term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [$term getName]
+  }
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
 }

@@ -9,16 +9,10 @@
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# Late rising arrival of a clock pin, in ps
-proc clock_arrival {pin} {
-  sta::redirect_string_begin
-  report_arrival $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "clock_top: no core_clk arrival at [get_full_name $pin]"
-  }
-  return $late
-}
+set step_cell     BUFx4_ASAP7_75t_R
+set tolerance     10.0
+set arrival_scene ""
+source flow/scripts/clock_balance_top.tcl
 
 # Insertion delay inside a partition, from its view's clock tree path
 proc partition_insertion {master} {
@@ -88,6 +82,61 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   incr sram_leaves
   puts "clock_top: [$inst getName] on $name, level with [$leaf_driver getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Far register clock pins
+# ----------------------------------------------------------------------------
+
+# A register clock pin over 50 um from the buffer that drives it gets a
+# buffer of its own beside it, on the same net. The tree stage hung
+# u_tap0.source_valid 66 um from a branch buffer of the west tree, and
+# that wire gave it 59.0 ps of slew at TT (run 21) against sign-off's 60.
+set far_limit  [expr {round(50.0 * $dbu)}]
+set far_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {![$iterm isInputSignal] || [$master isBlock] || [string match BUF* $name] || [string match INV* $name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far_pins [list $iterm $x $y [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+    }
+  }
+}
+set far_leaves 0
+foreach entry $far_pins {
+  lassign $entry iterm x y distance
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $far_master clkbuf_far_$far_leaves]
+  [$buffer findITerm A] connect $net
+  set leaf [odb::dbNet_create $block clknet_far_$far_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr far_leaves
+  puts [format "clock_top: %s/%s %.1f um from its driver on %s, on clkbuf_far_%d" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $distance [$net getName] [expr {$far_leaves - 1}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -288,8 +337,6 @@ estimate_parasitics -placement
 # Every register of the chip is clocked at one total: a partition's pin
 # arrival plus its inside insertion delay, or a top register's arrival.
 # Delay buffers go in front of the early side until it is within a step.
-set step_cell  BUFx4_ASAP7_75t_R
-set tolerance  10.0
 set core_clock_pins {}
 foreach pin [get_pins -hierarchical */* -filter "is_clock==1 && direction==input"] {
   set inst [$pin instance]
@@ -309,46 +356,34 @@ foreach pin [get_pins -hierarchical */* -filter "is_clock==1 && direction==input
 }
 
 # Registers by region
-set ::region_clock_pins {}
+set region_clock_pins {}
 foreach pin $core_clock_pins {
   set region [clock_region_of [sta::sta_to_db_pin $pin]]
   if {$region ne ""} {
-    dict lappend ::region_clock_pins $region $pin
+    dict lappend region_clock_pins $region $pin
   }
 }
 
 proc region_arrival {region} {
-  set sum 0.0
-  set pins [dict get $::region_clock_pins $region]
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+  return [mean_arrival [dict get $::region_clock_pins $region]]
 }
 
-proc partition_totals {} {
-  set totals {}
-  foreach entry $::partition_buffers {
-    lassign $entry iterm master
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend totals [expr {[clock_arrival $pin] + [partition_insertion $master]}]
-  }
-  return $totals
+proc partition_total {pin master} {
+  return [expr {[clock_arrival $pin] + [partition_insertion $master]}]
 }
 
-proc delay_in_front {iterms name} {
-  set net [[lindex $iterms 0] getNet]
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  insert_buffer -buffer_cell $::step_cell -net [get_nets [$net getName]] -load_pins $pins \
+proc delay_in_front {pins name} {
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::step_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pins \
     -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name $name
   estimate_parasitics -placement
 }
 
 # A step that leaves a branch further from the target is taken back: one
 # step adds 20 to 30 ps, which carried rail groups up to 23 ps past it
-proc take_back {iterm} {
-  set output [$iterm getNet]
+proc take_back {pin} {
+  set output [[sta::sta_to_db_pin $pin] getNet]
   foreach other [$output getITerms] {
     if {[$other isOutputSignal]} {
       set inst [$other getInst]
@@ -366,9 +401,13 @@ proc take_back {iterm} {
   estimate_parasitics -placement
 }
 
-set totals [partition_totals]
+set partition_pins [lmap entry $partition_buffers {
+  lassign $entry iterm master
+  list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $master
+}]
+set totals [lmap entry $partition_pins {partition_total {*}$entry}]
 set region_roots [lmap entry $region_roots {
-  expr {[dict exists $::region_clock_pins [lindex $entry 1]] ? $entry : [continue]}
+  expr {[dict exists $region_clock_pins [lindex $entry 1]] ? $entry : [continue]}
 }]
 set region_means [lmap entry $region_roots {region_arrival [lindex $entry 1]}]
 set target [tcl::mathfunc::max {*}$totals {*}$region_means]
@@ -377,98 +416,24 @@ puts [format "clock_top: partition totals %s, register regions %s, target %.1f p
 
 # Each register region: delay in front of its leaf
 foreach entry $region_roots {
-  lassign $entry root_iterm region
-  set iterm [[$block findInst region_clock_leaf_$region] findITerm A]
-  set index 0
-  while {[set mean [region_arrival $region]] < $target - $tolerance && $index < 40} {
-    delay_in_front [list $iterm] region_clock_delay_${region}_$index
-    if {abs([region_arrival $region] - $target) > abs($mean - $target)} {
-      take_back $iterm
-      break
-    }
-    incr index
-  }
-  puts [format "clock_top: %s register region %d delay buffers, mean arrival %.1f ps" $region $index \
+  set region [lindex $entry 1]
+  set steps [balance_in_front [get_pins region_clock_leaf_$region/A] [list region_arrival $region] $target 40 \
+    region_clock_delay_$region]
+  puts [format "clock_top: %s register region %d delay buffers, mean arrival %.1f ps" $region $steps \
     [region_arrival $region]]
 }
 
 # Each partition that is early, in front of its last buffer, which keeps
 # driving the partition's pin
-foreach entry $partition_buffers {
-  lassign $entry iterm master
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set last [[$block findInst partition_clock_[[$iterm getInst] getName]] findITerm A]
-  set index 0
-  while {[set total [expr {[clock_arrival $pin] + [partition_insertion $master]}]] < $target - $tolerance
-         && $index < 40} {
-    delay_in_front [list $last] partition_clock_delay_[[$iterm getInst] getName]_$index
-    if {abs([clock_arrival $pin] + [partition_insertion $master] - $target) > abs($total - $target)} {
-      take_back $last
-      break
-    }
-    incr index
-  }
-  puts [format "clock_top: %s %d delay buffers, total %.1f ps" [[$iterm getInst] getName] $index \
-    [expr {[clock_arrival $pin] + [partition_insertion $master]}]]
-}
-# Each clock gate whose registers are early, in front of its clock pin.
-# The gates' own subtrees below them differ by up to 50 ps.
-proc gate_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
+foreach entry $partition_pins {
+  lassign $entry pin master
+  set name [get_name [$pin instance]]
+  set steps [balance_in_front [get_pins partition_clock_$name/A] [list partition_total $pin $master] $target 40 \
+    partition_clock_delay_$name]
+  puts [format "clock_top: %s %d delay buffers, total %.1f ps" $name $steps [partition_total $pin $master]]
 }
 
-set ::gate_clock_pins [dict create]
-foreach pin $core_clock_pins {
-  set gate [gate_of $pin]
-  if {$gate ne ""} {
-    dict lappend ::gate_clock_pins [$gate getName] $pin
-  }
-}
-
-proc gate_arrival {gate} {
-  set sum 0.0
-  set pins [dict get $::gate_clock_pins $gate]
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set gate_delays 0
-dict for {gate pins} $::gate_clock_pins {
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  set index 0
-  while {[set mean [gate_arrival $gate]] < $target - $tolerance && $index < 40} {
-    delay_in_front [list $clock_pin] gate_clock_delay_$gate_delays
-    if {abs([gate_arrival $gate] - $target) > abs($mean - $target)} {
-      take_back $clock_pin
-      break
-    }
-    incr index
-    incr gate_delays
-  }
-}
-set gate_means [lmap gate [dict keys $::gate_clock_pins] {gate_arrival $gate}]
-puts [format "clock_top: %d clock gates, %d delay buffers, register means %.1f to %.1f ps" \
-  [dict size $::gate_clock_pins] $gate_delays [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]
+# Each clock gate whose registers are early
+lassign [balance_gates $core_clock_pins $target 40 gate_clock_delay] gates steps low high
+puts [format "clock_top: %d clock gates, %d delay buffers, register means %.1f to %.1f ps" $gates $steps $low $high]
 detailed_placement -max_displacement {160 80}

@@ -9,19 +9,10 @@
 # at the slow corner, a partition by its pin arrival plus its routed view's
 # mean insertion delay and a register region by its registers' mean arrival.
 
-set step_cell BUFx4_ASAP7_75t_R
-set tolerance 10.0
-
-# Late rising arrival of a pin at the slow corner, in ps
-proc slow_arrival {pin} {
-  sta::redirect_string_begin
-  report_arrival -scene slow $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "clock_top_eco: no core_clk arrival at [get_full_name $pin]"
-  }
-  return $late
-}
+set step_cell     BUFx4_ASAP7_75t_R
+set tolerance     10.0
+set arrival_scene slow
+source flow/scripts/clock_balance_top.tcl
 
 # Mean insertion delay inside a partition, from its routed slow view: the
 # middle of its shortest and longest clock tree paths, which compares with
@@ -79,17 +70,12 @@ if {![dict size $region_pins]} {
 }
 
 proc region_mean {region} {
-  set sum 0.0
-  set pins [dict get $::region_pins $region]
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+  return [mean_arrival [dict get $::region_pins $region]]
 }
 
 proc partition_total {pin} {
   set master [get_property [$pin instance] ref_name]
-  return [expr {[slow_arrival $pin] + [view_insertion $master]}]
+  return [expr {[clock_arrival $pin] + [view_insertion $master]}]
 }
 
 # A delay buffer in front of some load pins, beside the first of them
@@ -169,90 +155,20 @@ puts [format "clock_top_eco: partition totals %s, register regions %s %s, target
 
 foreach pin $partition_pins {
   set name [get_name [$pin instance]]
-  set index 0
-  while {[set total [partition_total $pin]] < $target - $tolerance && $index < 20} {
-    delay_in_front [list [last_buffer_input $pin]] partition_clock_eco_delay_${name}_$index
-    if {abs([partition_total $pin] - $target) > abs($total - $target)} {
-      take_back [last_buffer_input $pin]
-      break
-    }
-    incr index
-  }
-  puts [format "clock_top_eco: %s %d delay buffers added, total %.1f ps" $name $index [partition_total $pin]]
+  set steps [balance_in_front [last_buffer_input $pin] [list partition_total $pin] $target 20 \
+    partition_clock_eco_delay_$name]
+  puts [format "clock_top_eco: %s %d delay buffers added, total %.1f ps" $name $steps [partition_total $pin]]
 }
 
 # Each register region: in front of its leaf
 foreach region $regions {
-  set index 0
-  while {[set mean [region_mean $region]] < $target - $tolerance && $index < 20} {
-    delay_in_front [get_pins region_clock_leaf_$region/A] region_clock_eco_delay_${region}_$index
-    if {abs([region_mean $region] - $target) > abs($mean - $target)} {
-      take_back [get_pins region_clock_leaf_$region/A]
-      break
-    }
-    incr index
-  }
-  puts [format "clock_top_eco: %s register region %d delay buffers added, mean %.1f ps" $region $index \
+  set steps [balance_in_front [get_pins region_clock_leaf_$region/A] [list region_mean $region] $target 20 \
+    region_clock_eco_delay_$region]
+  puts [format "clock_top_eco: %s register region %d delay buffers added, mean %.1f ps" $region $steps \
     [region_mean $region]]
 }
 
-# Each clock gate whose registers are early, in front of its clock pin,
-# as the tree stage did
-proc gate_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set gate_pins [dict create]
-foreach pin $register_pins {
-  set gate [gate_of $pin]
-  if {$gate ne ""} {
-    dict lappend gate_pins [$gate getName] $pin
-  }
-}
-
-proc gate_mean {gate} {
-  set sum 0.0
-  set pins [dict get $::gate_pins $gate]
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set gate_delays 0
-dict for {gate pins} $gate_pins {
-  set clock_pin [get_pins $gate/CLK]
-  set index 0
-  while {[set mean [gate_mean $gate]] < $target - $tolerance && $index < 20} {
-    delay_in_front [list $clock_pin] gate_clock_eco_delay_$gate_delays
-    if {abs([gate_mean $gate] - $target) > abs($mean - $target)} {
-      take_back $clock_pin
-      break
-    }
-    incr index
-    incr gate_delays
-  }
-}
-set gate_means [lmap gate [dict keys $gate_pins] {gate_mean $gate}]
+# Each clock gate whose registers are early, as the tree stage did
+lassign [balance_gates $register_pins $target 20 gate_clock_eco_delay] gates steps low high
 puts [format "clock_top_eco: %d clock gates, %d delay buffers added, register means %.1f to %.1f ps" \
-  [dict size $gate_pins] $gate_delays [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]
+  $gates $steps $low $high]

@@ -70,8 +70,32 @@ repair_timing -setup -repair_tns 100
 set hop_repeaters {}
 if {$kind eq "top"} {
   lappend hop_repeaters {*}[plan_hops]
+
+  # The repair is held to the chains' own nets. Over every net of the top
+  # it split 38 long wires that the setup repair above had timed, one on
+  # the worst path (core_synchronized_n to evt_ready), and nothing repairs
+  # setup after it.
+  set chain_nets {}
+  foreach repeater $hop_repeaters {
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend chain_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && [$net getName] ni $chain_nets} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   estimate_parasitics -placement
   repair_design -max_wire_length 150 -slew_margin 20
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  puts "place: repair held to [llength [lsort -unique $chain_nets]] chain nets"
   lappend hop_repeaters {*}[plan_hops]
 }
 detailed_placement
@@ -79,6 +103,18 @@ foreach inst $hop_repeaters {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
+
+# Top: every driver-to-load hop that the partitions block, and a failure
+# when a planned chain crosses one
+if {$kind eq "top"} {
+  write_hop_listing build/$level/3_place_hops.txt [lsort -unique [concat $broadcast_repeaters $detour_repeaters]]
+  if {[catch {exec python3 flow/scripts/hop_report.py build/$level/3_place_hops.txt \
+      --report build/$level/3_place_hops.rpt} message]} {
+    puts $message
+    exit 1
+  }
+  puts $message
+}
 
 # Supplies of the new cells
 global_connect
