@@ -86,6 +86,7 @@ package match_slice_tb_model;
     int bank_hits [2];
     int peak_word_bank_hits;
     int matches_in_word [SWEEP_WORDS];
+    int match_order [$];
     int output_delay;
 
     function new();
@@ -123,6 +124,7 @@ package match_slice_tb_model;
 
       matched = '0;
       match_count = 0;
+      match_order.delete();
       bank_hits[0] = 0;
       bank_hits[1] = 0;
       peak_word_bank_hits = 0;
@@ -146,6 +148,7 @@ package match_slice_tb_model;
                 if (targets[subscription] != 0 && count[subscription] == int'(targets[subscription])) begin
                   matched[subscription] = 1'b1;
                   match_count++;
+                  match_order.push_back(subscription);
                   matches_in_word[word]++;
                 end
               end
@@ -201,6 +204,8 @@ module match_slice_tb;
   localparam int  LAST_WORD       = SWEEP_WORDS - 1;
   localparam int  TARGET_GAP      = 4;
   localparam int  PREDICATE_GAP   = 1;
+  localparam int  QUEUE_ROOM      = 130;
+  localparam int  QUEUE_PEAK      = QUEUE_ROOM + HIT_LOOKAHEAD * 2 * LANES;
 
   // ==========================================================================
   // Ports and design
@@ -362,6 +367,8 @@ module match_slice_tb;
   int           figure_events = 0;
   int           figure_latency = 0;
   int           largest_latency = 0;
+  bit           match_recording = 1'b0;
+  int           match_record [$];
 
   // Scenario bookkeeping of table slots
   bit           slot_used [LANES][SWEEP_WORDS][2];
@@ -476,6 +483,9 @@ module match_slice_tb;
     end
     expected[0].remaining[match_sub] = 1'b0;
     matches_seen++;
+    if (match_recording) begin
+      match_record.push_back(int'(match_sub));
+    end
   endfunction
 
   // ==========================================================================
@@ -2013,6 +2023,140 @@ module match_slice_tb;
     endtask
 
     // ========================================================================
+    // Test: hit queue at its peak fill
+    // ========================================================================
+
+    // The first event gives 14 matches in the bank and an end in an entry of
+    // its own. Eight beats leave on the credits, and the other seven results
+    // fill the match FIFO to its hold level with the hit queue empty. The
+    // second event then gives fill hits in words 3 to 24 and six in each of
+    // words 60 to 63, so the count stands at fill when word 63 is due. Its
+    // sweep ends under the hold, and returns its event credit, only if fill is
+    // at most QUEUE_ROOM, and the queue then peaks at QUEUE_PEAK entries.
+    // Targets are 1 on the first eight and the last 24 hits, so a lost entry
+    // shows, and 2 on the rest, so a doubled one shows.
+    localparam int BLOCK_HITS = 14;
+    localparam int TAIL_HITS  = HIT_LOOKAHEAD * 2 * LANES;
+
+    int order_expected [$];
+
+    function void place_fill_hit(int bank, int index);
+      int subscription;
+      subscription = subscription_of(bank, 16 + index / 4, index % 4);
+      place((index % 6) / 2, 3 + index / 6, index % 2, equal_predicate(2, HEAVY_KEY, subscription));
+      set_target(subscription, (index < 8) ? 1 : 2);
+    endfunction
+
+    task queue_peak_tables(int bank);
+      int subscription;
+      clear_tables();
+      set_target(subscription_of(bank, 0, 0), 1);
+      for (int index = 0; index < BLOCK_HITS; index++) begin
+        subscription = subscription_of(bank, 1 + index / 4, index % 4);
+        place((index % 6) / 2, index / 6, index % 2, equal_predicate(3, TAG_KEY, subscription));
+        set_target(subscription, 1);
+      end
+      for (int index = 0; index < QUEUE_ROOM; index++) begin
+        place_fill_hit(bank, index);
+      end
+      for (int index = 0; index < TAIL_HITS; index++) begin
+        subscription = subscription_of(bank, 8 + index / 4, index % 4);
+        place((index % 6) / 2, 60 + index / 6, index % 2, equal_predicate(2, HEAVY_KEY, subscription));
+        set_target(subscription, 1);
+      end
+      place(0, 59, 0, equal_predicate(1, TAG_KEY, subscription_of(bank, 18, 0)));
+      flush_tables();
+      wait_drained();
+    endtask
+
+    // Queue an event and the matches that its bank must send, in sweep order
+    function void push_ordered(logic [255:0] data, int bank);
+      plan.evaluate(data);
+      foreach (plan.match_order[index]) begin
+        if ((plan.match_order[index] & 1) == bank) begin
+          order_expected.push_back(plan.match_order[index]);
+        end
+      end
+      push_event(data);
+    endfunction
+
+    function void check_order(int bank, int fill);
+      int seen [$];
+      foreach (match_record[index]) begin
+        if ((match_record[index] & 1) == bank) begin
+          seen.push_back(match_record[index]);
+        end
+      end
+      if (seen.size() != order_expected.size()) begin
+        fail($sformatf("queue peak: bank %0d, fill %0d: %0d matches of the bank, expected %0d",
+                       bank, fill, seen.size(), order_expected.size()));
+        return;
+      end
+      foreach (seen[index]) begin
+        if (seen[index] != order_expected[index]) begin
+          fail($sformatf("queue peak: bank %0d, fill %0d: match %0d is subscription %0d, expected %0d in sweep order",
+                         bank, fill, index, seen[index], order_expected[index]));
+          return;
+        end
+      end
+    endfunction
+
+    // With behind set, a target write and an event wait behind the full queue
+    task queue_peak_pass(int bank, int fill, bit behind, output bit ended);
+      match_record.delete();
+      order_expected.delete();
+      match_recording = 1'b1;
+      credit_hold = 1'b1;
+      push_ordered(with_field(event_of(32'h2400_0000), 3, TAG_KEY), bank);
+      wait_cycles(300);
+      push_ordered(with_field(event_of(32'h2500_0000), 2, HEAVY_KEY), bank);
+      wait_cycles(300);
+      ended = stream.size() == 0 && event_credits == EVENT_CREDITS;
+
+      if (behind) begin
+        write_target_now(subscription_of(bank, 18, 0), 1);
+        push_ordered(with_field(event_of(32'h2600_0000), 1, TAG_KEY), bank);
+        wait_cycles(300);
+        if (stream.size() != 0 || event_credits != EVENT_CREDITS - 1 || write_credits != 0) begin
+          fail($sformatf("queue peak: bank %0d: event or target write behind the full queue went on (%0d items, credits %0d/%0d)",
+                         bank, stream.size(), event_credits, write_credits));
+        end
+      end
+
+      credit_hold = 1'b0;
+      wait_drained();
+      match_recording = 1'b0;
+      check_order(bank, fill);
+    endtask
+
+    task test_queue_peak();
+      bit ended;
+      cycle_limit = cycle + 40000;
+      for (int bank = 0; bank < bank_count; bank++) begin
+        queue_peak_tables(bank);
+        queue_peak_pass(bank, QUEUE_ROOM, 1'b1, ended);
+        if (ended) begin
+          $display("queue peak: bank %0d held at %0d entries, %0d queued when word 63 was issued", bank, QUEUE_PEAK, QUEUE_ROOM);
+        end else begin
+          fail($sformatf("queue peak: bank %0d: sweep stopped with %0d entries queued, so the peak of %0d was not reached",
+                         bank, QUEUE_ROOM, QUEUE_PEAK));
+        end
+
+        // One more hit before word 63 must stop the sweep
+        place_fill_hit(bank, QUEUE_ROOM);
+        flush_tables();
+        wait_drained();
+        queue_peak_pass(bank, QUEUE_ROOM + 1, 1'b0, ended);
+        if (ended) begin
+          fail($sformatf("queue peak: bank %0d: sweep ended under hold with %0d entries queued before word 63",
+                         bank, QUEUE_ROOM + 1));
+        end else begin
+          $display("queue peak: bank %0d sweep held with %0d entries queued before word 63", bank, QUEUE_ROOM + 1);
+        end
+      end
+    endtask
+
+    // ========================================================================
     // Test: table writes at every event boundary, resets in traffic
     // ========================================================================
 
@@ -2288,6 +2432,7 @@ module match_slice_tb;
       "backpressure": begin
         scenario.test_backpressure();
         scenario.test_full_queue();
+        scenario.test_queue_peak();
       end
       "writes_reset": scenario.test_writes_reset();
       "random":       scenario.test_random();
