@@ -2101,7 +2101,8 @@ module match_slice_tb;
       end
     endfunction
 
-    // With behind set, a target write and an event wait behind the full queue
+    // With behind set and the sweep ended, a target write and an event wait
+    // behind the full queue
     task queue_peak_pass(int bank, int fill, bit behind, output bit ended);
       match_record.delete();
       order_expected.delete();
@@ -2113,7 +2114,7 @@ module match_slice_tb;
       wait_cycles(300);
       ended = stream.size() == 0 && event_credits == EVENT_CREDITS;
 
-      if (behind) begin
+      if (behind && ended) begin
         write_target_now(subscription_of(bank, 18, 0), 1);
         push_ordered(with_field(event_of(32'h2600_0000), 1, TAG_KEY), bank);
         wait_cycles(300);
