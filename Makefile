@@ -330,6 +330,10 @@ formal: formal-mutants
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/host_write_done host_write_done.sby
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/counter_stage counter_stage.sby
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/hit_queue_row_gate hit_queue_row_gate.sby
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby prove
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby reset
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby control
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby reach
 
 .PHONY: formal formal-mutants
 
