@@ -332,8 +332,9 @@ formal: formal-mutants
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/hit_queue_row_gate hit_queue_row_gate.sby
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby prove
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby reset
-	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby control
 	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby reach
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby latency_control
+	cd formal && timeout 3600 sby -f --prefix ../$(FORMAL)/sweep_contract sweep_contract.sby room_control
 
 .PHONY: formal formal-mutants
 
