@@ -31,6 +31,14 @@ Run  Level            Layout and sign-off
 The hand-off views described below were written from run 21's layouts.
 The figures of sections 2 to 4 name their runs.
 
+Some figures rest on models rather than on characterized views, and are
+marked (e) where they are given. Every SRAM and register file has a typical
+Liberty view only, which sign-off derates by 10% at SS and FF, so every SS
+and FF timing figure that counts an SRAM arc is an estimate, and so is every
+SRAM arc in the partitions' slow and fast timing models. The power and IR
+drop figures take an assumed power for each SRAM and register file
+(section 4).
+
 1 Pins
 ======
 
@@ -213,11 +221,11 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS)                        run 21, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner)                run 21, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps          run 21, sign-off
-Flat, four slice placements, setup     +13.9 ps at SS, +194.9 ps at FF            run 21, ``scripts/flat_sta.tcl``
-Flat, hold                             +9.5 ps at SS, +8.0 ps at FF               run 21, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 21, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 21, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 21, sign-off
+Flat, four slice placements, setup     +13.9 ps at SS, +194.9 ps at FF (e)        run 21, ``scripts/flat_sta.tcl``
+Flat, hold                             +9.5 ps at SS, +8.0 ps at FF (e)           run 21, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -241,6 +249,8 @@ grid on M9. The specification allows a static drop of 3% per rail (21 mV),
 shared out because the drops of the levels add: 1% inside each partition and
 2% in the top's grid. The drop is taken at each level's sign-off power, with
 2 mW for each 64x256 or 256x128 SRAM and 1.5 mW for each 64x64 register file.
+Those SRAM figures are assumed, not characterized, so every power and drop
+figure below is an estimate.
 
 Each level's power and drop are listed below, from sign-off (typical corner,
 functional mode, at the level's workload).
@@ -248,9 +258,9 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.0        1%          0.57% / 0.56%       run 21, sign-off
-delivery     1       14.3        1%          0.61% / 0.68%       run 21, sign-off
-moat_egret   1       200.8       2%          1.41% / 1.28%       run 21, sign-off
+match_slice  4       38.0 (e)    1%          0.57% / 0.56% (e)   run 21, sign-off
+delivery     1       14.3 (e)    1%          0.61% / 0.68% (e)   run 21, sign-off
+moat_egret   1       200.8 (e)   2%          1.41% / 1.28% (e)   run 21, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
 The top's sign-off counts the partitions' power with its own (200.8 mW

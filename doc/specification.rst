@@ -312,7 +312,9 @@ stop with every hit in flight still accepted: HIT_LOOKAHEAD = 4 word cycles of 6
 hits, plus one end marker and one target write, add 26 entries. The queue needs
 133 entries and has 156 (six interleaved sub-queues of 26 rows, one per hit
 position of a word cycle). ``sweep_go`` is high while both banks hold at most 130
-entries.
+entries. An end marker takes an entry of its own only in a cycle without
+hits, and a target write is taken only with room and no word in flight, so a
+bank's queue peaks at 130 + 4 x 6 = 154 entries and never reaches 155.
 
 An end-of-event marker is a flag on the newest queued hit, so it costs no bank
 cycle while the queue is backed up. It takes an entry of its own when the queue
