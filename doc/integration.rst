@@ -16,19 +16,22 @@ and registers are specified in doc/interface.rst.
 
 Every level is signed off: the slice, delivery, the masked-equality ECO
 slice, the top and the top with the ECO slice each gave SIGNOFF PASS in run
-21, the clean build of commit 97cc5b3, which is release 1.0. Every figure
+23, the clean build of commit d9f0765, which is release 1.0.1. Every figure
 names the run that made it; the levels' last sign-off runs are listed below.
 
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-21   match_slice      clean build of commit 97cc5b3 (SIGNOFF PASS)
-21   delivery         clean build of commit 97cc5b3 (SIGNOFF PASS)
-21   match_slice_eco  clean build of commit 97cc5b3 (SIGNOFF PASS)
-21   moat_egret       clean build of 97cc5b3 (SIGNOFF PASS, also with the ECO slice)
+23   match_slice      clean build of commit d9f0765 (SIGNOFF PASS)
+23   delivery         clean build of commit d9f0765 (SIGNOFF PASS)
+23   match_slice_eco  clean build of commit d9f0765 (SIGNOFF PASS)
+23   moat_egret       clean build of d9f0765 (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
-The hand-off views described below were written from run 21's layouts.
+The partitions' layouts and figures in run 23 equal run 21's; the top's
+placement, tree and routes changed (``runs/eleventh_pass.rst``).
+
+The hand-off views described below were written from run 23's layouts.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -120,29 +123,29 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    410.5  \      298.2  run 21, ``scripts/flat_sta.tcl``
-Flat skew                                     100    84.2   \      77.8   run 21, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    399.5  327.7  298.2  run 21, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    72.0   70.7   77.8   run 21, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 21, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 21, ``make match_slice-measure``
-Slice mean arrival                            \      237.4  \      \      run 21, ``make match_slice-views``
-Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 21, ``make delivery-measure``
-Delivery skew                                 80     33.2   28.6   26.7   run 21, ``make delivery-measure``
-Delivery mean arrival                         \      217.5  \      \      run 21, ``make delivery-views``
+Flat insertion, ``core_clk`` pin to any sink  595    403.7  \      294.2  run 23, ``scripts/flat_sta.tcl``
+Flat skew                                     100    74.5   \      73.4   run 23, ``scripts/flat_sta.tcl``
+Top's own registers, insertion                595    397.7  322.2  294.2  run 23, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    68.5   63.5   73.4   run 23, ``scripts/clock_report.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 23, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 23, ``make match_slice-measure``
+Slice mean arrival                            \      237.4  \      \      run 23, ``make match_slice-views``
+Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 23, ``make delivery-measure``
+Delivery skew                                 80     33.2   28.6   26.7   run 23, ``make delivery-measure``
+Delivery mean arrival                         \      217.5  \      \      run 23, ``make delivery-views``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. Flat insertion and flat skew meet their limits at
-both corners (run 21, the clean build of commit 97cc5b3), and the slice's and delivery's trees meet their
-partition limits at every corner.
+both corners (run 23, the clean build of commit d9f0765), and the slice's
+and delivery's trees meet their partition limits at every corner.
 
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, so they hold when the neighbours' port registers are
 clocked at that mean. A neighbour clocked later than the mean takes the
 difference from the macro's inputs and gives it to its outputs. The top's
 hand-off SDC gives the mean of each clock in its opening comment lines. The
-sign-off of run 21 reads the top's mean ``core_clk`` arrival at 369.8 ps
-at SS, with every port register within 42.3 ps of it (47.05 ps allowed).
+sign-off of run 23 reads the top's mean ``core_clk`` arrival at 369.1 ps
+at SS, with every port register within 39.9 ps of it (47.05 ps allowed).
 
 Inside the macro, the top balances each partition's clock pin to the same
 total as its own registers, counting each partition by the mean of its timing
@@ -221,11 +224,11 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 21, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 21, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 21, sign-off
-Flat, four slice placements, setup     +13.9 ps at SS, +194.9 ps at FF (e)        run 21, ``scripts/flat_sta.tcl``
-Flat, hold                             +9.5 ps at SS, +8.0 ps at FF (e)           run 21, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 23, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 23, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 23, sign-off
+Flat, four slice placements, setup     +13.9 ps at SS, +197.3 ps at FF (e)        run 23, ``scripts/flat_sta.tcl``
+Flat, hold                             +21.8 ps at SS, +1.5 ps at FF (e)          run 23, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -238,8 +241,9 @@ misses, boundary paths into the top's late-clocked relay registers, were
 gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
 In run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
-(``runs/eighth_pass.rst``, section 4); in run 21 it is 8.0 ps, inside
-delivery.
+(``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside
+delivery. In run 23 it is 1.5 ps, on a scan path between two of the top's
+east-rail register groups (``runs/eleventh_pass.rst``, section 11).
 
 4 Power and IR drop
 ===================
@@ -258,9 +262,9 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.0 (e)    1%          0.57% / 0.56% (e)   run 21, sign-off
-delivery     1       14.3 (e)    1%          0.61% / 0.68% (e)   run 21, sign-off
-moat_egret   1       200.8 (e)   2%          1.41% / 1.28% (e)   run 21, sign-off
+match_slice  4       38.0 (e)    1%          0.57% / 0.56% (e)   run 23, sign-off
+delivery     1       14.3 (e)    1%          0.61% / 0.68% (e)   run 23, sign-off
+moat_egret   1       200.8 (e)   2%          1.42% / 1.28% (e)   run 23, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
 The top's sign-off counts the partitions' power with its own (200.8 mW
@@ -390,8 +394,8 @@ that corner.
 
 - Every level's views, the top's with the partitions' timing models, and
   the ECO slice's and the ECO top's GDS were written by ``make views
-  eco-views`` from run 21's clean build of commit 97cc5b3, and each passed
-  its check as it was written (``runs/tenth_pass.rst``, section 3).
+  eco-views`` from run 23's clean build of commit d9f0765, and each passed
+  its check as it was written (``runs/eleventh_pass.rst``, section 11).
 - The top's own LEF and timing models are written by the same script as
   the partitions'; no level above the top has read them.
 - The top's timing model drives only ``core_clk`` ideally, so its

@@ -123,6 +123,14 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 21     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
 21     moat_egret   sign-off      +30.8     0          +8.3      \          0         3      clean build, SIGNOFF PASS   tenth_pass.rst
 21     moat_egret   flat timing   +13.9     0          +8.0      \          \         3      flat skew 84.2 ps at SS     tenth_pass.rst
+22     moat_egret   placement     \         \          \         \          \         3      repair held to chain nets   eleventh_pass.rst
+22     moat_egret   global route  -6.3      -6.3       +8.0      0          \         3      on the early views          eleventh_pass.rst
+22     moat_egret   ECO           +45.3     0          -8.0      \          0         3      round 1, routed clean       eleventh_pass.rst
+23     delivery     sign-off      +16.0     0          +2.1      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
+23     match_slice  sign-off      +10.7     0          +8.0      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
+23     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
+23     moat_egret   sign-off      +48.7     0          +1.5      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
+23     moat_egret   flat timing   +13.9     0          +1.5      \          \         3      flat skew 74.5 ps at SS     eleventh_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -13,8 +13,8 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 21, the clean build of
-commit 97cc5b3; written by `flow/scripts/report.tcl` with `STAGE=final`
+The picture shows the top level after its ECO (run 23, the clean build of
+commit d9f0765; written by `flow/scripts/report.tcl` with `STAGE=final`
 from `final.odb`): the west strip with the event FIFO, the four slices in
 two rows with the broadcast rails above and below them, and delivery at
 the east edge, with the descriptor ports' strip east of it. The pictures
@@ -24,23 +24,24 @@ and the placed levels are in `doc/images/` too.
 
 ## Status
 
-**Every level is signed off, and release 1.0 is commit 97cc5b3.** Run 21
-(`runs/tenth_pass.rst`) is the `make -k signoff` from a clean checkout
-that closure asks for: one make in a fresh clone of commit 97cc5b3 beside
-the main working tree, with `build/` a new link to an empty cache folder,
-on twelve cores at four threads a tool. It built every level from its RTL
-to GDS, the masked-equality ECO and the top with the ECO slice, ran every
-sign-off and own check, and ended with exit status 0 after 4 hours 12
-minutes. Every figure below is from that run unless the row says otherwise.
+**Every level is signed off in run 23, the clean build of commit d9f0765,
+which is the release 1.0.1 candidate; three of its five release runs are
+still to be made.** Run 23 (`runs/eleventh_pass.rst`) is one `make -k -j3
+CPUS=4-14 signoff` in a fresh clone of commit d9f0765, with `build/` a new
+link to an empty cache folder, at four threads a tool. It built every level
+from its RTL to GDS, the masked-equality ECO and the top with the ECO slice,
+ran every sign-off and own check, and ended with exit status 0 after
+4 hours 33 minutes. Every figure below is from that run unless the row says
+otherwise. Release 1.0 (commit 97cc5b3, run 21) is the build before it.
 
 - **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
 - **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
   SS, hold +2.1 ps, IR drop 0.68%.
-- **moat_egret is signed off**: SIGNOFF PASS (30 checks). Setup +30.8 ps
-  and hold +8.3 ps at every corner and mode, worst slew 265.3 ps at SS
-  (limit 320), clock-pin slew 59.0 ps at TT (limit 60), static IR drop
-  1.41% on VDD and 1.28% on VSS, DRC and LVS clean; its `levels` check
+- **moat_egret is signed off**: SIGNOFF PASS (30 checks). Setup +48.7 ps
+  (e) and hold +1.5 ps (e) over every corner and mode, worst slew
+  257.0 ps at SS (limit 320), clock-pin slew 24.7 ps at TT (limit
+  60), static IR drop 1.42% / 1.28% (e), DRC and LVS clean; its `levels` check
   read the slice's and delivery's runs of the same make.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
   (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
@@ -52,47 +53,45 @@ minutes. Every figure below is from that run unless the row says otherwise.
   slice's run and delivery's, and DRC, LVS, slack, electrical, bench,
   mutants and coverage on the GDS with the ECO slice and the patched RTL.
 - **Flat timing passes** over the top, the four slice placements and
-  delivery on their extracted parasitics: setup +13.9 ps and hold +9.5 ps
-  at SS, +194.9 ps and +8.0 ps at FF; flat skew 84.2 ps at SS and 77.8 ps
-  at FF (limit 100), flat insertion 410.5 ps at SS (limit 595). With the
-  four ECO slices it passes too (setup +10.9 ps and hold +9.5 ps at SS,
-  +195.6 ps and +7.6 ps at FF, skew 84.1 ps and 77.8 ps).
-- **Release runs**: `signoff run --release` on every level at 97cc5b3,
-  each in a run of its own on run 21's layouts in the same clone:
-  SIGNOFF PASS on delivery, match_slice, the ECO slice, the top and the
-  top with the ECO slice (`runs/tenth_pass.rst`, section 3).
-- **Hand-off views**: `make views eco-views` wrote every level's views
-  from run 21's layouts (45 files, each checked as it was written).
-- Run 21's figures equal run 20's (commit 432a14a, `runs/ninth_pass.rst`)
-  to the last printed digit; 97cc5b3 changed only records and documents.
+  delivery on their extracted parasitics: setup +13.9 ps and hold +21.8 ps
+  at SS, +197.3 ps and +1.5 ps at FF (e); flat skew 74.5 ps at SS and 73.4
+  ps at FF (limit 100), flat insertion 403.7 ps at SS (limit 595). With the
+  four ECO slices it passes too (setup +10.9 ps and hold +21.8 ps at SS, +197.0 ps and +1.5 ps at FF, skew 75.4 ps and 73.4 ps).
+- **Release runs**: `signoff run --release` at d9f0765 on run 23's layouts, each with its own `--out`: SIGNOFF PASS on delivery and match_slice. The release runs of the ECO slice and the top were stopped unfinished and the top with the ECO slice was not run, for lack of time in the session (`runs/eleventh_pass.rst`, section 11).
+- **Hand-off views**: `make views eco-views` in the same clone wrote every level's views from run 23's layouts (45 files, each checked as it was written).
 
-The targets of the specification against what run 21 measured are listed
-below, each with the check behind it.
+Figures marked (e) are estimates. Every SRAM and register file has a
+typical Liberty view only, which sign-off derates by 10% at SS and FF, so
+every SS and FF timing figure that counts an SRAM arc rests on it. Power and
+IR drop take an assumed power for each SRAM (2 mW) and register file
+(1.5 mW). The targets of the specification against what run 23 measured are
+listed below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +30.8 ps, +8.3 ps | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +48.7 ps, +1.5 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
 | Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
-| Top's registers, insertion and skew | at most 595 ps and 100 ps | 399.5 ps and 72.0 ps at SS, 70.7 ps at TT, 77.8 ps at FF | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 410.5 ps at SS, 298.2 ps at FF; with the ECO slices 411.4 ps and 298.2 ps | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 84.2 ps at SS, 77.8 ps at FF; with the ECO slices 84.1 ps and 77.8 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup +13.9 / +194.9 ps, hold +9.5 / +8.0 ps at SS / FF; with the ECO slices +10.9 / +195.6 ps and +9.5 / +7.6 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 59.0 ps | sign-off `clocks` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 265.3 ps at SS | sign-off `electrical` |
+| Top's registers, insertion and skew | at most 595 ps and 100 ps | 397.7 ps and 68.5 ps at SS, 63.5 ps at TT, 73.4 ps at FF | `scripts/clock_report.tcl` |
+| Flat insertion delay | at most 595 ps | 403.7 ps at SS, 294.2 ps at FF; with the ECO slices 404.6 ps and 294.2 ps | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 74.5 ps at SS, 73.4 ps at FF; with the ECO slices 75.4 ps and 73.4 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | setup +13.9 / +197.3 ps, hold +21.8 / +1.5 ps at SS / FF (e); with the ECO slices +10.9 / +197.0 ps and +21.8 / +1.5 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 24.7 ps; the top's registers 24.7 ps at TT and 28.2 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 257.0 ps at SS | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
 | Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
 | SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.7% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.41% / 1.28% (VDD / VSS) | sign-off `ir` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.42% / 1.28% (VDD / VSS) (e) | sign-off `ir` |
+| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 14.3 mW, the whole engine 200.8 mW (e) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 135,247 standard cells besides fill and tap cells: the top's 12,486, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 135,222 standard cells besides fill and tap cells: the top's 12,461, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
@@ -114,42 +113,58 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- The top's sign-off setup slack is +30.8 ps, down from +75.3 ps in run
-  19. The worst path, `core_synchronized_n` to `evt_ready`, passes a
-  BUFx12f (`wire6719`) that the placement's length repair put on a 168 um
-  wire in the west channel; that repair (`repair_design -max_wire_length
-  150` in `flow/scripts/place.tcl`, between the two calls of `plan_hops`)
-  reaches every net of the top, and no setup repair runs after it
-  (`runs/tenth_pass.rst`, section 2). It is unchanged in the release.
-- The top's clock-pin slew at TT is 59.0 ps against sign-off's 60 ps, on
-  `u_tap0.source_valid` (run 19: 47.1 ps); its port skew is 42.3 ps
-  against 47.05 ps.
-- Flat skew at SS rose to 84.2 ps (limit 100; run 19: 75.7 ps).
-- The top's planned chains round the partitions (`plan_hops` in
-  `flow/scripts/broadcast_top.tcl`) take one partition as the obstacle of a
-  hop; a hop that two partitions block together, and wires that later
-  repairs make round a partition, are left to sign-off's `electrical`
-  check. On run 19's and run 20's layouts the tree, global-route and ECO
-  stages added no such hop; the script that counted them is not kept in
-  the project.
-- The masked ECO's stages in `flow/eco.mk` follow file dates, not content:
-  the patched copy and everything after it are made again whenever a file
-  under `rtl/`, `tb/`, `models/`, `designs/`, `constraints/` or `flow/` is
-  newer than the copy.
-- The hit queue's row-gate proof (`make formal`) assumes that hits and an
-  event end reach a queue only three cycles after a cycle in which it had
-  room, as the sweep control issues them. Sign-off's benches may not reach
-  inside the design, so no bench checks that assumption, and no proof of
-  the sweep control states it.
+- Release 1.0.1 (commit d9f0765) is not closed: `signoff run --release` on
+  the ECO slice, the top and the top with the ECO slice has not been run to
+  its end (the first two were stopped unfinished, with every check reached
+  passing). The tops' rows in `runs/signoff.csv` are run 21's; run 23's
+  figures lie within the `record` check's bounds of them.
+- The top's hold margin at FF is +1.5 ps (run 21: +8.3 ps), on the scan
+  path from `u_cfg_relay.delivery_end_rdata[30]` to the scan input of
+  `delivery_end_rdata[26]`, between two east-rail register groups whose
+  clocks arrive 47.3 ps apart. Run 21's ECO had put a hold buffer there and
+  run 23's did not; why was not traced (`runs/eleventh_pass.rst`,
+  section 11).
+- The top's setup margin is +48.7 ps. Holding the placement's length repair
+  to the planned chains' nets took the buffer off the worst path
+  (`core_synchronized_n` to `evt_ready`) and regained 17.9 ps of the 44.5 ps
+  lost since run 19; the same wire now takes 96.9 ps where run 19's record
+  gives 69.7 ps, and that difference was not traced (section 1).
+- `plan_hops` plans only the hops that one partition blocks. The
+  placement's hop report lists the others (on run 23's placement one, from
+  `wire6098` to `u_slice1/test_mode`, 116.4 um round, under the 120 um
+  limit), and fails the stage when a planned hop crosses a partition. Hops
+  that the tree, global-route and ECO stages make are judged by sign-off's
+  `electrical` check only.
+- The worst flat setup path (+13.9 ps at SS in run 21, the same in every
+  slice placement) starts at a comparator's field-select register
+  (`g_lane[0].u_lane.g_compare[1].u_compare.select[2]`), whose output
+  reaches 109 loads of the field multiplexer through two placement buffers
+  (a BUFx10 with 79 loads and a BUFx2 with 30, 190 ps with their wires),
+  and its launch clock arrives 65.5 ps after its capture clock
+  (`hit_valid[1]`). It passes. The fix belongs to the next netlist, since
+  the slice's RTL is frozen: a copy of the select register for each group
+  of loads, or the select decoded one cycle earlier.
+- The hit queue holds off its row clocks within five entries of full, and
+  two of those terms (`near_full[0]` and `near_full[1]`, at 156 and 155
+  entries) are never driven. A bank's queue peaks at 154 entries (130 with
+  room, then the 24 hits of the four words in flight), and the bench fills
+  each bank to exactly that peak (`test=backpressure`, queue peak pass).
+  The end marker takes an entry of its own only in a cycle without hits and
+  the target write only with room and an empty sweep, so the specification's
+  two further entries are never used together. The row-gate proof's queue
+  task proves the bound `count + 6 x pending <= 154` under the sweep
+  contract, and `formal/sweep_contract.sby` proves that contract of the
+  slice, so no test can reach the two terms (`runs/eleventh_pass.rst`,
+  section 5).
+- The sweep contract proof cuts the queues, counter banks, match FIFO,
+  input stage, clear and predicate SRAMs, with their outputs free, and
+  covers the valids, not the hit and target data.
 - The partitions' supply pins are drawn in the LEF in pieces that end
   midway between the top's M7 strap pairs. The pieces' phase (1.136 um in
   a 10.8 um pitch) is set for the top's M7 offset and the partitions'
   placements; `pdn_top.tcl` stops if a piece edge splits a V6 array.
 - The clock balance steps in one BUFx4 (20 to 38 ps), which leaves the
   top's register groups and partitions spread over about 32 ps at SS.
-- The gate balance and the mean clock arrival of a register group are
-  written out twice, at the tree stage (`clock_top.tcl`) and in the ECO
-  (`clock_top_eco.tcl`).
 - The ECO's first round judges the nets it creates without parasitics
   (`EST-0027`); its second round repairs them on their own extraction, and
   what that round creates is judged by sign-off only.
@@ -157,13 +172,13 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   loaded in idle cycles), top 19 (one hit-queue row's clock gate on the
   opposite edge) and top 109 each have an equivalence proof that closes by
   k-induction on smtbmc z3 with the register pairs stated as invariants
-  (`make formal`: 49 s, about 15 minutes and 3 s). No test catches them.
+  (`make formal`). No test catches them.
   Top 19 cannot show in RTL simulation: the bench's model of the ASAP7 clock
   gate already behaves as the cell does, and the mutated row takes, on the
   falling edge, the entry that the design takes on the next rising edge, on
-  a row that is never being read then. The row-gate proof assumes an event
-  end only while the queue had room three cycles earlier, as the sweep
-  control issues it.
+  a row that is never being read then. The row-gate proof's assumption on
+  when hits, event ends and target writes reach a queue is the sweep
+  contract that `formal/sweep_contract.sby` proves of the slice.
 - Delivery's tests of mutants 14 and 31 rest on two rules of the
   specification (sections 2.3 and 3.3) that fix arbitration and credit
   timing which it earlier left free.
@@ -171,9 +186,7 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   the gate's own delay, so their enables have less than a cycle; each
   sub-queue clocks the row at its write pointer every cycle, holding it off
   only within five entries of full (`runs/hit_queue_enable.rst`). It clocks
-  120 more registers a cycle in each slice, whose power was not measured,
-  and queue fills of 155 and 156 entries, which the bench does not reach,
-  leave two of its hold-off terms untested.
+  120 more registers a cycle in each slice, whose power was not measured.
 - The planned layers of the broadcast repeaters (M6 and M7) are not enforced,
   since the global router has no per-net layer range.
 - The assertions' reset guard is written out in three modules
@@ -188,9 +201,12 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
-with the project's constraint, floorplan and planted-fault checks, and
-`signoff run --early` on every level. The project's CI ran it on commit
-97cc5b3, the release commit, and passed in 970 s (16.2 minutes).
+with the project's constraint, floorplan and planted-fault checks, the hop
+report's bad inputs, and `signoff run --early` on every level. The
+project's CI last ran it on commit 97cc5b3 and passed in 970 s (16.2
+minutes). `make -j2 CPUS=0-3 ci` in a fresh clone of commit 31913e5, with
+an empty environment and home, passed in 1,763 s on four cores that it
+shared with run 23.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -200,10 +216,14 @@ slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`), runs its sign-off and instance count, and signs off the top
 again with the ECO slice, with flat timing over the four ECO slice
-placements. Run 21 ran it from a clean clone of commit 97cc5b3 in 4 hours
-12 minutes on twelve cores (`make -k -j3 CPUS=0-11 signoff`, four threads a
-tool), with the release runs on three more cores; the stage times are in
-`runs/tenth_pass.rst`.
+placements. Run 23 ran it from a clean clone of commit d9f0765 in 4 hours 33 minutes
+on eleven cores (`make -k -j3 CPUS=4-14 signoff`, four threads a tool),
+with release runs and a CI make on four more; the stage times are in
+`runs/eleventh_pass.rst`.
+
+`make formal` runs the equivalence proofs of the surviving mutants and the
+sweep contract proof (about 20 minutes on two cores); it is not part of
+`make ci` or `make signoff`.
 
 ## Tools
 
@@ -240,32 +260,30 @@ the checkout.
 | `make LEVEL-abstract` | LEF and Liberty views of a routed partition, one corner a session |
 | `make LEVEL-abstract-early` | the same views of a partition's built tree, on which the top is laid out up to detailed routing |
 | `make LEVEL-signoff` | `signoff run` of the level, both modes |
-| `make LEVEL-measure`, `flat-sta`, `four-state`, `measure-cases` | the own checks |
+| `make LEVEL-measure`, `flat-sta`, `four-state`, `measure-cases`, `hop-report-case` | the own checks, and the bad inputs of the placement's hop report |
 | `make views`, `make LEVEL-views`, `make views-cases` | the hand-off views of every level under `build/handoff/LEVEL/`, each checked as it is written, and the check's planted bad views |
 | `make eco-source`, `eco-synth`, `eco-gds`, `eco-touch`, `eco-signoff` | the masked-equality ECO: the patched copy, its synthesis, the layout change to GDS, the instance count and its sign-off |
 | `make eco-abstract`, `eco-top-gds`, `eco-top-signoff`, `eco-flat-sta`, `eco-views` | the ECO slice's LEF and timing models, the top's GDS with the ECO slice, the top's sign-off with it (`signoff/moat_egret_eco.toml`), flat timing over the four ECO slice placements, and the ECO slice's hand-off views |
-| `make formal` | the equivalence proofs of the surviving mutants |
+| `make formal` | the equivalence proofs of the surviving mutants, and the proof of the sweep contract that the row-gate proof assumes |
 | `make ci`, `make -k signoff` | the continuous-integration checks, and the full rebuild |
 
 Each stage is redone when the content of its inputs changes, not their
-dates, except the masked ECO's stages in `flow/eco.mk` (see Open items).
+dates, the masked ECO's stages in `flow/eco.mk` included.
 
 ## Release
 
-Release 1.0 is commit 97cc5b3. It contains the RTL of the engine, the
-slice, delivery and the host slave; the simulation models, the benches and
-their reference models; the constraints of each level in both modes; the
-Yosys and OpenROAD scripts of every stage, driven by the Makefile; the
-masked-equality ECO as patches with its scripts (`eco/`, `flow/eco.mk`);
-the sign-off configurations with the locked limits; the project's own
-checks with their planted bad inputs; and the documents. Its figures are
-run 21's, the `make -k signoff` of that commit from a clean clone, in which
-every level gave SIGNOFF PASS (`runs/tenth_pass.rst`); `signoff run
---release` at that commit, one run a configuration, gave SIGNOFF PASS on
-all five. The hand-off views are built from it by `make views eco-views`.
-The README and the records of run 21 and of the release runs are in the
-commits after the release commit; none of them is read by the build.
+Each release is named by its commit. A release commit contains the RTL of
+the engine, the slice, delivery and the host slave; the simulation models,
+the benches and their reference models; the constraints of each level in
+both modes; the Yosys and OpenROAD scripts of every stage, driven by the
+Makefile; the masked-equality ECO as patches with its scripts (`eco/`,
+`flow/eco.mk`); the sign-off configurations with the locked limits; the
+project's own checks with their planted bad inputs; and the documents. The
+hand-off views are built from it by `make views eco-views`.
 
-Release 1.0: commit 97cc5b3 (tag `v1.0`), every level SIGNOFF PASS in one clean
-`make -k signoff` (run 21), with the RTL, benches, constraints, flow,
-masked-equality ECO, sign-off configurations, own checks and documents.
+| Release | Commit | Build | Changes |
+|---|---|---|---|
+| 1.0 | 97cc5b3 | run 21, `runs/tenth_pass.rst` | first signed-off release |
+| 1.0.1 | d9f0765 | run 23, `runs/eleventh_pass.rst` | top placement repair held to the chains' nets (setup +30.8 to +48.7 ps), a leaf for far register clock pins (clock-pin slew 59.0 to 24.7 ps at TT), the placement's hop report, content stamps for the ECO stages, the queue peak bench run, one copy of the clock balance |
+
+Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them. Release 1.0.1 is not closed: its release runs of the ECO slice, the top and the top with the ECO slice are still to be made.
