@@ -439,18 +439,31 @@ Level              Commit      Result
 =================  ==========  ==============================================
 delivery           d9f0765     SIGNOFF PASS, 29 checks (18:43 to 19:12)
 match_slice        d9f0765     SIGNOFF PASS, 29 checks (19:42 to 20:22)
-match_slice_eco    d9f0765     not finished (stopped at 21:23, section 12)
-moat_egret         d9f0765     not finished (stopped at 21:37, section 12)
-moat_egret_eco     d9f0765     not run (section 12)
+match_slice_eco    d9f0765     SIGNOFF PASS, 31 checks (22:05 to 22:37)
+moat_egret         d9f0765     SIGNOFF PASS, 30 checks (22:05 to 23:03)
+moat_egret_eco     d9f0765     SIGNOFF PASS, 30 checks (22:05 to 23:03)
 =================  ==========  ==============================================
 
-The release runs of the ECO slice and of the top ran beside the make's
-own top sign-offs and were stopped unfinished at 21:23 and 21:37, so that
-the make could end within the session; the release run of the top with the
-ECO slice was not started. Every check that they had reached had passed.
-The tops' ``record`` check passed on the rows of run 21 (setup 0.048668 ns
-against the recorded 0.030828, hold 0.001517 against 0.008349, within
-0.0188); the rows were not renewed.
+The partitions' release runs ran on the day of run 23. The first release
+runs of the ECO slice and of the top ran beside the make's own top
+sign-offs and were stopped unfinished at 21:23 and 21:37, so that the make
+could end within the session, and the top with the ECO slice was not
+started then. On the next day the three ran again from the start on the
+same clone, commit and layouts, side by side on cores 0 to 4, 5 to 9 and
+10 to 14 (``taskset -c CORES signoff run signoff/LEVEL.toml --release -j 5
+--out build/release/LEVEL``), each from an emptied folder. Their lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS moat_egret: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS moat_egret_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the make's own sign-off of each configuration (top
+setup 0.048668 ns, hold 0.001517 ns, power 200.84 mW, 200.92 mW with the
+ECO slice). The tops' ``record`` check passed on the rows of run 21
+(setup 0.048668 ns against the recorded 0.030828, hold 0.001517 against
+0.008349, within 0.0188).
 
 ``make -k -j3 CPUS=0-14 views eco-views`` in the same clone after the make
 wrote the hand-off views from run 23's layouts, from 21:41 to 21:43, exit
@@ -459,7 +472,9 @@ status 0: 45 files, each of which passed its check as it was written.
 12 Still open
 =============
 
-- The top's hold margin at FF is +1.5 ps (section 11).
+- The top's hold margin at FF is +1.5 ps, because the ECO's second round
+  times its hold repair on the extraction from before its own slew repair
+  (section 13). The fix is for the next build.
 - The top's setup margin is +48.7 ps, 26.6 ps below run 19's, on the same
   path, for a cause that was not traced (section 1).
 - ``plan_hops`` plans only hops that one partition blocks. The hop report
@@ -469,3 +484,50 @@ status 0: 45 files, each of which passed its check as it was written.
 - The bench cannot fill a queue to 155 or 156 entries, since the design
   never reaches them (section 5), so ``near_full[0]`` and ``near_full[1]``
   stay untested.
+
+13 The top's hold margin at FF, traced
+======================================
+
+Section 11 left open why run 23's top ends at +1.5 ps of hold at FF on the
+scan path from ``u_cfg_relay.delivery_end_rdata[30]`` to the scan input of
+``delivery_end_rdata[26]``, when the ECO repairs hold to a margin of 8 ps.
+``scripts/eco_hold_view.tcl`` loads a routed database with its SPEF at
+every corner as ``eco.tcl`` does, and prints that pin's hold slack on the
+SPEF, after ``eco.tcl``'s slew repair (``repair_design -slew_margin 20
+-cap_margin 20``), and on placement estimates. It was run on run 23's
+databases in the same clone at commit d9f0765, one thread each; given a
+pin that is not in the design it stops with an error, exit status 1.
+
+==========================================  =========  ===============  =================
+Database and parasitics                     On the     After the slew   On placement
+                                            SPEF       repair           estimates
+==========================================  =========  ===============  =================
+``5_3_eco_round1.odb``, round 1's SPEF      +23.8 ps   +23.6 ps         -1.7 ps
+``final.odb``, ``6_final.spef``             +1.5 ps    +1.5 ps          -1.4 ps
+==========================================  =========  ===============  =================
+
+After round 1, the launch register's output ``_0658_`` drives the scan
+input and a long functional wire. Round 2's slew repair puts a BUFx2 on
+that net (``wire8275`` in the final netlist), which takes the functional
+wire off it. Round 2's hold repair runs right after the slew repair, and
+the timer still reads the buffered net on the extraction made before the
+buffer (``EST-0027``: no estimated parasitics): the script's path report
+after the slew repair gives 30.8 fF on the register's output, 48.9 ps of
+cell delay and 2.7 ps of wire to the scan input at FF, and +23.6 ps, so the
+repair found nothing to mend there; its log ends at +8.06 ps over every
+endpoint (``table_data[21]$_DFF_P_/SI``). In the final layout the register
+drives 2.2 fF, with 32.3 ps of cell delay and 0.1 ps of wire, so the data
+reach the scan input 19.1 ps sooner, and the slack is +1.5 ps. The ECO stage
+does not extract after round 2's routes, so nothing in the flow read the
++1.5 ps before sign-off did. The two register groups' clocks arrive 47.3 ps
+apart (``east_11`` launches at 266.8 ps, ``east_10`` captures at 314.1 ps,
+less 28.7 ps of common path pessimism), which leaves the scan path little
+room.
+
+The fix, for the next build, since release 1.0.1's layouts stay as they
+are: the ECO extracts after each routed round and runs another round while
+an endpoint is under the hold margin on that extraction, and a round times
+its hold repair on estimates for the nets that its own slew repair
+changed. ``eco.tcl`` serves every level, so the fix rebuilds each level
+from its ECO stage. Run 21's ECO had put a hold buffer (``hold7809``) on
+this path; its databases were not traced.

@@ -25,8 +25,8 @@ and the placed levels are in `doc/images/` too.
 ## Status
 
 **Every level is signed off in run 23, the clean build of commit d9f0765,
-which is the release 1.0.1 candidate; three of its five release runs are
-still to be made.** Run 23 (`runs/eleventh_pass.rst`) is one `make -k -j3
+which is release 1.0.1, and its release runs pass on all five
+configurations.** Run 23 (`runs/eleventh_pass.rst`) is one `make -k -j3
 CPUS=4-14 signoff` in a fresh clone of commit d9f0765, with `build/` a new
 link to an empty cache folder, at four threads a tool. It built every level
 from its RTL to GDS, the masked-equality ECO and the top with the ECO slice,
@@ -57,7 +57,10 @@ otherwise. Release 1.0 (commit 97cc5b3, run 21) is the build before it.
   at SS, +197.3 ps and +1.5 ps at FF (e); flat skew 74.5 ps at SS and 73.4
   ps at FF (limit 100), flat insertion 403.7 ps at SS (limit 595). With the
   four ECO slices it passes too (setup +10.9 ps and hold +21.8 ps at SS, +197.0 ps and +1.5 ps at FF, skew 75.4 ps and 73.4 ps).
-- **Release runs**: `signoff run --release` at d9f0765 on run 23's layouts, each with its own `--out`: SIGNOFF PASS on delivery and match_slice. The release runs of the ECO slice and the top were stopped unfinished and the top with the ECO slice was not run, for lack of time in the session (`runs/eleventh_pass.rst`, section 11).
+- **Release runs**: `signoff run --release` at d9f0765 on run 23's
+  layouts, each with its own `--out`: SIGNOFF PASS on delivery (29 checks),
+  match_slice (29), match_slice_eco (31), moat_egret (30) and
+  moat_egret_eco (30) (`runs/eleventh_pass.rst`, section 11).
 - **Hand-off views**: `make views eco-views` in the same clone wrote every level's views from run 23's layouts (45 files, each checked as it was written).
 
 Figures marked (e) are estimates. Every SRAM and register file has a
@@ -113,17 +116,17 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- Release 1.0.1 (commit d9f0765) is not closed: `signoff run --release` on
-  the ECO slice, the top and the top with the ECO slice has not been run to
-  its end (the first two were stopped unfinished, with every check reached
-  passing). The tops' rows in `runs/signoff.csv` are run 21's; run 23's
-  figures lie within the `record` check's bounds of them.
 - The top's hold margin at FF is +1.5 ps (run 21: +8.3 ps), on the scan
   path from `u_cfg_relay.delivery_end_rdata[30]` to the scan input of
   `delivery_end_rdata[26]`, between two east-rail register groups whose
-  clocks arrive 47.3 ps apart. Run 21's ECO had put a hold buffer there and
-  run 23's did not; why was not traced (`runs/eleventh_pass.rst`,
-  section 11).
+  clocks arrive 47.3 ps apart. The ECO's second round puts a buffer on the
+  launch register's output net, which takes a long functional wire off the
+  scan input's path (19.1 ps sooner at FF), and its hold repair then reads
+  that net on the extraction made before the buffer (`EST-0027`), at
+  +23.6 ps; the ECO does not extract after its last routed round
+  (`scripts/eco_hold_view.tcl`, `runs/eleventh_pass.rst`, section 13).
+  The fix is for the next build: extract after each routed round and
+  repair again while an endpoint is under the margin.
 - The top's setup margin is +48.7 ps. Holding the placement's length repair
   to the planned chains' nets took the buffer off the worst path
   (`core_synchronized_n` to `evt_ready`) and regained 17.9 ps of the 44.5 ps
@@ -165,9 +168,10 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   placements; `pdn_top.tcl` stops if a piece edge splits a V6 array.
 - The clock balance steps in one BUFx4 (20 to 38 ps), which leaves the
   top's register groups and partitions spread over about 32 ps at SS.
-- The ECO's first round judges the nets it creates without parasitics
-  (`EST-0027`); its second round repairs them on their own extraction, and
-  what that round creates is judged by sign-off only.
+- The ECO's rounds judge the nets that they create or buffer without
+  parasitics (`EST-0027`); the second round repairs round 1's on their own
+  extraction, and what the second round changes is judged by sign-off only.
+  The top's +1.5 ps hold margin at FF comes from it (above).
 - Surviving mutants: slice 106 (107 in earlier draws, a staging register
   loaded in idle cycles), top 19 (one hit-queue row's clock gate on the
   opposite edge) and top 109 each have an equivalence proof that closes by
@@ -203,7 +207,7 @@ every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
 report's bad inputs, and `signoff run --early` on every level. The
-project's CI last ran it on commit 97cc5b3 and passed in 970 s (16.2
+project's CI last ran it on commit 6941416 and passed in 966 s (16.1
 minutes). `make -j2 CPUS=0-3 ci` in a fresh clone of commit 31913e5, with
 an empty environment and home, passed in 1,763 s on four cores that it
 shared with run 23.
@@ -243,7 +247,7 @@ the checkout.
 | `tb/` | top-level, slice and delivery testbenches, reference models, the four-state testbench |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | one script per stage: synthesis, floorplan, placement, clock tree, global and detailed routing, ECO, final, GDS, views |
-| `scripts/` | the project's own checks: constraints, floorplan, scan faults, scan shift, clocks, layout, flat timing, four-state |
+| `scripts/` | the project's own checks: constraints, floorplan, scan faults, scan shift, clocks, layout, flat timing, four-state; `eco_hold_view.tcl`, a diagnostic run by hand that prints an ECO round's view of one hold endpoint |
 | `tests/cases/` | planted bad inputs of the own checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits and the pending list |
 | `designs/` | design description of each level for `signoff` |
@@ -286,4 +290,4 @@ hand-off views are built from it by `make views eco-views`.
 | 1.0 | 97cc5b3 | run 21, `runs/tenth_pass.rst` | first signed-off release |
 | 1.0.1 | d9f0765 | run 23, `runs/eleventh_pass.rst` | top placement repair held to the chains' nets (setup +30.8 to +48.7 ps), a leaf for far register clock pins (clock-pin slew 59.0 to 24.7 ps at TT), the placement's hop report, content stamps for the ECO stages, the queue peak bench run, one copy of the clock balance |
 
-Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them. Release 1.0.1 is not closed: its release runs of the ECO slice, the top and the top with the ECO slice are still to be made.
+Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them. Its release runs, `signoff run --release` on each of the five configurations with its own `--out`, at d9f0765 on run 23's layouts, gave SIGNOFF PASS on all five, and `make views eco-views` rebuilt every hand-off view from the same layouts (`runs/eleventh_pass.rst`, section 11).
