@@ -463,7 +463,12 @@ Their figures equal the make's own sign-off of each configuration (top
 setup 0.048668 ns, hold 0.001517 ns, power 200.84 mW, 200.92 mW with the
 ECO slice). The tops' ``record`` check passed on the rows of run 21
 (setup 0.048668 ns against the recorded 0.030828, hold 0.001517 against
-0.008349, within 0.0188).
+0.008349, within 0.0188). The tops' rows of ``runs/signoff.csv`` were then
+renewed from run 23's layouts by one ``signoff run signoff/LEVEL.toml
+--record`` of each top in the same clone, from 23:04 to 23:46 (SIGNOFF
+PASS, 29 checks each; ``record`` does not apply to the run that writes the
+rows). The partitions' and the ECO slice's rows are run 21's, whose figures
+run 23 repeats.
 
 ``make -k -j3 CPUS=0-14 views eco-views`` in the same clone after the make
 wrote the hand-off views from run 23's layouts, from 21:41 to 21:43, exit

@@ -51,19 +51,19 @@ moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2102
+moat_egret,cell_area_um2,2118.37
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.008349
+moat_egret,hold_slack_ns,0.001517
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,200.823
-moat_egret,setup_slack_ns,0.030828
+moat_egret,power_mw,200.836
+moat_egret,setup_slack_ns,0.048668
 moat_egret,synth_cells,6537
 moat_egret,timed_endpoints,16843
-moat_egret,wire_length_um,333646
+moat_egret,wire_length_um,333584
 moat_egret_eco,bench_alternating_event_cycles,64
 moat_egret_eco,bench_event_cycles,64
 moat_egret_eco,bench_event_cycles_with_writes,65.6
@@ -71,16 +71,16 @@ moat_egret_eco,bench_skewed_event_cycles,64
 moat_egret_eco,bench_uneven_bank_event_cycles,80
 moat_egret_eco,bench_workload_end_ns,8304.6
 moat_egret_eco,bench_workload_start_ns,7642.2
-moat_egret_eco,cell_area_um2,2103.34
+moat_egret_eco,cell_area_um2,2118.37
 moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
 moat_egret_eco,exceptions,7
-moat_egret_eco,hold_slack_ns,0.008349
+moat_egret_eco,hold_slack_ns,0.001517
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
-moat_egret_eco,power_mw,200.937
-moat_egret_eco,setup_slack_ns,0.030828
+moat_egret_eco,power_mw,200.922
+moat_egret_eco,setup_slack_ns,0.048668
 moat_egret_eco,synth_cells,6537
 moat_egret_eco,timed_endpoints,16843
-moat_egret_eco,wire_length_um,333363
+moat_egret_eco,wire_length_um,333584
