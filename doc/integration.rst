@@ -243,7 +243,11 @@ In run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
 (``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside
 delivery. In run 23 it is 1.5 ps, on a scan path between two of the top's
-east-rail register groups (``runs/eleventh_pass.rst``, section 11).
+east-rail register groups (``runs/eleventh_pass.rst``, sections 11 and
+13). The ECO script on main after release 1.0.1 adds a third round that
+mends it; run 24, a trial of that script on run 23's layouts, ended the top
+at +8.1 ps of hold in sign-off and 8.0 ps flat at FF
+(``runs/twelfth_pass.rst``). Release 1.0.1's layouts keep 1.5 ps.
 
 4 Power and IR drop
 ===================

@@ -2,9 +2,9 @@
 .. eleventh_pass.rst: runs 22 and 23, the changes after release 1.0
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 Runs 22 and 23: the top's placement repair, clock pins and flow records
-=====================================================================
+=======================================================================
 
 Release 1.0 (commit 97cc5b3, run 21) is signed off at every level. A reading
 of its layouts, worst paths, scripts and records found ten weak points,

@@ -131,6 +131,9 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 23     match_slice  masked ECO    +7.2      0          +7.3      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
 23     moat_egret   sign-off      +48.7     0          +1.5      \          0         3      clean build, SIGNOFF PASS   eleventh_pass.rst
 23     moat_egret   flat timing   +13.9     0          +1.5      \          \         3      flat skew 74.5 ps at SS     eleventh_pass.rst
+24     moat_egret   ECO           \         \          +8.1      \          \         3      trial 1, patches dropped    twelfth_pass.rst
+24     moat_egret   sign-off      +48.1     0          +8.1      \          0         3      trial 2, SIGNOFF PASS       twelfth_pass.rst
+24     delivery     ECO           +16.0     0          +2.1      \          0         3      trial 2, five checks        twelfth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

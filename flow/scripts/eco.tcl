@@ -5,7 +5,8 @@
 # The stages before time the slow corner only. This one loads all three,
 # so that hold is repaired where it binds (the fast corner, and the SRAMs'
 # inputs at every corner), and routes the changed nets again. A second
-# round then repairs what the new wires cost, on their own extraction.
+# round then repairs what the new wires cost, on their own extraction, and
+# a third follows while the worst hold is under half the margin.
 source flow/scripts/settings.tcl
 set_thread_count $threads
 source $platform/liberty_suppressions.tcl
@@ -523,28 +524,58 @@ route_again 1
 write_db build/$level/5_3_eco_round1.odb
 
 # ----------------------------------------------------------------------------
-# Round 2: on the new wires' own extraction
+# Rounds 2 and 3: each on the last routed round's own extraction
 # ----------------------------------------------------------------------------
 
+# A round's hold repair reads a net that the round's own slew repair has
+# just buffered on the extraction from before the buffer (EST-0027). Run
+# 23's top ended at +1.5 ps of hold at FF on a scan input whose launch
+# register lost its long functional wire to a round-2 buffer, where the
+# round's hold repair read +23.6 ps (runs/eleventh_pass.rst, section 13).
+# So the second round's routes are extracted and judged too, and a third
+# round follows while the worst hold is under half the margin. A fourth
+# round of delivery's trial (run 24) stopped in its slew repair on the
+# incremental global route (RSZ-0074), so three is the limit.
+#
+# extract_parasitics drops the wires' patches, so the stage's output is
+# written, filled, after each routed round and before the extraction that
+# judges it; a round that follows takes the fill out first.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/5_3_eco_round1.spef
-read_parasitics build/$level/5_3_eco_round1.spef
-report_round "after round 1"
-
-global_route -start_incremental
-set before [snapshot]
-repair_round 2 $before
-set changed [changed_nets $before]
-if {[dict size $changed]} {
-  puts "eco: round 2 took [destroy_wires [dict values $changed]] nets off their wires"
+set last_round 3
+for {set round 2} {$round <= $last_round + 1} {incr round} {
+  set previous [expr {$round - 1}]
+  source flow/scripts/fill.tcl
+  write_db build/$level/5_3_eco.odb
+  if {$round > $last_round} {
+    puts "eco: round $previous is the last; the final stage and sign-off time its wires"
+    break
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef build/$level/5_3_eco_round$previous.spef
+  read_parasitics build/$level/5_3_eco_round$previous.spef
+  report_round "after round $previous"
+  if {$round > 2} {
+    set worst_hold [worst_slack -min]
+    if {![string is double -strict $worst_hold]} {
+      error "eco: no worst hold slack after round $previous ($worst_hold)"
+    }
+    if {$worst_hold >= $hold_margin / 2.0} {
+      puts [format "eco: worst hold after round %d is %.1f ps, at least half the margin: no round %d" $previous $worst_hold $round]
+      break
+    }
+    puts [format "eco: worst hold after round %d is %.1f ps, under half the margin: round %d" $previous $worst_hold $round]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before [snapshot]
+  repair_round $round $before
+  set changed [changed_nets $before]
+  if {[dict size $changed] == 0} {
+    global_route -end_incremental
+    puts "eco: round $round changed nothing; the output of round $previous stands"
+    break
+  }
+  puts "eco: round $round took [destroy_wires [dict values $changed]] nets off their wires"
   global_route -end_incremental
-  route_again 2
-} else {
-  global_route -end_incremental
-  puts "eco: round 2 changed nothing"
+  route_again $round
 }
-
-source flow/scripts/fill.tcl
-
-write_db build/$level/5_3_eco.odb

@@ -33,6 +33,10 @@ from its RTL to GDS, the masked-equality ECO and the top with the ECO slice,
 ran every sign-off and own check, and ended with exit status 0 after
 4 hours 33 minutes. Every figure below is from that run unless the row says
 otherwise. Release 1.0 (commit 97cc5b3, run 21) is the build before it.
+After the release, `flow/scripts/eco.tcl` on main gained a third ECO round
+that mends the top's +1.5 ps hold at FF; run 24 tried it on run 23's
+layouts (top SIGNOFF PASS, hold +8.1 ps), and no clean build of it has
+been made (`runs/twelfth_pass.rst`).
 
 - **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
@@ -125,8 +129,17 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   that net on the extraction made before the buffer (`EST-0027`), at
   +23.6 ps; the ECO does not extract after its last routed round
   (`scripts/eco_hold_view.tcl`, `runs/eleventh_pass.rst`, section 13).
-  The fix is for the next build: extract after each routed round and
-  repair again while an endpoint is under the margin.
+  The ECO script on main now extracts its second round's routes and runs a
+  third round while the worst hold is under 4 ps. Run 24, a trial of it on
+  run 23's layouts, ended the top at +8.1 ps in sign-off (SIGNOFF PASS,
+  setup +48.1 ps) and delivery at its run-23 figures in five sign-off
+  checks; the slice's ECO was not run with it, and no clean build of it
+  has been made (`runs/twelfth_pass.rst`).
+- The ECO's fourth round stopped delivery's first trial of run 24 in the
+  incremental global route (RSZ-0074, cause not traced), so the script
+  stops after three rounds. Delivery's third round adds a hold buffer that
+  leaves its worst hold in the ECO's view at 0.6 ps (sign-off +2.1 ps), on
+  an endpoint that the repair cannot mend within its setup margin.
 - The top's setup margin is +48.7 ps. Holding the placement's length repair
   to the planned chains' nets took the buffer off the worst path
   (`core_synchronized_n` to `evt_ready`) and regained 17.9 ps of the 44.5 ps
@@ -290,4 +303,4 @@ hand-off views are built from it by `make views eco-views`.
 | 1.0 | 97cc5b3 | run 21, `runs/tenth_pass.rst` | first signed-off release |
 | 1.0.1 | d9f0765 | run 23, `runs/eleventh_pass.rst` | top placement repair held to the chains' nets (setup +30.8 to +48.7 ps), a leaf for far register clock pins (clock-pin slew 59.0 to 24.7 ps at TT), the placement's hop report, content stamps for the ECO stages, the queue peak bench run, one copy of the clock balance |
 
-Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them. Its release runs, `signoff run --release` on each of the five configurations with its own `--out`, at d9f0765 on run 23's layouts, gave SIGNOFF PASS on all five, and `make views eco-views` rebuilt every hand-off view from the same layouts (`runs/eleventh_pass.rst`, section 11).
+Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them, up to commit 4846ed5; the commit after it changes `flow/scripts/eco.tcl`, which every level's ECO stage reads (run 24, `runs/twelfth_pass.rst`), so a build of a later commit is not release 1.0.1. Its release runs, `signoff run --release` on each of the five configurations with its own `--out`, at d9f0765 on run 23's layouts, gave SIGNOFF PASS on all five, and `make views eco-views` rebuilt every hand-off view from the same layouts (`runs/eleventh_pass.rst`, section 11).
