@@ -303,4 +303,4 @@ hand-off views are built from it by `make views eco-views`.
 | 1.0 | 97cc5b3 | run 21, `runs/tenth_pass.rst` | first signed-off release |
 | 1.0.1 | d9f0765 | run 23, `runs/eleventh_pass.rst` | top placement repair held to the chains' nets (setup +30.8 to +48.7 ps), a leaf for far register clock pins (clock-pin slew 59.0 to 24.7 ps at TT), the placement's hop report, content stamps for the ECO stages, the queue peak bench run, one copy of the clock balance |
 
-Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them, up to commit 4846ed5; the commit after it changes `flow/scripts/eco.tcl`, which every level's ECO stage reads (run 24, `runs/twelfth_pass.rst`), so a build of a later commit is not release 1.0.1. Its release runs, `signoff run --release` on each of the five configurations with its own `--out`, at d9f0765 on run 23's layouts, gave SIGNOFF PASS on all five, and `make views eco-views` rebuilt every hand-off view from the same layouts (`runs/eleventh_pass.rst`, section 11).
+Release 1.0.1's figures are run 23's, the `make -k signoff` of commit d9f0765 from a clean clone, in which every level gave SIGNOFF PASS. The sweep contract proof (`formal/sweep_contract.sby`, in `make formal`), the specification's queue peak, the records and these documents are in the commits after it; `make signoff` reads none of them, up to commit 4846ed5; commit 5f0366d changes `flow/scripts/eco.tcl`, which every level's ECO stage reads (run 24, `runs/twelfth_pass.rst`), so a build of a later commit is not release 1.0.1. Its release runs, `signoff run --release` on each of the five configurations with its own `--out`, at d9f0765 on run 23's layouts, gave SIGNOFF PASS on all five, and `make views eco-views` rebuilt every hand-off view from the same layouts (`runs/eleventh_pass.rst`, section 11).
