@@ -316,8 +316,8 @@ FORMAL := $(BUILD)/formal
 MUTANT := formal/mutant.sh
 
 formal-mutants:
-	$(MUTANT) rtl/host/host_engine.sv host_engine 205 "purpose == PURPOSE_WRITE" "1'b1" $(FORMAL)/mutants/host_engine_mutant.sv
-	$(MUTANT) rtl/host/host_engine.sv host_engine 202 "cfg_done && purpose == PURPOSE_FABRIC" "cfg_done" $(FORMAL)/control/host_engine_mutant.sv
+	$(MUTANT) rtl/host/host_engine.sv host_engine 207 "purpose == PURPOSE_WRITE" "1'b1" $(FORMAL)/mutants/host_engine_mutant.sv
+	$(MUTANT) rtl/host/host_engine.sv host_engine 204 "cfg_done && purpose == PURPOSE_FABRIC" "cfg_done" $(FORMAL)/control/host_engine_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "if (1'b1)" $(FORMAL)/mutants/counter_bank_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "stage_target <= entry_target; if (entry_valid)" $(FORMAL)/target/counter_bank_mutant.sv
 	$(MUTANT) rtl/slice/counter_bank.sv counter_bank 83 "if (entry_valid)" "if (entry_valid)" $(FORMAL)/copy/counter_bank_mutant.sv

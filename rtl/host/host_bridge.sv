@@ -38,6 +38,8 @@ module host_bridge (
   input  logic         table_accept,
   input  logic [15:0]  broadcast_count,
   output logic         broadcast_hold,
+  output logic         holding_take,
+  output logic         holding_full,
 
   output logic         cfg_valid,
   output logic         cfg_write,
@@ -60,7 +62,6 @@ module host_bridge (
   logic         acknowledge;
   logic         engaged;
   logic         alive;
-  logic         holding_full;
   logic         refused;
   logic [31:0]  read_hold;
 
@@ -140,6 +141,7 @@ module host_bridge (
     .engaged             (engaged),
     .alive               (alive),
     .holding_full        (holding_full),
+    .holding_take        (holding_take),
     .refused             (refused),
     .read_hold           (read_hold),
     .table_valid         (table_valid),

@@ -20,6 +20,7 @@ module host_engine (
   output logic         engaged,
   output logic         alive,
   output logic         holding_full,
+  output logic         holding_take,
   output logic         refused,
   output logic [31:0]  read_hold,
 
@@ -139,6 +140,7 @@ module host_engine (
   assign lane_present     = holding_table[8:6] < 3'(LANES);
   assign table_known      = (commit_predicate && lane_present) || holding_table[12:11] == TABLE_TARGET || commit_bitmap;
   assign commit_accept    = taken && taken_commit && taken_free && host_ready && table_known;
+  assign holding_take     = commit_accept;
 
   // Delivery bus users
   logic          fabric_read_wait;

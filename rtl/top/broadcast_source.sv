@@ -12,6 +12,7 @@ module broadcast_source
   input  logic                  head_present,
   output logic                  head_read,
   input  logic [EVENT_BITS-1:0] head_data,
+  input  logic [6:0]            fifo_fill,
 
   input  logic                  table_valid,
   input  logic [1:0]            table_slice,
@@ -19,6 +20,8 @@ module broadcast_source
   input  logic [8:0]            table_address,
   input  logic [EVENT_BITS-1:0] table_data,
   output logic                  table_accept,
+  input  logic                  holding_take,
+  input  logic                  holding_full,
 
   input  logic                  broadcast_hold,
   output logic [15:0]           broadcast_count,
@@ -45,18 +48,26 @@ module broadcast_source
   logic                   event_sent;
   logic                   source_load;
   logic                   source_clk;
+  logic [6:0]             events_ahead;
+  logic                   ahead_left;
 
   // Arbitration
-  // An event wins a tie, so a waiting write never delays one. The write is
-  // still held while table_accept is high and must not be sent twice. Writes
-  // also wait for engine_ready, so the first credits are seen whole.
+  // An event wins a tie with a waiting write. While an entry is in the host's
+  // holding register, only the events ahead of it are broadcast: those that
+  // were in the FIFO or its pin register when the holding register took the
+  // entry. Later events wait until the entry leaves the holding register, so
+  // every event accepted after COMMIT completes is at or above the write
+  // point. The write is still held while table_accept is high and must not
+  // be sent twice. Writes also wait for engine_ready, so the first credits
+  // are seen whole.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_held
     assign event_credit_held[slice] = event_credit[slice] != 2'd0;
     assign credits_complete[slice]  = (event_credit[slice] == EVENT_CREDITS) & write_credit[slice];
     assign write_slice[slice]       = table_slice == slice[1:0];
   end
 
-  assign send_event = head_present & (&event_credit_held) & ~broadcast_hold;
+  assign ahead_left = events_ahead != 7'd0;
+  assign send_event = head_present & (&event_credit_held) & ~broadcast_hold & (~holding_full | ahead_left);
   assign send_write = table_valid & ~table_accept & engine_ready & (|(write_credit & write_slice)) & ~send_event;
   assign head_read  = send_event;
 
@@ -67,6 +78,19 @@ module broadcast_source
     end else begin
       event_sent   <= send_event;
       table_accept <= send_write;
+    end
+  end
+
+  // Events ahead of the entry in the holding register. An entry is taken
+  // only while the holding register is empty, and the FIFO is never empty
+  // when an event is sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_ahead <= '0;
+    end else if (holding_take) begin
+      events_ahead <= fifo_fill - {6'd0, send_event};
+    end else if (send_event && ahead_left) begin
+      events_ahead <= events_ahead - 7'd1;
     end
   end
 

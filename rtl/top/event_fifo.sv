@@ -17,7 +17,8 @@ module event_fifo
 
   output logic                  head_present,
   input  logic                  head_read,
-  output logic [EVENT_BITS-1:0] head_data
+  output logic [EVENT_BITS-1:0] head_data,
+  output logic [6:0]            fill
 );
 
   localparam int WORD_BITS = 64;
@@ -77,6 +78,9 @@ module event_fifo
   end
 
   assign head_present = count != 7'd0;
+
+  // Events accepted and not yet read: the entries and the pin register
+  assign fill = count + {6'd0, beat_valid};
 
   // Storage, four register files side by side
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

@@ -84,6 +84,9 @@ module moat_egret
   logic                  head_present;
   logic                  head_read;
   logic [EVENT_BITS-1:0] head_data;
+  logic [6:0]            fifo_fill;
+  logic                  holding_take;
+  logic                  holding_full;
 
   logic                  host_ready;
   logic                  engine_ready;
@@ -114,7 +117,8 @@ module moat_egret
     .evt_data       (evt_data),
     .head_present   (head_present),
     .head_read      (head_read),
-    .head_data      (head_data)
+    .head_data      (head_data),
+    .fill           (fifo_fill)
   );
 
   broadcast_source u_broadcast_source (
@@ -124,12 +128,15 @@ module moat_egret
     .head_present        (head_present),
     .head_read           (head_read),
     .head_data           (head_data),
+    .fifo_fill           (fifo_fill),
     .table_valid         (table_valid),
     .table_slice         (table_slice),
     .table_target        (table_target),
     .table_address       (table_address),
     .table_data          (table_data),
     .table_accept        (table_accept),
+    .holding_take        (holding_take),
+    .holding_full        (holding_full),
     .broadcast_hold      (broadcast_hold),
     .broadcast_count     (broadcast_count),
     .engine_ready        (engine_ready),
@@ -467,6 +474,8 @@ module moat_egret
     .table_accept    (table_accept),
     .broadcast_count (broadcast_count),
     .broadcast_hold  (broadcast_hold),
+    .holding_take    (holding_take),
+    .holding_full    (holding_full),
     .cfg_valid       (host_cfg_valid),
     .cfg_write       (host_cfg_write),
     .cfg_addr        (host_cfg_addr),
