@@ -6,8 +6,8 @@
 # cell (step_cell), the tolerance, the scene (arrival_scene, empty for the
 # only one) and their own delay_in_front and take_back.
 
-# Late rising arrival of a clock pin, in ps
-proc clock_arrival {pin} {
+# Early and late rising arrival of a clock pin, in ps
+proc arrival_range {pin} {
   set scene [expr {$::arrival_scene eq "" ? {} : [list -scene $::arrival_scene]}]
   sta::redirect_string_begin
   report_arrival {*}$scene $pin
@@ -15,7 +15,27 @@ proc clock_arrival {pin} {
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
     error "clock_balance_top: no core_clk arrival at [get_full_name $pin]"
   }
-  return $late
+  return [list $early $late]
+}
+
+# Late arrival
+proc clock_arrival {pin} {
+  return [lindex [arrival_range $pin] 1]
+}
+
+# Midway between early and late, as sign-off measures the mean that the
+# port budgets count from
+proc middle_arrival {pin} {
+  lassign [arrival_range $pin] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc middle_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [middle_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 proc mean_arrival {pins} {
@@ -90,4 +110,20 @@ proc balance_gates {register_pins target limit prefix} {
   }
   set means [lmap pins [dict values $gate_pins] {mean_arrival $pins}]
   return [list [dict size $gate_pins] $steps [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# ----------------------------------------------------------------------------
+# Neighbour arrival
+# ----------------------------------------------------------------------------
+
+# The normalizer and the DMA are clocked 595 ps after the core_clk pin at
+# the slow corner, and the port budgets count from that edge. Delay steps
+# at the root, common to every sink, bring the registers' mean arrival to
+# it, so they add no skew.
+set neighbour_arrival 595.0
+
+proc balance_root {register_pins limit prefix} {
+  set steps [balance_in_front [get_pins partition_clock_root/A] [list middle_mean $register_pins] \
+    $::neighbour_arrival $limit $prefix]
+  return [list $steps [middle_mean $register_pins]]
 }

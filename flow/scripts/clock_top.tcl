@@ -436,4 +436,8 @@ foreach entry $partition_pins {
 # Each clock gate whose registers are early
 lassign [balance_gates $core_clock_pins $target 40 gate_clock_delay] gates steps low high
 puts [format "clock_top: %d clock gates, %d delay buffers, register means %.1f to %.1f ps" $gates $steps $low $high]
+
+# Root delay to the neighbours' arrival
+lassign [balance_root $core_clock_pins 20 core_clock_root_delay] steps mean
+puts [format "clock_top: %d root delay buffers, register mean %.1f ps against %.1f ps" $steps $mean $neighbour_arrival]
 detailed_placement -max_displacement {160 80}

@@ -147,6 +147,9 @@ foreach region $regions {
   puts [format "clock_top_eco: %s register region %d delay buffers of the tree stage taken out" \
     $region [strip_delays [get_pins region_clock_leaf_$region/A] region_clock_delay_*]]
 }
+puts [format "clock_top_eco: %d root delay buffers of the tree stage taken out" \
+  [strip_delays [get_pins partition_clock_root/A] core_clock_root_delay_*]]
+
 set totals [lmap pin $partition_pins {partition_total $pin}]
 set means [lmap region $regions {region_mean $region}]
 set target [tcl::mathfunc::max {*}$totals {*}$means]
@@ -172,3 +175,8 @@ foreach region $regions {
 lassign [balance_gates $register_pins $target 20 gate_clock_eco_delay] gates steps low high
 puts [format "clock_top_eco: %d clock gates, %d delay buffers added, register means %.1f to %.1f ps" \
   $gates $steps $low $high]
+
+# Root delay to the neighbours' arrival, on the routed wires
+lassign [balance_root $register_pins 20 core_clock_root_eco_delay] steps mean
+puts [format "clock_top_eco: %d root delay buffers added, register mean %.1f ps against %.1f ps" \
+  $steps $mean $neighbour_arrival]
