@@ -88,14 +88,17 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 # Checks
 # ----------------------------------------------------------------------------
 
-# Share of the start's instances that the ECO added, removed, resized or
-# moved, against the specification's 5%, and the check on its bad input
+# Share of the start's instances that the ECO added, removed, resized,
+# moved or reconnected, against the specification's 5%, and the checks on
+# its bad inputs
 eco-touch: $(ECO_BUILD)/final.odb
 	$(PYTHON) scripts/eco_touch.py $(ECO_START)/6_final.def $(ECO_BUILD)/6_final.def
 
 eco-touch-case:
 	$(PYTHON) scripts/eco_touch.py tests/cases/eco_touch_start.def tests/cases/eco_touch_moved.def; \
 	  test $$? -eq 1 && echo "caught  eco_touch moved cells"
+	$(PYTHON) scripts/eco_touch.py tests/cases/eco_touch_start.def tests/cases/eco_touch_rewired.def; \
+	  test $$? -eq 1 && echo "caught  eco_touch rewired cells"
 
 eco-signoff: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/final.gds eco-touch eco-touch-case
 	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D start=$(ECO_START)
