@@ -269,7 +269,13 @@ foreach name $clock_names {
   if {$latest <= 0.0} {
     lappend problems "$name has no propagated arrival at its sinks"
   }
-  lappend checks [list "$name insertion_ps" $latest $insertion_limit]
+  # The top's core_clk tree is balanced to the neighbours' arrival, which
+  # flat_sta.tcl holds it to, so its insertion delay is reported only
+  if {$level eq "moat_egret" && $name eq "core_clk"} {
+    lappend checks [list "$name insertion_ps" $latest ""]
+  } else {
+    lappend checks [list "$name insertion_ps" $latest $insertion_limit]
+  }
   lappend checks [list "$name skew_ps" [expr {$latest - $earliest}] $skew_limit]
   lappend checks [list "$name sink_slew_ps" $slew $slew_limit]
   if {[dict exists $tree_slew $name]} {

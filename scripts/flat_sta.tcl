@@ -46,6 +46,16 @@ foreach {name variable} {INSERTION_LIMIT_PS insertion_limit SKEW_LIMIT_PS skew_l
   set $variable $value
 }
 
+# The normalizer and the DMA are clocked 595 ps after the core_clk pin at
+# SS. A margin above zero may be asked of the port budgets counted from
+# their edge, to prove the check.
+set neighbour_slow  595.0
+set neighbour_margin [setting NEIGHBOUR_MARGIN_PS 0.0]
+if {$neighbour_margin < 0.0} {
+  puts "flat_sta: NEIGHBOUR_MARGIN_PS=$neighbour_margin is looser than 0 ps"
+  exit 2
+}
+
 # Without parasitics the run is for development only: it says so on every
 # table and is never a sign-off figure
 set source_dir [setting FLAT_DIR build]
@@ -299,8 +309,80 @@ foreach clock [all_clocks] {
   if {$latest <= 0.0} {
     lappend problems "$name has no propagated arrival at its sinks"
   }
-  lappend checks [list "$name insertion_ps" $latest $insertion_limit at_most]
+  if {$name ne "core_clk"} {
+    lappend checks [list "$name insertion_ps" $latest $insertion_limit at_most]
+  }
   lappend checks [list "$name skew_ps" $skew $skew_limit at_most]
+}
+
+# ----------------------------------------------------------------------------
+# Neighbours' clock
+# ----------------------------------------------------------------------------
+
+# At FF the neighbours' arrival is taken to scale as the macro's own flat
+# mean does, since both trees are built of the kit's buffers, so the FF run
+# reads the SS run's mean back. The neighbours count as sinks of the flat
+# skew, and every event and descriptor port budget must hold counted from
+# their edge: each group's worst slack, counted from the SDC's mean
+# reference, less the reference's offset from the neighbours at the late
+# derate.
+set neighbour ""
+if {[dict exists $arrivals {core_clk all}]} {
+  lassign [statistics [dict get $arrivals {core_clk all}]] count latest earliest mean skew
+  if {$corner_name eq "slow"} {
+    set neighbour $neighbour_slow
+    set handle [open $out/core_clk_mean.txt w]
+    puts $handle $mean
+    close $handle
+  } else {
+    set slow_file [file join [setting SLOW_REPORT_DIR [file join [file dirname $out] slow_$mode]] core_clk_mean.txt]
+    if {[file exists $slow_file]} {
+      set handle [open $slow_file]
+      set slow_mean [string trim [read $handle]]
+      close $handle
+      set neighbour [expr {$neighbour_slow * $mean / $slow_mean}]
+    } else {
+      lappend problems "no SS mean arrival in $slow_file"
+    }
+  }
+}
+
+if {$neighbour ne ""} {
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen core_clk,*] {
+    set pin $::clock_arrival::chosen($key)
+    set reference [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  if {$reference eq ""} {
+    lappend problems "the SDC chose no core_clk reference register"
+  } else {
+    set offset [expr {$reference - $neighbour}]
+    set shift [expr {1.05 * abs($offset)}]
+    lappend lines ""
+    lappend lines [format "%-30s %8.1f" core_clk_neighbour_arrival_ps $neighbour]
+    lappend lines [format "%-30s %8.1f" core_clk_reference_arrival_ps $reference]
+    lappend lines [format "%-30s %8.1f" core_clk_reference_offset_ps $offset]
+    lappend checks [list "core_clk neighbour_skew_ps" \
+      [expr {max($latest, $neighbour) - min($earliest, $neighbour)}] $skew_limit at_most]
+    set event_inputs  [get_ports {evt_valid evt_data[*] desc_ready}]
+    set event_outputs [get_ports {evt_ready desc_valid desc_data[*]}]
+    foreach {label direction ports side} [list input_setup from $event_inputs max input_hold from $event_inputs min \
+                                               output_setup to $event_outputs max output_hold to $event_outputs min] {
+      set worst ""
+      foreach path_end [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        lappend problems "no $label path at the event and descriptor ports"
+        continue
+      }
+      lappend lines [format "%-30s %8.1f" port_${label}_slack_ps $worst]
+      lappend checks [list "neighbour_${label}_ps" [expr {$worst - $shift}] $neighbour_margin at_least]
+    }
+  }
 }
 
 lappend lines ""
