@@ -482,6 +482,7 @@ proc root_net {net} {
 }
 
 set test_groups [dict create]
+set free_repeaters {}
 dict for {pin_iterm output} $gate_outputs {
   set gate [$output getInst]
   foreach input [$gate getITerms] {
@@ -503,13 +504,22 @@ dict for {slice inputs} $test_groups {
   }]] 0 1]
   set corners [list [list $port_x $south_y] [list $channel $south_y] [list $channel $middle_y] \
     [list $channel $north_y] [list $gate_x $north_y]]
+  set first [llength $detour_repeaters]
   set branch [detour_chain $root $corners test_detour]
+  lappend free_repeaters [lindex $detour_repeaters $first]
   foreach input $inputs {
     $input disconnect
     $input connect $branch
   }
 }
 global_connect
+
+# Each test_mode branch's first repeater is left free to the repair, since
+# it loads the port's net, and the repair stops where it must buffer a net
+# in front of a kept load (RSZ-3006 on test_mode, run 25)
+set detour_repeaters [lmap repeater $detour_repeaters {
+  expr {$repeater in $free_repeaters ? [continue] : $repeater}
+}]
 foreach repeater $detour_repeaters {
   $repeater setDoNotTouch 1
 }
