@@ -70,10 +70,17 @@ room in the 64 entries, so every entry is used and no beat is lost.
 
 The broadcast source sends an event when the FIFO is not empty, it holds an
 event credit from every slice, and the host bridge does not hold the broadcast
-for a bitmap write. It sends a table write to one slice when that slice's write
-credit is free, in a cycle without an event, so a waiting write never holds
-back an event. The broadcast count (16 bits) counts the events sent since core
-reset and is the event sequence number in delivery as well.
+for a bitmap write. While the host bridge's holding register contains a table
+entry, only the events ahead of that entry are sent. Their number is the fill
+of the FIFO and its pin register in the cycle in which the holding register
+takes the entry, less one if an event is sent in that cycle. Each event sent
+lowers it, and later events wait in the FIFO until the entry leaves the holding
+register. Every event accepted after COMMIT completes is therefore at or above
+the write point, and ``evt_ready`` can fall while a write waits. A table write
+is sent to one slice when that slice's write credit is free, in a cycle without
+an event, because an event wins a tie with a waiting write. The broadcast count
+(16 bits) counts the events sent since core reset and is the event sequence
+number in delivery as well.
 
 2.2 Match slice
 ---------------
@@ -141,12 +148,16 @@ DATA0 to DATA7). A commit or a read of a core register crosses into the core
 domain by a four-phase request and acknowledge handshake, with the staged data
 held stable in the fabric domain until the acknowledge. The core side takes the
 entry into a holding register and acknowledges at once, and a read's data is
-held in the core domain until the request falls. Predicate and target writes go
-from the holding register to the broadcast source. For a bitmap write, the core
+held in the core domain until the request falls. The holding register takes
+one entry at a time and drives STATUS.COMMIT_BUSY. A predicate or target write
+leaves it when the broadcast source sends the write to its slice, and the
+broadcast count at that point is the write point. For a bitmap write, the core
 side first reads delivery's status until its bitmap buffer is free, then holds
 event broadcast, takes the broadcast count as the stamp, sends the write over the
-register bus and releases the broadcast. Count reads are never queued behind a
-bitmap write, because a write is sent only when delivery can take it at once.
+register bus and releases the broadcast. The bitmap entry leaves the holding
+register when delivery has taken the commit, with the stamp as its write point.
+Count reads are never queued behind a bitmap write, because a write is sent only
+when delivery can take it at once.
 
 3 Partition interfaces
 ======================
