@@ -62,35 +62,43 @@ transfer, and the data is held with it.
 2 Clocks and resets
 ===================
 
-``core_clk`` and ``fabric_clk`` are asynchronous. Each reset pin is asserted
-and released asynchronously. Inside, each reset passes through a two-flop
-synchronizer in its own domain, so every flop sees reset on an edge of its own
-clock. With ``test_mode`` high the synchronizers are bypassed.
+``core_clk`` and ``fabric_clk`` are asynchronous. ``fabric_clk`` may stop while
+no AHB access is in progress. Each reset pin is asserted and released
+asynchronously. Inside, each reset passes through a two-flop synchronizer in its
+own domain, so every flop sees reset on an edge of its own clock. With
+``test_mode`` high the synchronizers are bypassed.
 
 The minimum reset lengths below cover both synchronizers, the partitions' reset
 registers and the clock crossing's handshake.
 
-==================  ==========================================  ==================================
-Reset               Minimum low time                            Held inactive while in reset
-==================  ==========================================  ==================================
-``core_rst_n``      16 ``core_clk`` cycles and 4 ``fabric_clk``  ``evt_ready`` = 0, ``desc_valid`` = 0
+==================  ============================================  ======================================
+Reset               Minimum low time                              Held inactive while in reset
+==================  ============================================  ======================================
+``core_rst_n``      16 ``core_clk`` cycles and 4 ``fabric_clk``   ``evt_ready`` = 0, ``desc_valid`` = 0
                     cycles
-``fabric_rst_n``    8 ``fabric_clk`` cycles and 8 ``core_clk``   no AHB transfer is performed
+``fabric_rst_n``    8 ``fabric_clk`` cycles and 8 ``core_clk``    no AHB transfer is performed
                     cycles
-==================  ==========================================  ==================================
+==================  ============================================  ======================================
 
 2.1 Core reset
 --------------
 
 A core reset clears the event FIFO, every event and match in flight, the
 descriptor queue, the event sequence number, the queue counts and the
-broadcast count. Events accepted before the synchronized reset took effect are
-lost, and no beat is accepted while it is active. After the reset ends, the
-engine clears every predicate word (op 0), every counter word (target 0, count
-0) and every bitmap word (no queue) by hardware. This takes 256 ``core_clk``
-cycles at most, plus the register-bus polling of section 6.5. Only then does
-``evt_ready`` rise and STATUS.READY become 1. Table commits before that end with
-ERROR.
+broadcast count. A table write still in the core's holding register is lost
+with a core reset, and COMMIT_BUSY falls. Events accepted before the
+synchronized reset took effect are lost, and no beat is accepted while it is
+active. After the reset ends, the engine clears every predicate word (op 0),
+every counter word (target 0, count 0) and every bitmap word (no queue) by
+hardware, and the core polls delivery's status over the register bus until the
+bitmap clear is done. Only then does ``evt_ready`` rise and STATUS.READY become
+1, at most 280 ``core_clk`` cycles after the last edge of the synchronized reset
+(the second edge after ``core_rst_n`` rises). The time is exactly 271 cycles when
+no delivery register is read over AHB during the clear. Such a read takes the
+register bus for 9 cycles ahead of the poll and can delay the end by one such
+turn. STATUS.READY is set in the core one cycle before ``evt_ready`` rises and
+reaches the fabric with the delay of section 5.1. Table commits before READY
+end with ERROR.
 
 The synchronized core reset is active from the third ``core_clk`` edge after
 ``core_rst_n`` falls to the second edge after it rises. ``evt_ready`` and
@@ -102,9 +110,11 @@ synchronized reset begins is lost.
 
 A core reset alone leaves the fabric side working. An AHB access that needs the
 core while the core is in reset, or that a core reset interrupts before the
-core side has acknowledged it, ends with ERROR. A request that the core side has
-already acknowledged completes with the data held for it. The staged table entry
-(TABLE_ADDR and DATA) is kept.
+core side has acknowledged it, ends with ERROR. Once the fabric side sees the
+core out of reset, core register reads answer OKAY with their cleared values,
+also during the clear. A request that the core side has already acknowledged
+completes with the data held for it. The staged table entry (TABLE_ADDR and
+DATA) is kept.
 
 2.2 Fabric reset
 ----------------
@@ -116,11 +126,14 @@ table entry is never written with partial or cleared data. After its own reset,
 each side waits until the other side's handshake signal is idle before it starts
 a new transfer.
 
-While the synchronized fabric reset is active, ``ahb_hreadyout`` is high with an
-OKAY response when there is no access. Any access that is accepted in that time
-(``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high, for example in the first
-cycles after ``fabric_rst_n`` rises) is answered with the two-cycle ERROR
-response and has no effect.
+The synchronized fabric reset is active from the third ``fabric_clk`` edge
+after ``fabric_rst_n`` falls to the second edge after it rises. While it is
+active, ``ahb_hreadyout`` is high with an OKAY response when there is no access.
+Any access that is accepted in that time (``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` high, for example in the first cycles after ``fabric_rst_n``
+rises) is answered with the two-cycle ERROR response and has no effect. An
+access that the synchronized fabric reset cuts in its data phase is lost,
+whatever its response.
 
 3 Events and descriptors
 ========================
@@ -131,8 +144,7 @@ response and has no effect.
 The engine accepts one event per ``core_clk`` cycle while ``evt_ready`` is high
 and holds up to 64 events in its FIFO. ``evt_ready`` is driven from a register
 and falls early enough that no beat is lost. The sustained rate is one event per
-64 cycles (16.6 M events/s) while each counter bank receives at most 64 hits per
-event and delivery is not back-pressured.
+64 cycles (16.6 M events/s) under the conditions of section 7.
 
 3.2 Descriptor output
 ---------------------
@@ -237,18 +249,26 @@ Address         Name               Access  Domain       Meaning
 0x000           STATUS             R       fabric       bit 0 COMMIT_BUSY, bit 1 READY
 0x004           TABLE_ADDR         RW      fabric       staged table and address (below), no reset
 0x008           COMMIT             W       core         commits the staged entry, data ignored
-0x00C           WRITE_POINT        R       core         [15:0] first event sequence number of the last applied write
+0x00C           WRITE_POINT        R       core         [15:0] first event sequence number of the last write to leave the holding register
 0x020 - 0x03C   DATA0 - DATA7      RW      fabric       staged data, no reset
 0x100 - 0x17C   QUEUE_COUNT0 - 31  R       core         descriptors sent with queue bit q set, wraps
 0x180           DESC_COUNT         R       core         descriptors sent, wraps
-0x184           DELIVERY_STATUS    R       core         bit 0 BITMAP_BUSY, bit 1 CLEAR_DONE, [31:16] next event sequence number
+0x184           DELIVERY_STATUS    R       core         bit 0 BITMAP_BUSY, bit 1 CLEAR_DONE, [31:16] sequence number of the next event that delivery merges
 ==============  =================  ======  ===========  ====================================================
 
-Other addresses read as 0 and ignore writes, with OKAY. Reads of write-only
-COMMIT return 0. STATUS.COMMIT_BUSY is 1 while the core's holding register holds
-an entry that has not been applied. STATUS.READY is 1 when the core is out of
+Other addresses read as 0 and ignore writes, with OKAY. Register bits that are
+not listed read as 0, and writes to them are ignored. Writes to read-only
+registers are ignored with OKAY. Reads of write-only COMMIT return 0.
+QUEUE_COUNT0 to 31 and DESC_COUNT count a descriptor when ``desc_ready`` takes
+it.
+
+STATUS.COMMIT_BUSY is 1 while the core's holding register holds an entry. It
+falls when the entry leaves the holding register, with its write point fixed. A
+bitmap word is written into delivery's table later, while
+DELIVERY_STATUS.BITMAP_BUSY is 1. STATUS.READY is 1 when the core is out of
 reset and its clear has finished. Both are synchronized into the fabric domain
-and can be up to 4 ``fabric_clk`` cycles late.
+and can be up to 4 ``fabric_clk`` cycles late. A STATUS read after COMMIT has
+completed shows COMMIT_BUSY = 1 until that entry leaves the holding register.
 
 5.2 Table entries
 -----------------
@@ -275,8 +295,8 @@ To write an entry, the host writes TABLE_ADDR and DATA, then COMMIT. A commit
 gets ERROR, and changes nothing, when the holding register is full
 (COMMIT_BUSY), before READY, or while the core is in reset. Otherwise the entry
 is taken into the holding register, COMMIT completes with OKAY, and
-STATUS.COMMIT_BUSY stays 1 until the entry has been applied. The staged
-registers may be rewritten as soon as COMMIT has completed.
+STATUS.COMMIT_BUSY stays 1 until the entry leaves the holding register. The
+staged registers may be rewritten as soon as COMMIT has completed.
 
 5.3 Ordering of table writes with events
 ----------------------------------------
@@ -302,10 +322,12 @@ write before it acknowledges. Registers served in the fabric domain (STATUS,
 TABLE_ADDR, DATA) take no wait state. An access that crosses to the core takes at
 most 20 ``fabric_clk`` wait states. The bound is reached by a delivery count read
 that follows a fabric reset which cut a read short, and it assumes one lost
-synchronizer cycle on each side of the crossing.
+synchronizer cycle on each side of the crossing. Both clocks may run slower than
+rated, at any ratio. The wait states of this section hold at the rated periods.
 
 The number of cycles of the data phase, derived from the design, is given below
-for each kind of access. An ERROR response takes two cycles of its own.
+for each kind of access. Each figure is the most that the access takes at the
+rated clocks. An ERROR response takes two cycles of its own.
 
 ==============================================================  ===============
 Access                                                          Data phase
@@ -346,11 +368,13 @@ Fabric reset and a crossing request           the core completes what it has see
 
 The sustained rate is one event per 64 ``core_clk`` cycles when each counter
 bank receives at most 64 hits per event, each slice makes at most 32 matches per
-event, no table write is pending, and ``desc_ready`` is high. A predicate write
-adds one cycle between two sweeps of its slice, and a counter-target write adds
-four. A bank that receives more than
-64 hits in an event, or a slice with more than 32 matches, slows the engine by
-back-pressure, and nothing is dropped.
+event, no table write is waiting in the core's holding register, and
+``desc_ready`` is high. While an entry waits there, events accepted after its
+COMMIT are held in the FIFO until it leaves, and ``evt_ready`` can fall. A
+predicate write adds one cycle between two sweeps of its slice, and a
+counter-target write adds four. A bank that receives more than 64 hits in an
+event, or a slice with more than 32 matches, slows the engine by back-pressure,
+and nothing is dropped.
 
 A slice sends the last match and the end marker of an event at most 73 cycles
 after the event reaches its input register, when the slice is idle and no
