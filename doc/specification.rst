@@ -240,8 +240,9 @@ before the request and none sent after the answer.
 
 A commit whose stamp lies 1 to 32,768 events behind the next event sequence
 number (modulo 65,536) is applied at once and affects every later event. A
-stamp 0 to 32,767 events ahead waits for its event. BITMAP_BUSY falls within 64
-cycles once the stamp's event is reached. A commit made while the tables are
+stamp 0 to 32,767 events ahead is applied once delivery has merged every event
+before it, so a stamp equal to the next event sequence number is applied at
+once. BITMAP_BUSY falls within 64 cycles of that. A commit made while the tables are
 cleared after reset waits for the clear and is applied after it, and matches
 that arrive during the clear are looked up in the cleared words once it ends.
 No queue entry is taken before the clear ends, end markers included, so
@@ -367,13 +368,17 @@ The top's count is its own logic, with the partitions as black boxes.
 The two clocks, ``core_clk`` at 941 ps and ``fabric_clk`` at 2.5 ns, are
 asynchronous. In the scan shift mode both are 10 ns.
 
-The flat insertion delay to any sink must be at most 595 ps and the skew at most
-100 ps. Inside a partition the insertion delay from its clock pin must be at
-most 350 ps and the skew at most 80 ps. The plan is about 300 ps inside each
-partition, about 220 ps from the ``core_clk`` pin to each partition's clock pin
-through a balanced top tree, and the top's own flops delayed to the same total of
-about 520 ps, so that the broadcast taps and the partitions' input registers see
-the same edge. SRAM clock pins are taken off the macro tree and hung on the
+The normalizer and the DMA are balanced to 595 ps from their ``core_clk`` pin,
+and the event and descriptor port budgets count from their edge. The macro's
+``core_clk`` tree is therefore balanced to 595 ps at SS, with the flat skew at
+most 100 ps counting the neighbours as sinks at that arrival. Inside a partition
+the insertion delay from its clock pin must be at most 350 ps and the skew at
+most 80 ps. The plan is about 300 ps inside each partition, about 220 ps from
+the ``core_clk`` pin to each partition's clock pin through a balanced top tree,
+and the top's own flops delayed to the same total, so that the broadcast taps
+and the partitions' input registers see the same edge. Delay buffers at the
+root, common to every sink, then bring the mean arrival at the top's registers
+to 595 ps at SS. SRAM clock pins are taken off the macro tree and hung on the
 register tree. ``fabric_clk`` has its own tree in the west strip.
 
 Inside a partition, every clock gate with more than 24 registers is split into
@@ -393,7 +398,12 @@ and ``scripts/flat_sta.tcl`` (flat), on the extracted layout at each corner and
 mode. A sink's arrival is the midpoint of its early and late rising arrival, so
 that the 5% derates cancel. Insertion delay is the latest arrival at a register
 or SRAM clock pin, and skew is the latest less the earliest arrival over those
-pins of one clock. Clock gates and partition clock pins are not sinks.
+pins of one clock. Clock gates and partition clock pins are not sinks. The flat
+timing also times every event and descriptor port budget from the neighbours'
+edge, a clock whose latency is their arrival with the 5% derates applied, and
+counts the neighbours as sinks of the flat skew. The specification gives their
+arrival at SS only. At FF it is taken as 595 ps scaled as the macro's own flat
+mean, within 5% either way.
 
 6 Floorplan
 ===========

@@ -47,8 +47,8 @@ foreach {name variable} {INSERTION_LIMIT_PS insertion_limit SKEW_LIMIT_PS skew_l
 }
 
 # The normalizer and the DMA are clocked 595 ps after the core_clk pin at
-# SS. A margin above zero may be asked of the port budgets counted from
-# their edge, to prove the check.
+# SS. A margin above zero may be asked of the port budgets timed from their
+# edge, to prove the check.
 set neighbour_slow  595.0
 set neighbour_margin [setting NEIGHBOUR_MARGIN_PS 0.0]
 if {$neighbour_margin < 0.0} {
@@ -319,18 +319,18 @@ foreach clock [all_clocks] {
 # Neighbours' clock
 # ----------------------------------------------------------------------------
 
-# At FF the neighbours' arrival is taken to scale as the macro's own flat
-# mean does, since both trees are built of the kit's buffers, so the FF run
-# reads the SS run's mean back. The neighbours count as sinks of the flat
-# skew, and every event and descriptor port budget must hold counted from
-# their edge: each group's worst slack, counted from the SDC's mean
-# reference, less the reference's offset from the neighbours at the late
-# derate.
-set neighbour ""
-if {[dict exists $arrivals {core_clk all}]} {
+# The event and descriptor port budgets are timed again from the
+# neighbours' edge, on a virtual clock whose latency is their arrival with
+# the 5% derates applied. The specification gives no arrival at FF. There it
+# is taken as 595 ps scaled as the macro's own flat mean, within 5% either
+# way, so the FF run reads the SS run's mean back. The neighbours also count
+# as sinks of the flat skew.
+set low ""
+if {$mode eq "func" && [dict exists $arrivals {core_clk all}]} {
   lassign [statistics [dict get $arrivals {core_clk all}]] count latest earliest mean skew
   if {$corner_name eq "slow"} {
-    set neighbour $neighbour_slow
+    set low  $neighbour_slow
+    set high $neighbour_slow
     set handle [open $out/core_clk_mean.txt w]
     puts $handle $mean
     close $handle
@@ -340,49 +340,52 @@ if {[dict exists $arrivals {core_clk all}]} {
       set handle [open $slow_file]
       set slow_mean [string trim [read $handle]]
       close $handle
-      set neighbour [expr {$neighbour_slow * $mean / $slow_mean}]
+      set low  [expr {0.95 * $neighbour_slow * $mean / $slow_mean}]
+      set high [expr {1.05 * $neighbour_slow * $mean / $slow_mean}]
     } else {
       lappend problems "no SS mean arrival in $slow_file"
     }
   }
 }
 
-if {$neighbour ne ""} {
-  set reference ""
-  foreach key [array names ::clock_arrival::chosen core_clk,*] {
-    set pin $::clock_arrival::chosen($key)
-    set reference [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+if {$mode eq "func" && $low ne ""} {
+  lappend lines ""
+  lappend lines [format "%-30s %8.1f to %.1f" core_clk_neighbour_arrival_ps $low $high]
+  lappend checks [list "core_clk neighbour_skew_ps" [expr {max($latest, $high) - min($earliest, $low)}] $skew_limit at_most]
+
+  # Budgets and uncertainty as the SDC's in func
+  create_clock -name neighbour_clk -period [get_property [get_clocks core_clk] period]
+  set_clock_latency -max [expr {1.05 * $high}] -min [expr {0.95 * $low}] [get_clocks neighbour_clk]
+  set_clock_uncertainty -setup 28.3 [get_clocks neighbour_clk]
+  set_clock_uncertainty -hold 8.0 [get_clocks neighbour_clk]
+  foreach {ports budget} {{evt_valid evt_data[*]} 375.0 desc_ready 470.0} {
+    set_input_delay -clock neighbour_clk -add_delay -max $budget [get_ports $ports]
+    set_input_delay -clock neighbour_clk -add_delay -min 0.0 [get_ports $ports]
   }
-  if {$reference eq ""} {
-    lappend problems "the SDC chose no core_clk reference register"
-  } else {
-    set offset [expr {$reference - $neighbour}]
-    set shift [expr {1.05 * abs($offset)}]
-    lappend lines ""
-    lappend lines [format "%-30s %8.1f" core_clk_neighbour_arrival_ps $neighbour]
-    lappend lines [format "%-30s %8.1f" core_clk_reference_arrival_ps $reference]
-    lappend lines [format "%-30s %8.1f" core_clk_reference_offset_ps $offset]
-    lappend checks [list "core_clk neighbour_skew_ps" \
-      [expr {max($latest, $neighbour) - min($earliest, $neighbour)}] $skew_limit at_most]
-    set event_inputs  [get_ports {evt_valid evt_data[*] desc_ready}]
-    set event_outputs [get_ports {evt_ready desc_valid desc_data[*]}]
-    foreach {label direction ports side} [list input_setup from $event_inputs max input_hold from $event_inputs min \
-                                               output_setup to $event_outputs max output_hold to $event_outputs min] {
-      set worst ""
-      foreach path_end [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
-        set slack [get_property $path_end slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
+  foreach {ports budget} {evt_ready 375.0 {desc_valid desc_data[*]} 470.0} {
+    set_output_delay -clock neighbour_clk -add_delay -max $budget [get_ports $ports]
+    set_output_delay -clock neighbour_clk -add_delay -min 0.0 [get_ports $ports]
+  }
+
+  foreach {label direction side} {input_setup from max input_hold from min output_setup to max output_hold to min} {
+    set worst ""
+    foreach path_end [find_timing_paths -$direction [get_clocks neighbour_clk] -path_delay $side \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
       }
-      if {$worst eq ""} {
-        lappend problems "no $label path at the event and descriptor ports"
-        continue
-      }
-      lappend lines [format "%-30s %8.1f" port_${label}_slack_ps $worst]
-      lappend checks [list "neighbour_${label}_ps" [expr {$worst - $shift}] $neighbour_margin at_least]
     }
+    if {$worst eq ""} {
+      lappend problems "no $label path from the neighbours' clock"
+      continue
+    }
+    lappend checks [list "neighbour_${label}_ps" $worst $neighbour_margin at_least]
   }
+  report_checks -from [get_clocks neighbour_clk] -path_delay min_max -format full_clock_expanded -digits 1 \
+    > ${prefix}_neighbour_input_paths.txt
+  report_checks -to [get_clocks neighbour_clk] -path_delay min_max -format full_clock_expanded -digits 1 \
+    > ${prefix}_neighbour_output_paths.txt
 }
 
 lappend lines ""
