@@ -53,7 +53,8 @@
       "+test=epoch",
       "+test=rewrite",
       "+test=ordering",
-      "+test=skewed"
+      "+test=skewed",
+      "+test=overtake"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,6 @@
 --- a/tb/moat_egret_tb.sv
 +++ b/tb/moat_egret_tb.sv
-@@ -2501,14 +2501,16 @@
+@@ -2641,14 +2641,16 @@
      drain_and_check();
    endtask
  
@@ -21,7 +21,7 @@
      for (int slice = 0; slice < SLICES; slice++) begin
        write_predicate(slice, 0, 30 + slice, predicate(3'd3, 3'd4, 32'h13, 32'hF0, 9'(masked_outside(slice))),
                        predicate(3'd3, 3'd4, 32'h10, 32'hF0, 9'(masked_inside(slice))));
-@@ -2516,7 +2518,8 @@
+@@ -2656,7 +2658,8 @@
        write_target(slice, masked_inside(slice), 1);
        write_bitmap(global_sub(slice, masked_outside(slice)), 32'h4 << (8 * slice));
        write_bitmap(global_sub(slice, masked_inside(slice)), 32'h8 << (8 * slice));
@@ -31,7 +31,7 @@
      end
  
      // Field 1 keeps the op 1 match of every slice, so each event is delivered
-@@ -2529,8 +2532,11 @@
+@@ -2669,8 +2672,11 @@
      seen = 0;
      for (int i = first; i < descriptor_data.size(); i++) begin
        seen++;

@@ -2417,7 +2417,61 @@ module moat_egret_tb;
     for (int n = 0; n < 8; n++) begin
       send_queue.push_back(group_event(n % 2 == 0 ? 3 : 0));
     end
+    wait_merged(20000);
+
+    test_limits_one_bank();
     drain_and_check();
+  endtask
+
+  // One bank: slice 0 bank 0 takes 128 hits per event, four for each of 32
+  // even subscriptions with target 4, and bank 1 takes none. The rate is
+  // stated only up to 64 hits per bank, so the figure has no bound.
+  localparam int ONE_BANK_SUBS   = 32;
+  localparam int ONE_BANK_EVENTS = 100;
+  localparam int ONE_BANK_FIRST  = 8;
+
+  function automatic int one_bank_sub(input int k);
+    return 128 + 2 * k;
+  endfunction
+
+  task automatic test_limits_one_bank();
+    logic [255:0]    events [$];
+    moat_egret_model scratch;
+    int              match_count;
+    logic [31:0]     bitmap;
+    int              first;
+    real             rate;
+
+    // Always-hitting predicates in words 24 to 45, clear of the heavy group.
+    // The four hits of a subscription are adjacent in the sweep, so matches
+    // leave one in four cycles and the bank alone sets the rate.
+    for (int sub = 0; sub < ONE_BANK_SUBS; sub++) begin
+      write_target(0, one_bank_sub(sub), 4);
+    end
+    table_write(TABLE_BITMAP, 2'b0, 9'(one_bank_sub(0) / 4), {128'b0, 32'h0, 32'h0010_0000, 32'h0, 32'h0008_0000});
+    for (int k = 0; k < 2 * ONE_BANK_SUBS; k++) begin
+      write_predicate(0, k % LANES, 24 + k / LANES, always_hit(k % 8, one_bank_sub(k / 2)), always_hit((k + 4) % 8, one_bank_sub(k / 2)));
+    end
+
+    // Stream shape
+    for (int n = 0; n < ONE_BANK_EVENTS; n++) begin
+      events.push_back(group_event(0));
+    end
+    scratch = candidates[0].copy();
+    scratch.apply_all();
+    scratch.evaluate(events[0], match_count, bitmap);
+    if (scratch.bank_hits[0][0] != 4 * ONE_BANK_SUBS || scratch.bank_hits[0][1] != 0 || scratch.slice_matches[0] != ONE_BANK_SUBS) begin
+      fail($sformatf("bench stream: slice 0 gets %0d + %0d hits and %0d matches", scratch.bank_hits[0][0],
+                     scratch.bank_hits[0][1], scratch.slice_matches[0]));
+    end
+
+    first = descriptor_time.size();
+    foreach (events[i]) begin
+      send_queue.push_back(events[i]);
+    end
+    wait_merged(20000);
+    rate = descriptor_rate(first + ONE_BANK_FIRST, descriptor_time.size() - 1);
+    $display("FIGURE one_bank_event_cycles %0.2f", rate);
   endtask
 
   // ==========================================================================
@@ -2768,6 +2822,154 @@ module moat_egret_tb;
   endtask
 
   // ==========================================================================
+  // test=overtake
+  // ==========================================================================
+
+  // Every event matches slice 1 subscription 20 and slice 2 subscription 60
+  localparam int OVERTAKE_EVENTS      = 400;
+  localparam int OVERTAKE_STOP_CYCLES = 256;
+  localparam int OVERTAKE_SLOW_CYCLES = 8000;
+
+  task automatic load_overtake();
+    write_predicate(1, 0, 7, always_hit(0, 20), 128'h0);
+    write_predicate(2, 2 % LANES, 40, always_hit(1, 60), 128'h0);
+    write_target(1, 20, 1);
+    write_target(2, 60, 1);
+    write_bitmap(global_sub(1, 20), 32'h0000_0001);
+    write_bitmap(global_sub(2, 60), 32'h0000_0100);
+  endtask
+
+  // DMA stopped until the event FIFO backs up to the pins, then the DMA and
+  // the event source each run at about one beat in 100 cycles
+  task automatic overtake_backlog();
+    int low_cycles;
+    int cycles;
+    ready_hold_low = 1'b1;
+    idle_percent   = 0;
+    while (send_queue.size() < OVERTAKE_EVENTS) begin
+      send_queue.push_back(random_event());
+    end
+    low_cycles = 0;
+    cycles     = 0;
+    while (low_cycles < OVERTAKE_STOP_CYCLES && cycles < 40000) begin
+      @(negedge core_clk);
+      low_cycles = evt_ready ? 0 : low_cycles + 1;
+      cycles++;
+    end
+    if (low_cycles < OVERTAKE_STOP_CYCLES || send_queue.size() == 0) begin
+      fail("bench: evt_ready never stayed low with desc_ready low");
+    end
+    note($sformatf("%0d events accepted with desc_ready low", accepted_data.size()));
+    ready_percent  = 1;
+    idle_percent   = 99;
+    ready_hold_low = 1'b0;
+  endtask
+
+  // Events from first up to last accepted after COMMIT ended give the new
+  // entry's result
+  function automatic void check_after_commit(input longint first, input longint last, input logic [15:0] count, input logic [31:0] queues);
+    logic [63:0] data;
+    int          stale;
+    longint      first_stale;
+    if (last <= first) begin
+      fail("bench: no event accepted after COMMIT");
+      return;
+    end
+    stale = 0;
+    for (longint sequence_number = first; sequence_number < last; sequence_number++) begin
+      if (!find_descriptor(sequence_number, data)) begin
+        fail($sformatf("no descriptor for event %0d, accepted after COMMIT", sequence_number));
+        return;
+      end
+      if (data[47:32] !== count || data[31:0] !== queues) begin
+        if (stale == 0) begin
+          first_stale = sequence_number;
+        end
+        stale++;
+      end
+    end
+    if (stale > 0) begin
+      fail($sformatf("%0d of events %0d to %0d, accepted after COMMIT, took the old entry, first event %0d",
+                     stale, first, last - 1, first_stale));
+    end
+  endfunction
+
+  // The first write waits in the engine, so the second is held in the
+  // holding register while the DMA is slow and events keep arriving
+  task automatic overtake_pair(input table_write_t ahead, input table_write_t behind, output longint accepted_at_commit, output longint point);
+    table_write_t write;
+    logic [31:0]  status;
+    logic         error;
+    write = behind;
+    overtake_backlog();
+    table_write(ahead.table_select, ahead.slice, ahead.address, ahead.data);
+    if (ahead.table_select == TABLE_BITMAP) begin
+      read_ok(ADDR_DELIVERY_STATUS, status);
+      if (status[0] !== 1'b1) begin
+        fail("bench: the first bitmap write is not waiting in delivery");
+      end
+    end
+
+    stage_entry(write.table_select, write.slice, write.address, write.data);
+    unresolved_writes++;
+    ahb_write(ADDR_COMMIT, random32(), error);
+    accepted_at_commit = accepted_data.size();
+    if (error) begin
+      fail("commit refused with the holding register free");
+    end
+    note($sformatf("COMMIT ended with %0d events accepted", accepted_at_commit));
+
+    core_cycles(OVERTAKE_SLOW_CYCLES);
+    read_ok(ADDR_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail("bench: the second write did not wait behind the first");
+    end
+    ready_percent = 100;
+    read_write_point(accepted_at_commit, write.point);
+    point = write.point;
+    note($sformatf("WRITE_POINT %0d with %0d events accepted", point, accepted_data.size()));
+    resolve_write(write);
+    unresolved_writes--;
+  endtask
+
+  task automatic test_overtake();
+    table_write_t ahead;
+    table_write_t behind;
+    longint       bitmap_commit;
+    longint       bitmap_point;
+    longint       target_commit;
+    longint       target_point;
+    start_engine();
+    load_overtake();
+
+    // Bitmap: subscription 60 to queue 9 waits for its stamp in delivery,
+    // then subscription 20 moves from queue 0 to queue 1
+    ahead  = bitmap_entry(global_sub(2, 60), 32'h0000_0200);
+    behind = bitmap_entry(global_sub(1, 20), 32'h0000_0002);
+    overtake_pair(ahead, behind, bitmap_commit, bitmap_point);
+
+    // Target: subscription 22 waits in slice 1 behind the stopped bank,
+    // then target 0 disables subscription 20
+    ahead.table_select  = TABLE_TARGET;
+    ahead.slice         = 2'd1;
+    ahead.address       = 9'd22;
+    ahead.data          = 256'd3;
+    behind.table_select = TABLE_TARGET;
+    behind.slice        = 2'd1;
+    behind.address      = 9'd20;
+    behind.data         = 256'd0;
+    overtake_pair(ahead, behind, target_commit, target_point);
+
+    // Subscription 20 no longer matches from the target write's point on
+    send_queue.delete();
+    idle_percent = 0;
+    wait_merged(20000);
+    check_after_commit(bitmap_commit, target_point, 16'd2, 32'h0000_0202);
+    check_after_commit(target_commit, accepted_data.size(), 16'd1, 32'h0000_0200);
+    drain_and_check();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2806,6 +3008,7 @@ module moat_egret_tb;
       "rewrite":      watchdog_ns = 15_000.0;
       "ordering":     watchdog_ns = 30_000.0;
       "skewed":       watchdog_ns = 30_000.0;
+      "overtake":     watchdog_ns = 60_000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2893,6 +3096,14 @@ module moat_egret_tb;
     #0.002;
     if (test_name == "skewed") begin
       test_skewed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "overtake") begin
+      test_overtake();
       finish_run();
     end
   end
