@@ -8,7 +8,10 @@ Design review findings
 
 The plan was reviewed before design work by readers who were given only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan against the requirements gave findings R17 to R22. Each
+reading of the plan against the requirements gave findings R17 to R22. Two
+later changes of the plan, the broadcast hold for a waiting table write and the
+``core_clk`` tree balanced to the neighbours' 595 ps, were reviewed the same
+way and gave R23 to R27. Each
 finding below is a case that failed on the plan. The table gives its severity,
 the change made to the specification, and the bench run or flow step that
 covers it. Bench runs are named by their plusargs, with ``tb`` for the top-level
@@ -139,6 +142,31 @@ The findings, their fixes and their coverage are listed below.
      - medium
      - Op 3 is specified as ``(field AND upper) == lower``, with ``lower`` unmasked. Before the change op 3 never hits.
      - tb ``test=rewrite`` (op 3 predicates with a value inside and outside the mask never hit); the masked-equality test joins the change
+   * - R23
+     - Two bitmap commits on an idle feed. Read as "a stamp 0 events ahead waits for its event", the first write waits for event 0, which the broadcast holds behind the second write, and the engine hangs.
+     - high
+     - None in the design: delivery applies a write whose stamp is its next event sequence number as soon as every event before it is merged, so at once on an idle feed. Section 3.3 of the specification now says so.
+     - tb ``test=workload`` (bitmap words committed back to back before any event), tb ``test=overtake``
+   * - R24
+     - The neighbours' arrival at FF taken as 595 ps scaled by the macro's own mean makes the FF port offset zero for any tree, so the FF port check cannot fail.
+     - high
+     - The FF arrival is taken within 5% either way of that figure and the ports are timed at both ends. The neighbours' FF arrival is still an assumption until integration gives it.
+     - ``scripts/flat_sta.tcl`` at FF in func
+   * - R25
+     - The ports had no minimum delay, so a port hold check could credit up to the whole budget.
+     - medium
+     - Every port's minimum input and output delay is 0 ps, in the SDC and in the neighbour check.
+     - sign-off ``slack`` (port hold at SS and FF), ``scripts/flat_sta.tcl`` neighbour hold rows
+   * - R26
+     - Port slack less the reference's offset from 595 ps at the late derate misses the neighbours' early edge in input hold and output setup (up to 2 x the offset short).
+     - medium
+     - The ports are timed on a virtual clock whose latency is the neighbours' arrival at 1.05 (late) and 0.95 (early).
+     - ``scripts/flat_sta.tcl`` neighbour rows; ``tests/cases/measure_cases.tsv`` (a 2,000 ps margin fails)
+   * - R27
+     - With the mean balanced to 595 ps, insertion delay measured as the latest arrival exceeds 595 ps for any skew.
+     - medium
+     - The specification takes 595 ps as the arrival that the tree is balanced to, with the neighbours counted as sinks of the 100 ps flat skew. The latest arrival is reported only.
+     - ``scripts/flat_sta.tcl`` neighbour skew row, ``scripts/clock_report.tcl``
 
 2 Runs shown to fail without their fix
 ======================================
