@@ -355,7 +355,8 @@ if {$mode eq "func" && $low ne ""} {
 
   # Budgets and uncertainty as the SDC's in func
   create_clock -name neighbour_clk -period [get_property [get_clocks core_clk] period]
-  set_clock_latency -max [expr {1.05 * $high}] -min [expr {0.95 * $low}] [get_clocks neighbour_clk]
+  set_clock_latency -max [expr {1.05 * $high}] [get_clocks neighbour_clk]
+  set_clock_latency -min [expr {0.95 * $low}] [get_clocks neighbour_clk]
   set_clock_uncertainty -setup 28.3 [get_clocks neighbour_clk]
   set_clock_uncertainty -hold 8.0 [get_clocks neighbour_clk]
   foreach {ports budget} {{evt_valid evt_data[*]} 375.0 desc_ready 470.0} {
