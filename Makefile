@@ -63,7 +63,13 @@ cts_scripts_delivery          :=
 cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl
 eco_scripts_match_slice       :=
 eco_scripts_delivery          :=
-eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl
+eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl \
+                                 $(SCRIPTS)/route_fix_top.tcl
+
+# The top's last route violations at the power grid, after the ECO
+eco_after_match_slice :=
+eco_after_delivery    :=
+eco_after_moat_egret   = $(call run,LEVEL=moat_egret $(OPENROAD) $(SCRIPTS)/route_fix_top.tcl,$(BUILD)/moat_egret/5_3_eco_fix.log)
 
 # Early sign-off reads the placed partitions and the top's netlist
 early_match_slice := $(BUILD)/match_slice/3_place.odb
@@ -169,6 +175,7 @@ $(BUILD)/$(1)/eco.stamp: FORCE | $(BUILD)/$(1)/5_route.odb $(blocks_all_$(1)) \
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$(call run,LEVEL=$(1) $(OPENROAD) $(SCRIPTS)/eco.tcl,$(BUILD)/$(1)/5_3_eco.log)
+	$(eco_after_$(1))
 
 $(BUILD)/$(1)/final.stamp: FORCE | $(BUILD)/$(1)/5_3_eco.odb
 	@$(STAMP) $$@ $(SCRIPTS)/final.tcl $(call loaded,$(1)) $(BUILD)/$(1)/5_3_eco.odb
