@@ -59,7 +59,7 @@ reason = "in test mode the reset pins bypass their synchronizers, and the tester
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["host_ready", "u_host.acknowledge", "u_host.alive", "u_host.engaged", "u_host.holding_full", "u_host.request"]
+from   = ["host_ready", "u_host.acknowledge", "u_host.alive", "u_host.engaged", "holding_full", "u_host.request"]
 reason = "the table-write handshake's request and acknowledge, and the core's status bits, each through a two-flop synchronizer"
 
 [[crossing]]
