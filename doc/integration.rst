@@ -22,16 +22,19 @@ names the run that made it; the levels' last sign-off runs are listed below.
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-23   match_slice      clean build of commit d9f0765 (SIGNOFF PASS)
-23   delivery         clean build of commit d9f0765 (SIGNOFF PASS)
-23   match_slice_eco  clean build of commit d9f0765 (SIGNOFF PASS)
-23   moat_egret       clean build of d9f0765 (SIGNOFF PASS, also with the ECO slice)
+25   match_slice      build from an empty folder, commit dfd4fa6 (SIGNOFF PASS)
+25   delivery         build from an empty folder, commit dfd4fa6 (SIGNOFF PASS)
+25   match_slice_eco  build from an empty folder (SIGNOFF PASS)
+25   moat_egret       build from an empty folder, sign-off at 26eb547 (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
-The partitions' layouts and figures in run 23 equal run 21's; the top's
-placement, tree and routes changed (``runs/eleventh_pass.rst``).
+The partitions' layouts and figures in run 25 equal run 23's, since their
+inputs did not change; the top was laid out again for its new RTL and its
+clock root delay (``runs/thirteenth_pass.rst``). Flat timing of run 25 does
+not close (section 3).
 
-The hand-off views described below were written from run 23's layouts.
+The hand-off views described below were written from run 23's layouts and
+were not written again from run 25's.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -107,13 +110,14 @@ broadcast rail between it and the die edge. Delivery is 31.536 um by
 ========
 
 ``core_clk`` (941 ps) and ``fabric_clk`` (2.5 ns) are asynchronous, and both
-run at 10 ns in scan shift. The specification bounds the insertion delay from
-the ``core_clk`` pin at 595 ps to any sink of the flat design, because the
-normalizer and DMA neighbours are balanced to it, and at 350 ps inside a
-partition from its own clock pin. The skew limits are 100 ps flat and 80 ps
-inside a partition. The plan is about 300 ps inside each partition and about
-220 ps from the macro's pin to each partition's clock pin, so that every
-register is clocked at about 520 ps.
+run at 10 ns in scan shift. The normalizer and the DMA are balanced to 595 ps
+from their ``core_clk`` pin, and the macro's tree is balanced to the same
+arrival at SS. Delay buffers at the root of the tree, common to every sink,
+bring the mean arrival at the top's registers to 595 ps, and the neighbours
+count as sinks of the 100 ps flat skew. Inside a partition the insertion delay
+from its own clock pin is at most 350 ps and the skew at most 80 ps. The plan
+is about 300 ps inside each partition and about 220 ps from the macro's pin to
+each partition's clock pin, before the root delay.
 
 The measured figures are listed below. Insertion delay is the latest arrival
 at a register or SRAM clock pin, skew the latest less the earliest, and the
@@ -123,29 +127,36 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Flat insertion, ``core_clk`` pin to any sink  595    403.7  \      294.2  run 23, ``scripts/flat_sta.tcl``
-Flat skew                                     100    74.5   \      73.4   run 23, ``scripts/flat_sta.tcl``
-Top's own registers, insertion                595    397.7  322.2  294.2  run 23, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    68.5   63.5   73.4   run 23, ``scripts/clock_report.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 23, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 23, ``make match_slice-measure``
+Top's own registers, mean arrival             595    604.7  458.8  380.7  run 25, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    45.6   63.1   95.8   run 25, ``scripts/clock_report.tcl``
+Flat mean arrival                             595    598.5  \      371.5  run 25, ``scripts/flat_sta.tcl``
+Flat latest arrival (reported)                \      626.5  \      424.2  run 25, ``scripts/flat_sta.tcl``
+Flat skew, the neighbours counted             100    72.3   \      95.8   run 25, ``scripts/flat_sta.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 25, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 25, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 23, ``make match_slice-views``
-Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 23, ``make delivery-measure``
-Delivery skew                                 80     33.2   28.6   26.7   run 23, ``make delivery-measure``
+Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 25, ``make delivery-measure``
+Delivery skew                                 80     33.2   28.6   26.7   run 25, ``make delivery-measure``
 Delivery mean arrival                         \      217.5  \      \      run 23, ``make delivery-views``
 ============================================  =====  =====  =====  =====  ===============================================
 
-All values are in ps. Flat insertion and flat skew meet their limits at
-both corners (run 23, the clean build of commit d9f0765), and the slice's
-and delivery's trees meet their partition limits at every corner.
+All values are in ps. The 595 ps limit is the neighbours' arrival that the
+tree is balanced to at SS. The partitions of run 25 equal run 23's, whose
+views give their mean arrivals. The top's registers spread over 95.8 ps at
+FF against 45.6 ps at SS, a difference that was not traced.
 
 The port budgets of section 3 count from the mean clock arrival at the
-macro's registers, so they hold when the neighbours' port registers are
-clocked at that mean. A neighbour clocked later than the mean takes the
-difference from the macro's inputs and gives it to its outputs. The top's
-hand-off SDC gives the mean of each clock in its opening comment lines. The
-sign-off of run 23 reads the top's mean ``core_clk`` arrival at 369.1 ps
-at SS, with every port register within 39.9 ps of it (47.05 ps allowed).
+macro's registers, which the tree puts at the neighbours' arrival at SS.
+The top's hand-off SDC gives the mean of each clock in its opening comment
+lines. The sign-off of run 25 reads the top's mean ``core_clk`` arrival at
+604.7 ps at SS, with every port register within 10.9 ps of it (37.9 ps at FF,
+47.05 ps allowed). Timed from the neighbours' edge, the ports miss (section
+3).
+
+The specification gives the neighbours' arrival at SS only. At FF the
+flat timing takes it as 595 ps scaled as the macro's own flat mean, within
+5% either way, and times the ports at both ends. The neighbours' FF arrival
+is to be confirmed at integration.
 
 Inside the macro, the top balances each partition's clock pin to the same
 total as its own registers, counting each partition by the mean of its timing
@@ -224,11 +235,12 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 23, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 23, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 23, sign-off
-Flat, four slice placements, setup     +13.9 ps at SS, +197.3 ps at FF (e)        run 23, ``scripts/flat_sta.tcl``
-Flat, hold                             +21.8 ps at SS, +1.5 ps at FF (e)          run 23, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 25, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 25, sign-off
+Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 25, sign-off
+Flat, four slice placements, setup     -27.0 ps at SS, +172.1 ps at FF (e)        run 25, ``scripts/flat_sta.tcl``
+Flat, hold                             +0.1 ps at SS, -0.8 ps at FF (e)           run 25, ``scripts/flat_sta.tcl``
+Ports from the neighbours' edge        setup -16.2 ps at SS, hold -6.7 ps at FF   run 25, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -239,7 +251,13 @@ same reference register as sign-off's. Run 10's input-port paths,
 through chains of five hold buffers, missed by 279.1 ps. Run 17's flat hold
 misses, boundary paths into the top's late-clocked relay registers, were
 gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
-In run 19 the flat hold margin at FF was 0.5 ps, on the credit from
+Run 25's flat setup misses are on ``desc_ready`` into delivery's
+descriptor registers: with the tree at the neighbours' 595 ps, the 5%
+derates put the input budget's reference at 638.9 ps (late) and the capture
+register at 543.4 ps (early), and the top's hold buffer on ``desc_ready``
+(58.5 ps), which FF hold needs, takes the rest. Its flat hold miss at FF is
+on ``u_slice3/match_end`` into the top's ``u_match_relay3.near_end``. In
+run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
 (``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside
 delivery. In run 23 it is 1.5 ps, on a scan path between two of the top's

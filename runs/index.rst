@@ -134,6 +134,14 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 24     moat_egret   ECO           \         \          +8.1      \          \         3      trial 1, patches dropped    twelfth_pass.rst
 24     moat_egret   sign-off      +48.1     0          +8.1      \          0         3      trial 2, SIGNOFF PASS       twelfth_pass.rst
 24     delivery     ECO           +16.0     0          +2.1      \          0         3      trial 2, five checks        twelfth_pass.rst
+25     delivery     sign-off      +16.0     0          +2.1      \          0         3      SIGNOFF PASS                thirteenth_pass.rst
+25     match_slice  sign-off      +10.7     0          +8.0      \          0         3      SIGNOFF PASS                thirteenth_pass.rst
+25     match_slice  masked ECO    +7.4      0          +7.3      \          0         3      3.68% touched, PASS         thirteenth_pass.rst
+25     moat_egret   placement     \         \          \         \          \         3      stopped, RSZ-3006           thirteenth_pass.rst
+25     moat_egret   global route  0         0          +0.8      0          \         3      root delay 6 steps          thirteenth_pass.rst
+25     moat_egret   ECO           +24.3     0          +8.1      \          1         3      M3 spacing at a VSS stack   thirteenth_pass.rst
+25     moat_egret   sign-off      +22.2     0          +8.1      \          0         3      route fix, SIGNOFF PASS     thirteenth_pass.rst
+25     moat_egret   flat timing   -27.0     -432.2     -0.8      \          \         3      FAIL, ports at 595 ps       thirteenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

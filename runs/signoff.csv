@@ -47,40 +47,42 @@ match_slice_eco,wire_length_um,193927
 moat_egret,bench_alternating_event_cycles,64
 moat_egret,bench_event_cycles,64
 moat_egret,bench_event_cycles_with_writes,65.6
+moat_egret,bench_one_bank_event_cycles,128
 moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2118.37
+moat_egret,cell_area_um2,2137.54
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.001517
+moat_egret,hold_slack_ns,0.008119
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,200.836
-moat_egret,setup_slack_ns,0.048668
-moat_egret,synth_cells,6537
-moat_egret,timed_endpoints,16843
-moat_egret,wire_length_um,333584
+moat_egret,power_mw,201.326
+moat_egret,setup_slack_ns,0.022244
+moat_egret,synth_cells,6582
+moat_egret,timed_endpoints,16878
+moat_egret,wire_length_um,333976
 moat_egret_eco,bench_alternating_event_cycles,64
 moat_egret_eco,bench_event_cycles,64
 moat_egret_eco,bench_event_cycles_with_writes,65.6
+moat_egret_eco,bench_one_bank_event_cycles,128
 moat_egret_eco,bench_skewed_event_cycles,64
 moat_egret_eco,bench_uneven_bank_event_cycles,80
 moat_egret_eco,bench_workload_end_ns,8304.6
 moat_egret_eco,bench_workload_start_ns,7642.2
-moat_egret_eco,cell_area_um2,2118.37
+moat_egret_eco,cell_area_um2,2137.54
 moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
 moat_egret_eco,exceptions,7
-moat_egret_eco,hold_slack_ns,0.001517
+moat_egret_eco,hold_slack_ns,0.008119
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
-moat_egret_eco,power_mw,200.922
-moat_egret_eco,setup_slack_ns,0.048668
-moat_egret_eco,synth_cells,6537
-moat_egret_eco,timed_endpoints,16843
-moat_egret_eco,wire_length_um,333584
+moat_egret_eco,power_mw,201.412
+moat_egret_eco,setup_slack_ns,0.022244
+moat_egret_eco,synth_cells,6582
+moat_egret_eco,timed_endpoints,16878
+moat_egret_eco,wire_length_um,333976

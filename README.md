@@ -13,105 +13,114 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 23, the clean build of
-commit d9f0765; written by `flow/scripts/report.tcl` with `STAGE=final`
-from `final.odb`): the west strip with the event FIFO, the four slices in
-two rows with the broadcast rails above and below them, and delivery at
-the east edge, with the descriptor ports' strip east of it. The pictures
-of the routed slice and delivery, from run 17, are
-`doc/images/match_slice_final.png` and `doc/images/delivery_final.png`,
-and the placed levels are in `doc/images/` too.
+The picture shows the top level after its ECO (run 25, written by
+`flow/scripts/report.tcl` with `STAGE=final` from `final.odb`): the west
+strip with the event FIFO, the four slices in two rows with the broadcast
+rails above and below them, and delivery at the east edge, with the
+descriptor ports' strip east of it. The pictures of the routed slice and
+delivery, from run 17, are `doc/images/match_slice_final.png` and
+`doc/images/delivery_final.png`, and the placed levels are in
+`doc/images/` too.
 
 ## Status
 
-**Every level is signed off in run 23, the clean build of commit d9f0765,
-which is release 1.0.1, and its release runs pass on all five
-configurations.** Run 23 (`runs/eleventh_pass.rst`) is one `make -k -j3
-CPUS=4-14 signoff` in a fresh clone of commit d9f0765, with `build/` a new
-link to an empty cache folder, at four threads a tool. It built every level
-from its RTL to GDS, the masked-equality ECO and the top with the ECO slice,
-ran every sign-off and own check, and ended with exit status 0 after
-4 hours 33 minutes. Every figure below is from that run unless the row says
-otherwise. Release 1.0 (commit 97cc5b3, run 21) is the build before it.
-After the release, `flow/scripts/eco.tcl` on main gained a third ECO round
-that mends the top's +1.5 ps hold at FF; run 24 tried it on run 23's
-layouts (top SIGNOFF PASS, hold +8.1 ps), and no clean build of it has
-been made (`runs/twelfth_pass.rst`).
+**Run 25 (`runs/thirteenth_pass.rst`) signs off every level, but flat
+timing does not close: with the macro's registers clocked at the
+neighbours' 595 ps, the event and descriptor ports miss by up to 27.0 ps at
+SS, and one path misses hold by 0.8 ps at FF. The event rate is not met
+with up to 128 hits per slice in any split (128 cycles per event when one
+bank takes every hit).** Run 25 built every level
+from an empty build folder in a fresh clone: the partitions from commit
+dfd4fa6, whose partition inputs equal those of commit 26eb547, and the top
+from the commits up to 7820558 as they landed, with its sign-off at commit
+26eb547. Every figure below is from run 25 unless the row says otherwise.
+Run 25 is no release; release 1.0.1 (commit d9f0765, run 23) is the last.
 
 - **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
 - **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
   SS, hold +2.1 ps, IR drop 0.68%.
-- **moat_egret is signed off**: SIGNOFF PASS (30 checks). Setup +48.7 ps
-  (e) and hold +1.5 ps (e) over every corner and mode, worst slew
-  257.0 ps at SS (limit 320), clock-pin slew 24.7 ps at TT (limit
-  60), static IR drop 1.42% / 1.28% (e), DRC and LVS clean; its `levels` check
-  read the slice's and delivery's runs of the same make.
+- **moat_egret is signed off**: SIGNOFF PASS (29 checks, `record` not
+  compared since the run wrote the new figures). Setup +22.2 ps (e), on
+  `desc_ready` into delivery, and hold +8.1 ps (e) over every corner and
+  mode, worst slew 258.4 ps at SS (limit 320), clock-pin slew 24.0 ps at
+  TT (limit 60), mean `core_clk` arrival 604.7 ps at SS with every port
+  register within 10.9 ps of it (37.9 ps at FF, 47.05 allowed), static IR
+  drop 1.37% / 1.48% (e), DRC and LVS clean.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
   (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
-  3.27% of the slice's instances touched (877 added, 25 resized, none moved
-  or removed), setup +7.2 ps, hold +7.3 ps, routing, DRC and LVS clean,
-  equivalence against the patched RTL, its bench with mutants and coverage.
+  3.68% of the slice's instances touched (877 added, 25 resized, 114
+  reconnected, none moved or removed), setup +7.4 ps, hold +7.3 ps,
+  routing, DRC and LVS clean, equivalence against the patched RTL, its bench
+  with mutants and coverage.
 - **The top with the ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/moat_egret_eco.toml`, 30 checks), with `levels` on the ECO
-  slice's run and delivery's, and DRC, LVS, slack, electrical, bench,
-  mutants and coverage on the GDS with the ECO slice and the patched RTL.
-- **Flat timing passes** over the top, the four slice placements and
-  delivery on their extracted parasitics: setup +13.9 ps and hold +21.8 ps
-  at SS, +197.3 ps and +1.5 ps at FF (e); flat skew 74.5 ps at SS and 73.4
-  ps at FF (limit 100), flat insertion 403.7 ps at SS (limit 595). With the
-  four ECO slices it passes too (setup +10.9 ps and hold +21.8 ps at SS, +197.0 ps and +1.5 ps at FF, skew 75.4 ps and 73.4 ps).
-- **Release runs**: `signoff run --release` at d9f0765 on run 23's
-  layouts, each with its own `--out`: SIGNOFF PASS on delivery (29 checks),
-  match_slice (29), match_slice_eco (31), moat_egret (30) and
-  moat_egret_eco (30) (`runs/eleventh_pass.rst`, section 11).
-- **Hand-off views**: `make views eco-views` in the same clone wrote every level's views from run 23's layouts (45 files, each checked as it was written).
+  (`signoff/moat_egret_eco.toml`, 29 checks, `record` written, not
+  compared), setup +22.2 ps and hold +8.1 ps, with `levels` on the ECO
+  slice's run and delivery's.
+- **Flat timing fails** over the top, the four slice placements and
+  delivery on their extracted parasitics (`scripts/flat_sta.tcl`): setup
+  -27.0 ps at SS (TNS -432.2 ps, `desc_ready` into delivery's descriptor
+  registers) and +172.1 ps at FF, hold +0.1 ps at SS and -0.8 ps at FF
+  (`u_slice3/match_end` to `u_match_relay3.near_end`) (e); flat skew 72.3
+  ps at SS and 95.8 ps at FF (limit 100). Timed from the neighbours' edge,
+  the ports miss setup at SS (inputs -12.8 ps, `evt_ready` -16.2 ps) and
+  input hold at FF (-6.7 ps). With the four ECO slices the figures are the
+  same within 0.6 ps (setup -27.6 ps at SS, hold -0.7 ps at FF).
+- **Hand-off views** were last built from run 23's layouts (`make views
+  eco-views`, 45 files); they were not built from run 25's.
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
 every SS and FF timing figure that counts an SRAM arc rests on it. Power and
 IR drop take an assumed power for each SRAM (2 mW) and register file
-(1.5 mW). The targets of the specification against what run 23 measured are
+(1.5 mW). The targets of the specification against what run 25 measured are
 listed below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
+| Event rate, one bank taking all 128 hits of a slice (32 matches) | at most 64.0 cycles per event | **128.00, not met** (`bench_one_bank_event_cycles`): the counter bank takes one hit a cycle | top bench `test=limits` |
+| Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles | at most 64.0 cycles per event | **69.00, not met**, from a trial in a copy of the bench, not a committed run (`runs/thirteenth_pass.rst`, section 5) | trial only |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.2 ps, +7.3 ps; top +48.7 ps, +1.5 ps (e) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.4 ps, +7.3 ps; top +22.2 ps, +8.1 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
 | Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
-| Top's registers, insertion and skew | at most 595 ps and 100 ps | 397.7 ps and 68.5 ps at SS, 63.5 ps at TT, 73.4 ps at FF | `scripts/clock_report.tcl` |
-| Flat insertion delay | at most 595 ps | 403.7 ps at SS, 294.2 ps at FF; with the ECO slices 404.6 ps and 294.2 ps | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 74.5 ps at SS, 73.4 ps at FF; with the ECO slices 75.4 ps and 73.4 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | setup +13.9 / +197.3 ps, hold +21.8 / +1.5 ps at SS / FF (e); with the ECO slices +10.9 / +197.0 ps and +21.8 / +1.5 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 24.7 ps; the top's registers 24.7 ps at TT and 28.2 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 257.0 ps at SS | sign-off `electrical` |
+| Top's registers, skew | at most 100 ps | 45.6 ps at SS, 63.1 ps at TT, 95.8 ps at FF; latest arrival 625.7 / 486.4 / 424.2 ps (reported) | `scripts/clock_report.tcl` |
+| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 604.7 ps at the top's registers and 598.5 ps flat at SS, flat arrivals 554.2 to 626.5 ps; skew with the neighbours 72.3 ps at SS and 95.8 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
+| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: setup -12.8 ps (`desc_ready` into delivery) and -16.2 ps (`evt_ready`) at SS, hold -6.7 ps (`desc_ready`) at FF (e) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 72.3 ps at SS, 95.8 ps at FF; with the ECO slices 72.2 ps and 95.8 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | **not met**: setup -27.0 / +172.1 ps, hold +0.1 / -0.8 ps at SS / FF (e); with the ECO slices -27.6 / +170.8 ps and +0.3 / -0.7 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 24.0 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 258.4 ps at SS | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
 | Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.7% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.42% / 1.28% (VDD / VSS) (e) | sign-off `ir` |
-| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 14.3 mW, the whole engine 200.8 mW (e) | sign-off `ir` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.2% | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.37% / 1.48% (VDD / VSS) (e) | sign-off `ir` |
+| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 14.3 mW, the whole engine 201.3 mW (e) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 135,222 standard cells besides fill and tap cells: the top's 12,461, four slices of 27,590 and delivery's 12,401. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 135,405 standard cells besides fill and tap cells: the top's 12,643, four slices of 27,590 and delivery's 12,402. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100%, top 96.7% and 100%, ECO slice 100% and 95% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0%, ECO slice 100% / 100% | sign-off `coverage` |
-| Masked-equality ECO | under 5% of slice instances | 3.27% (877 added, 25 resized, none moved or removed); SIGNOFF PASS | `scripts/eco_touch.py`, sign-off of `match_slice_eco` |
+| Masked-equality ECO | under 5% of slice instances | 3.68%: 1,016 of 27,595 (877 added, 25 resized, 114 reconnected, of which 110 spare gates and 4 frozen gates, none moved or removed); SIGNOFF PASS | `scripts/eco_touch.py`, sign-off of `match_slice_eco` |
 
-The event rate of 64 cycles is stated for events on which each counter bank
+The event rate of 64 cycles is met for events on which each counter bank
 receives at most 64 hits, each slice makes at most 32 matches, no table write
-is pending and `desc_ready` is high (`doc/interface.rst`, section 7). Outside
-those conditions the benches measure 65.6 cycles per event with table writes
-(`bench_event_cycles_with_writes`) and 80 with 80 and 48 hits in a slice's two
-banks (`bench_uneven_bank_event_cycles`).
+waits in the holding register and `desc_ready` is high (`doc/interface.rst`,
+section 7). The requirement asks for it with up to 128 hits per slice in any
+split, which is not met: each counter bank takes one hit a cycle, so one bank
+with all 128 hits takes 128 cycles per event, and 80 and 48 hits take 80
+(`bench_uneven_bank_event_cycles`). Nor is it met when one bank completes its
+matches in consecutive cycles (69 cycles per event in a trial, above). With
+table writes the bench measures 65.6 cycles per event
+(`bench_event_cycles_with_writes`).
 
 The engine has 26 SRAMs, not the 30 of the plan, because the slice was built
 with three comparator lanes (LANES = 3), which came nearest the slice's cell
@@ -120,31 +129,34 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- The top's hold margin at FF is +1.5 ps (run 21: +8.3 ps), on the scan
-  path from `u_cfg_relay.delivery_end_rdata[30]` to the scan input of
-  `delivery_end_rdata[26]`, between two east-rail register groups whose
-  clocks arrive 47.3 ps apart. The ECO's second round puts a buffer on the
-  launch register's output net, which takes a long functional wire off the
-  scan input's path (19.1 ps sooner at FF), and its hold repair then reads
-  that net on the extraction made before the buffer (`EST-0027`), at
-  +23.6 ps; the ECO does not extract after its last routed round
-  (`scripts/eco_hold_view.tcl`, `runs/eleventh_pass.rst`, section 13).
-  The ECO script on main now extracts its second round's routes and runs a
-  third round while the worst hold is under 4 ps. Run 24, a trial of it on
-  run 23's layouts, ended the top at +8.1 ps in sign-off (SIGNOFF PASS,
-  setup +48.1 ps) and delivery at its run-23 figures in five sign-off
-  checks; the slice's ECO was not run with it, and no clean build of it
-  has been made (`runs/twelfth_pass.rst`).
+- Flat timing does not close in run 25 (status above, `signoff/pending`).
+  With the tree balanced to the neighbours' 595 ps, the 5% derates part the
+  input budget's reference edge (late) from the capture edge (early) by
+  about 60 ps at SS, against about 37 ps at run 23's 369 ps, and
+  `desc_ready` into delivery's descriptor registers misses setup by up to
+  27.0 ps, behind a 58.5 ps hold buffer that the top's ECO put on the port
+  for FF. `evt_ready`, on the top's worst path from `core_synchronized_n`,
+  misses by 16.2 ps from the neighbours' early edge. One flat hold path
+  misses by 0.8 ps at FF (`u_slice3/match_end` to
+  `u_match_relay3.near_end`). Mending them needs a layout round with more
+  setup margin on those paths, or port budgets that leave room for the
+  derates of a 595 ps tree.
+- The top's registers spread over 95.8 ps at FF against 45.6 ps at SS
+  (limit 100); the cause was not traced.
+- The top's ECO stage now moves a pin out from under a power via stack where
+  a route violation with it persists (`flow/scripts/route_fix_top.tcl`). In
+  run 25 it ran by hand on the ECO's output, since it landed after the stage
+  had begun (`runs/thirteenth_pass.rst`, section 3).
 - The ECO's fourth round stopped delivery's first trial of run 24 in the
   incremental global route (RSZ-0074, cause not traced), so the script
   stops after three rounds. Delivery's third round adds a hold buffer that
   leaves its worst hold in the ECO's view at 0.6 ps (sign-off +2.1 ps), on
   an endpoint that the repair cannot mend within its setup margin.
-- The top's setup margin is +48.7 ps. Holding the placement's length repair
-  to the planned chains' nets took the buffer off the worst path
-  (`core_synchronized_n` to `evt_ready`) and regained 17.9 ps of the 44.5 ps
-  lost since run 19; the same wire now takes 96.9 ps where run 19's record
-  gives 69.7 ps, and that difference was not traced (section 1).
+- The top's sign-off setup margin is +22.2 ps, on `desc_ready` into
+  delivery (run 23: +48.7 ps). The output path from `core_synchronized_n`
+  to `evt_ready` has +64.2 ps; it takes a wire of 96.9 ps where run 19's
+  record gives 69.7 ps, a difference that was not traced
+  (`runs/eleventh_pass.rst`, section 1).
 - `plan_hops` plans only the hops that one partition blocks. The
   placement's hop report lists the others (on run 23's placement one, from
   `wire6098` to `u_slice1/test_mode`, 116.4 um round, under the 120 um
@@ -182,9 +194,12 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 - The clock balance steps in one BUFx4 (20 to 38 ps), which leaves the
   top's register groups and partitions spread over about 32 ps at SS.
 - The ECO's rounds judge the nets that they create or buffer without
-  parasitics (`EST-0027`); the second round repairs round 1's on their own
-  extraction, and what the second round changes is judged by sign-off only.
-  The top's +1.5 ps hold margin at FF comes from it (above).
+  parasitics (`EST-0027`). Each later round repairs the round before on its
+  own extraction, and what the last round changes is judged by sign-off
+  only. Run 23's top ended at +1.5 ps of hold at FF for that reason
+  (`runs/eleventh_pass.rst`, section 13); the ECO now judges its second
+  round and runs a third while the worst hold is under 4 ps, and run 25's
+  second round read 8.1 ps.
 - Surviving mutants: slice 106 (107 in earlier draws, a staging register
   loaded in idle cycles), top 19 (one hit-queue row's clock gate on the
   opposite edge) and top 109 each have an equivalence proof that closes by
@@ -204,6 +219,14 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   sub-queue clocks the row at its write pointer every cycle, holding it off
   only within five entries of full (`runs/hit_queue_enable.rst`). It clocks
   120 more registers a cycle in each slice, whose power was not measured.
+- The specification gives the neighbours' `core_clk` arrival at SS only
+  (595 ps). At FF the flat timing takes it within 5% either way of 595 ps
+  scaled as the macro's own flat mean, an assumption until integration
+  gives the figure (`doc/integration.rst`, section 2).
+- No test checks how many events go ahead of a waiting table write. With
+  the broadcast source's take pulse stuck at 0, or its count missing the
+  FIFO's pin register, the bench still passes, since both only hold back
+  more events while a write waits and the interface leaves that order free.
 - The planned layers of the broadcast repeaters (M6 and M7) are not enforced,
   since the global router has no per-net layer range.
 - The assertions' reset guard is written out in three modules
@@ -219,11 +242,9 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
-report's bad inputs, and `signoff run --early` on every level. The
-project's CI last ran it on commit 6941416 and passed in 966 s (16.1
-minutes). `make -j2 CPUS=0-3 ci` in a fresh clone of commit 31913e5, with
-an empty environment and home, passed in 1,763 s on four cores that it
-shared with run 23.
+report's bad inputs, and `signoff run --early` on every level. `bash .ci/run` in a fresh clone of commit fbf1124, with an empty
+environment and home and `build/` a link to an empty folder, passed in
+958 s (16.0 minutes) on cores that it shared with run 25.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -236,7 +257,9 @@ again with the ECO slice, with flat timing over the four ECO slice
 placements. Run 23 ran it from a clean clone of commit d9f0765 in 4 hours 33 minutes
 on eleven cores (`make -k -j3 CPUS=4-14 signoff`, four threads a tool),
 with release runs and a CI make on four more; the stage times are in
-`runs/eleventh_pass.rst`.
+`runs/eleventh_pass.rst`. Run 25 ran its targets in several makes in one
+fresh clone, from an empty build folder, in 4 hours 6 minutes, with the
+tops' sign-offs by hand (`runs/thirteenth_pass.rst`, section 6).
 
 `make formal` runs the equivalence proofs of the surviving mutants and the
 sweep contract proof (about 20 minutes on two cores); it is not part of
