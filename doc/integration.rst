@@ -33,8 +33,8 @@ inputs did not change; the top was laid out again for its new RTL and its
 clock root delay (``runs/thirteenth_pass.rst``). Flat timing of run 25 does
 not close (section 3).
 
-The hand-off views described below were written from run 23's layouts and
-were not written again from run 25's.
+The hand-off views described below were written from run 25's layouts
+(``make views eco-views``).
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are

@@ -281,7 +281,9 @@ Flat hold, SS / FF                     +21.8 / +1.5 ps      +0.1 / -0.8 ps
 Flat skew, SS / FF                     74.5 / 73.4 ps       72.3 / 95.8 ps
 =====================================  ===================  ===================
 
-Not done in run 25: the hand-off views (``make views eco-views``) were not
-built from its layouts, and no release runs were made. ``make formal`` ran
-only the host-engine proof (section 1).
+``make -k CPUS=4-14 views eco-views`` in the same clone then wrote every
+level's hand-off views from run 25's layouts, 45 files, each of which
+passed its check as it was written (20:36 to 20:40). Not done in run 25: no
+release runs were made, and ``make formal`` ran only the host-engine proof
+(section 1).
 

@@ -66,8 +66,9 @@ Run 25 is no release; release 1.0.1 (commit d9f0765, run 23) is the last.
   the ports miss setup at SS (inputs -12.8 ps, `evt_ready` -16.2 ps) and
   input hold at FF (-6.7 ps). With the four ECO slices the figures are the
   same within 0.6 ps (setup -27.6 ps at SS, hold -0.7 ps at FF).
-- **Hand-off views** were last built from run 23's layouts (`make views
-  eco-views`, 45 files); they were not built from run 25's.
+- **Hand-off views**: `make views eco-views` in run 25's clone wrote every
+  level's views from its layouts (45 files, each checked as it was
+  written).
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
