@@ -90,7 +90,7 @@ listed below, each with the check behind it.
 | Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
 | Top's registers, skew | at most 100 ps | 45.6 ps at SS, 63.1 ps at TT, 95.8 ps at FF; latest arrival 625.7 / 486.4 / 424.2 ps (reported) | `scripts/clock_report.tcl` |
 | Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 604.7 ps at the top's registers and 598.5 ps flat at SS, flat arrivals 554.2 to 626.5 ps; skew with the neighbours 72.3 ps at SS and 95.8 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
-| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: setup -12.8 ps (`desc_ready` into delivery) and -16.2 ps (`evt_ready`) at SS, hold -6.7 ps (`desc_ready`) at FF (e) | `scripts/flat_sta.tcl` |
+| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: setup -12.8 ps (`desc_ready` into delivery) and -16.2 ps (`evt_ready`) at SS, hold -6.7 ps (`desc_ready`) at FF (e). The top's registers are clocked 9.7 ps after the neighbours' 595 ps at SS on average (604.7 ps), and at FF within the 350.9 to 387.8 ps taken for the neighbours (380.7 ps); the misses come from the 5% derates on a 595 ps tree | `scripts/flat_sta.tcl` |
 | Flat skew | at most 100 ps | 72.3 ps at SS, 95.8 ps at FF; with the ECO slices 72.2 ps and 95.8 ps | `scripts/flat_sta.tcl` |
 | Flat timing, four slice placements | no negative slack | **not met**: setup -27.0 / +172.1 ps, hold +0.1 / -0.8 ps at SS / FF (e); with the ECO slices -27.6 / +170.8 ps and +0.3 / -0.7 ps | `scripts/flat_sta.tcl` |
 | Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 24.0 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
