@@ -243,9 +243,10 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
-report's bad inputs, and `signoff run --early` on every level. `bash .ci/run` in a fresh clone of commit fbf1124, with an empty
+report's bad inputs, and `signoff run --early` on every level. `bash .ci/run` in a fresh clone of commit 4a7749a, with an empty
 environment and home and `build/` a link to an empty folder, passed in
-958 s (16.0 minutes) on cores that it shared with run 25.
+764 s (12.7 minutes), and on commit fbf1124 in 958 s on cores that it
+shared with run 25.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
