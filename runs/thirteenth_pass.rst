@@ -72,7 +72,8 @@ run 23's sign-off read at 369.1 ps at SS, while the normalizer and the DMA
 are balanced to 595 ps. The tree stage and the ECO now put BUFx4 delay
 steps in front of the partition clock root, common to every sink, until
 the mean arrival of the top's registers (midway between early and late,
-as sign-off measures it) is within 10 ps of 595 ps at SS:
+as sign-off measures it) is no more than 10 ps below 595 ps at SS, taking
+back a step that leaves it further from 595 ps:
 
 .. code-block:: text
 
