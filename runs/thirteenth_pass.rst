@@ -255,6 +255,7 @@ Top measures, flat timing, measure cases            19:38 to 19:57  flat timing 
 Top sign-off, first                                 19:38 to 19:56  stopped: crossings FAIL
 Top sign-off at 26eb547, ``-j 6 --record``          19:57 to 20:27  PASS, 29 checks
 ECO top sign-off at 26eb547, ``-j 5 --record``      19:57 to 20:33  PASS, 29 checks
+Both tops' sign-offs again at 7a82bfb, ``-j``       20:53 to 21:27  PASS, 30 checks
 ==================================================  ==============  ===================================
 
 The first top sign-off failed ``crossings`` alone: the holding flag now
@@ -264,7 +265,10 @@ rather than ``u_host.holding_full``, which the configuration named. Commit
 ``-j`` and ``--record``, since the top's figures moved: ``record`` is then
 not compared (N/A), and ``runs/signoff.csv`` carries the tops' new rows.
 The partitions' and the ECO slice's sign-offs compared their rows and
-passed ``record``.
+passed ``record``. Both tops' sign-offs then ran again at commit 7a82bfb,
+which adds the new rows, and the own checks' rows of ``signoff/pending``,
+to what 26eb547 gives a sign-off: SIGNOFF PASS, 30 checks each, with ``record`` compared
+(23 of 23 items).
 
 =====================================  ===================  ===================
 Top                                    Run 23               Run 25

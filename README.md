@@ -40,8 +40,9 @@ Run 25 is no release; release 1.0.1 (commit d9f0765, run 23) is the last.
   setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
 - **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
   SS, hold +2.1 ps, IR drop 0.68%.
-- **moat_egret is signed off**: SIGNOFF PASS (29 checks, `record` not
-  compared since the run wrote the new figures). Setup +22.2 ps (e), on
+- **moat_egret is signed off**: SIGNOFF PASS (30 checks; a first run
+  wrote its figures to `runs/signoff.csv`, and a second compared them).
+  Setup +22.2 ps (e), on
   `desc_ready` into delivery, and hold +8.1 ps (e) over every corner and
   mode, worst slew 258.4 ps at SS (limit 320), clock-pin slew 24.0 ps at
   TT (limit 60), mean `core_clk` arrival 604.7 ps at SS with every port
@@ -54,8 +55,8 @@ Run 25 is no release; release 1.0.1 (commit d9f0765, run 23) is the last.
   routing, DRC and LVS clean, equivalence against the patched RTL, its bench
   with mutants and coverage.
 - **The top with the ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/moat_egret_eco.toml`, 29 checks, `record` written, not
-  compared), setup +22.2 ps and hold +8.1 ps, with `levels` on the ECO
+  (`signoff/moat_egret_eco.toml`, 30 checks, run twice as the top was),
+  setup +22.2 ps and hold +8.1 ps, with `levels` on the ECO
   slice's run and delivery's.
 - **Flat timing fails** over the top, the four slice placements and
   delivery on their extracted parasitics (`scripts/flat_sta.tcl`): setup
