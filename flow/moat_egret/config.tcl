@@ -48,6 +48,13 @@ set tied_outputs {
 # Routing
 set max_layer   M7
 
+# Hold margin of the ECO's repairs (eco.tcl). The top times a partition from
+# its timing view, and flat timing read a slice's match_end into the top's
+# relay register 8.8 ps worse than the top did with the view (-0.8 ps
+# flat at FF against a margin of 8 ps, run 25): the view has no derate on
+# the partition's own clock tree and paths.
+set eco_hold_margin 16.0
+
 # Partitions from their views: the routed partitions' (views), or up to
 # detailed routing those written from their built trees (BLOCK_VIEWS set to
 # views_early by make)

@@ -48,8 +48,9 @@ set_propagated_clock [all_clocks]
 set test_pins [get_ports {scan_en test_mode}]
 
 # Hold margin over the SDC's uncertainty. Flat timing reads hold inside a
-# partition a few picoseconds worse than the partition alone.
-set hold_margin 8.0
+# partition a few picoseconds worse than the partition alone. A level's
+# config.tcl may set eco_hold_margin to take more.
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 8.0}]
 # Setup margin of the repairs. It was 5 ps until run 15, whose slice
 # sign-off read one scan input 1.0 ps short.
 set setup_margin 10.0
