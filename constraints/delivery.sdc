@@ -70,18 +70,18 @@ set_load 10.0 [get_ports {desc_valid desc_data[*]}]
 # rail wire and repeaters) and 281 ps stay in delivery for the
 # pin-to-register wire, as in the slices. The descriptor port is the
 # top's east port reached by a short wire, so it takes the top's 470 ps
-# and 30 ps of that wire, and 60 ps more for the derates of the top's tree.
+# and 30 ps of that wire, and 45 ps more for the derates of the top's tree.
 # Here the budgets count from delivery's registers, about 300 ps from its
-# clock pin; flat they count from the top's, at 595 ps, and the 5% derates
-# of that longer tree part the reference's edge from delivery's registers
-# by about 30 ps more on each side. In run 25, with 500 ps and a minimum of
-# 0 ps here, flat hold at FF read desc_ready into u_merge.fill 42.6 ps worse
-# than delivery alone (+10.7 ps against -31.9 ps without the hold buffer
-# that the top's ECO then put on the port), and that buffer's 58.5 ps left
-# flat setup at SS 27.0 ps short into the descriptor registers. So the
-# descriptor ports take 560 ps, 381 ps stay inside, and their minimum is
-# -60 ps, so that delivery holds its descriptor paths for the flat edges
-# itself.
+# clock pin; flat they count from the neighbours' edge at 595 ps. The 5%
+# derates then put the reference's late edge 29.75 ps later, and delivery's
+# registers' early edge 14.75 ps earlier for the top's 295 ps of tree above
+# them. In run 25, with 500 ps and a minimum of 0 ps here, flat hold at FF
+# read desc_ready into u_merge.fill 42.6 ps worse than delivery alone
+# (+10.7 ps against -31.9 ps without the hold buffer that the top's ECO then
+# put on the port), and that buffer's 58.5 ps left flat setup at SS 27.0 ps
+# short into the descriptor registers. So the descriptor ports take 545 ps,
+# 396 ps stay inside, and their minimum is -45 ps, so that delivery holds
+# its descriptor paths for the flat edges itself.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -109,10 +109,10 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$outside -min 0.0   $partition_inputs
   set_output_delay {*}$outside -max 660.0 $partition_outputs
   set_output_delay {*}$outside -min 0.0   $partition_outputs
-  set_input_delay  {*}$outside -max 560.0 $descriptor_inputs
-  set_input_delay  {*}$outside -min -60.0 $descriptor_inputs
-  set_output_delay {*}$outside -max 560.0 $descriptor_outputs
-  set_output_delay {*}$outside -min -60.0 $descriptor_outputs
+  set_input_delay  {*}$outside -max 545.0 $descriptor_inputs
+  set_input_delay  {*}$outside -min -45.0 $descriptor_inputs
+  set_output_delay {*}$outside -max 545.0 $descriptor_outputs
+  set_output_delay {*}$outside -min -45.0 $descriptor_outputs
   if {$free_test_pins} {
     set_input_delay {*}$outside 0.0 [get_ports {scan_en test_mode}]
   }

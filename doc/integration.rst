@@ -63,7 +63,8 @@ West   ``evt_valid``, ``evt_ready``, ``evt_data[255:0]``                        
 East   ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``                               66.7 to 155.7
 North  ``ahb_*``, over the host bridge in the north-west corner                          0 to 133.5
 South  ``core_clk``, below the south-west slice                                          151.3 to 155.7
-South  ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``,     whole edge
+South  ``core_rst_n``, below the south-east slice                                        275.9 to 284.8
+South  ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``test_mode``,                     whole edge
        ``scan_in[23:0]``, ``scan_out[23:0]``
 =====  ================================================================================  ==============
 
@@ -211,7 +212,7 @@ four. The 941 ps period is split as below.
 Ports                           Outside (ps)  Inside (ps)  Outside share covers
 ==============================  ============  ===========  =============================================
 Slice and delivery, functional  660           281          the top's register, rail wire and repeaters
-Delivery ``desc_*``             500           441          the macro's 470 ps and 30 ps to the east pins
+Delivery ``desc_*``             545           396          the macro's 470 ps, 30 ps to the east pins and 45 ps of derates
 Every port in shift             2,500         7,500        the tester's path at 10 ns
 ==============================  ============  ===========  =============================================
 
@@ -222,7 +223,14 @@ with the setup time and the 28.3 ps uncertainty. ``scan_in`` and
 ``desc_ready`` is the one functional input without a pin register, since a
 registered ready would let ``desc_valid`` stay high for a cycle after a
 transfer. It reaches the descriptor register's enable through about three
-gates within the 471 ps that the macro's 470 ps output budget leaves.
+gates within the 396 ps that delivery's budget leaves inside.
+
+Minimum delays are 0 ps, except at delivery's ``desc_*`` ports (-45 ps).
+Delivery's budgets count from its own registers, about 300 ps from its clock
+pin, and the macro's from the neighbours' edge at 595 ps, so the 5% derates
+of the longer tree take 45 ps more at the descriptor port. Delivery's
+descriptor budgets include them for setup and hold, so that no hold delay
+is needed on the top's ``desc_ready`` wire.
 
 Every budget counts from the mean clock arrival at the partition's own
 registers (237.4 ps for the slice and 217.5 ps for delivery at SS, section

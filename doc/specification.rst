@@ -64,7 +64,9 @@ fakeram_256x128        2       delivery     queue bitmap tables
 ``evt_data`` is registered at the west pins and written into the FIFO in the
 next cycle. ``evt_ready`` is the AND of the ready register and the flop of the
 core reset synchronizer, so it comes from registers and is low from the first
-edge of the synchronized reset. The ready register is high while the entries
+edge of the synchronized reset. The ready register is cleared by the
+synchronized reset and stays low until the top's reset register has released
+and the tables are clear. After that it is high while the entries
 written, the beat in the pin register and a beat accepted in this cycle leave
 room in the 64 entries, so every entry is used and no beat is lost.
 
@@ -172,8 +174,8 @@ The descriptor port is delivery's own, wired to the top's east pins (with
 ``desc_valid`` gated by the core reset synchronizer's flop),
 and a registered ready would let ``desc_valid`` stay high for one cycle after a
 transfer and send the descriptor twice. ``desc_ready`` drives about three gate
-levels to the descriptor register's enable, within the 471 ps that the 470 ps
-output budget of the DMA leaves.
+levels to the descriptor register's enable, within the 396 ps that delivery's
+descriptor budget leaves inside (section 3.4).
 
 3.1 Broadcast bus
 -----------------
@@ -266,9 +268,18 @@ the mean clock arrival at the registers.
 Ports                               Outside (ps)    Inside (ps)     Reason
 ==================================  ==============  ==============  ==================================
 slice and delivery, functional      660             281             the top's register, rail wire and repeaters outside, a pin buffer inside
-delivery ``desc_*``                 500             441             the top's 470 ps east budget and 30 ps of wire to the east pins
+delivery ``desc_*``                 545             396             the top's 470 ps east budget, 30 ps of wire to the east pins and 45 ps for the derates of the top's tree
 every port in ``shift``             2,500           7,500           10 ns shift clock
 ==================================  ==============  ==============  ==================================
+
+Minimum delays are 0 ps, except at delivery's ``desc_*`` ports, where they
+are -45 ps. Delivery's budgets count from its own registers, about 300 ps
+from its clock pin, while the macro's count from the neighbours' edge at
+595 ps. Flat, the 5% derates put the reference's late edge 29.75 ps later
+and delivery's registers' early edge 14.75 ps earlier (5% of the top's
+295 ps of tree above them), so delivery's descriptor paths take those 45 ps
+of setup and of hold themselves, and no hold delay is added on the top's
+``desc_ready`` wire, which every descriptor register shares.
 
 In the functional mode, paths between ``core_clk`` and ``fabric_clk`` are
 bounded by a maximum delay of 941 ps with no hold check, because every such
@@ -423,6 +434,12 @@ The die is a 2:1 rectangle along the west-to-east flow, 444.96 um by 222.48 um.
 - Delivery at the east, full height, with bitmap SRAM 0 at its north end next to
   the north rail and SRAM 1 at its south end. Descriptor pins are on the east
   edge at mid height.
+- ``core_rst_n`` on the south edge at 276 to 285 um from the west, below the
+  south-east slice. Its synchronizer's flop gates both ``evt_ready`` on the
+  west edge (375 ps budget) and ``desc_valid`` on the east edge (470 ps), and
+  from there it is about 380 um of wire from the first and 220 um from the
+  second, which shares the 95 ps between the two budgets at about 0.55 ps a
+  micron of buffered wire.
 - Inside a slice, the three predicate SRAMs sit in a row along the inner edge.
   Lanes 0 and 1 are a facing pair (MY and R0) sharing one logic column, and
   lane 2 (MY) has its own column at the east edge. The event registers, hit

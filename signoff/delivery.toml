@@ -24,14 +24,14 @@ plusargs  = ["+test=carry"]
 timescale = "1ns/1ps"
 
 # Port budgets. The descriptor port is the top's east port, reached by a
-# short wire, so it takes the top's 470 ps, 30 ps of that wire and 60 ps
-# for the derates of the top's 595 ps tree, and a minimum of -60 ps for
+# short wire, so it takes the top's 470 ps, 30 ps of that wire and 45 ps
+# for the derates of the top's 595 ps tree, and a minimum of -45 ps for
 # the same derates at FF (constraints/delivery.sdc).
 [[timing.port]]
 name      = ["desc_*"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.56]
-output_ns = [-0.06, 0.56]
+input_ns  = [-0.045, 0.545]
+output_ns = [-0.045, 0.545]
 load_ff   = 10
 
 # Every other functional port is registered at the pin on both sides,

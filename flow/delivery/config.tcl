@@ -35,5 +35,8 @@ set tied_outputs {
 # Routing
 set max_layer      M6
 
+# Ports whose input buffer's net the ECO keeps from hold repair (eco.tcl)
+set eco_split_ports {desc_ready}
+
 # Spare gates
 set spares_per_column 0

@@ -250,18 +250,93 @@ proc split_tied_ports {} {
 # times func that way; reading the SDC again would set the output loads
 # after the parasitics), then hold at every corner with the test pins free.
 # Buffer removal stops on nets with detailed wires only, so it is skipped.
+# A port whose input buffer feeds both long setup paths and short hold
+# paths (delivery's desc_ready, minimum delay -45 ps) is kept from the hold
+# repair, which judges a new buffer's setup cost at FF. On the port's net it
+# put its delay ahead of every load, and further in on nets shared with
+# long paths, and left delivery 164.6 ps short of setup at SS (run 26's
+# first ECO). The loads with setup to spare move to a branch net behind a
+# buffer, which the repair may delay. Every other net of the port's cone,
+# up to the registers, is held through the hold repair, and the endpoints
+# it leaves short get a delay cell at the pin below, sized on SS setup.
+proc split_port_trunks {ports} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach name $ports {
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "eco: port $name drives [llength $loads] pins, not one input buffer"
+    }
+    set trunk_net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    set trunk [get_nets [string map {[ \\[ ] \\]} [$trunk_net getName]]]
+    set spare {}
+    set branch ""
+    if {![$trunk_net isDoNotTouch]} {
+      foreach pin [get_pins -of_objects $trunk -filter "direction==input"] {
+        if {[get_property $pin slack_max] >= 150.0} {
+          lappend spare $pin
+        }
+      }
+      if {[llength $spare]} {
+        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] -load_pins $spare \
+          -buffer_name ${name}_branch -net_name ${name}_branch_net
+        set branch [$block findNet [get_full_name [get_nets -of_objects [lindex $spare 0]]]]
+      }
+      $trunk_net setDoNotTouch 1
+    }
+
+    # Cone of the trunk up to the registers, less the branch
+    set queue [list $trunk_net]
+    set seen [dict create [$trunk_net getName] 1]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} {
+            continue
+          }
+          dict set seen [$next getName] 1
+          lappend queue $next
+          if {$next ne $branch && ![$next isDoNotTouch]} {
+            $next setDoNotTouch 1
+            lappend held $next
+          }
+        }
+      }
+    }
+    puts "eco: port $name keeps [$trunk_net getName] and [llength $held] nets of its cone from hold repair, [llength $spare] loads moved to a branch"
+  }
+  return $held
+}
+
 proc repair_round {round before} {
   global test_pins hold_margin setup_margin
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   unset_case_analysis $test_pins
+  set held {}
+  if {[info exists ::eco_split_ports]} {
+    set held [split_port_trunks $::eco_split_ports]
+  }
   # The slice asked for over 5,700 hold buffers on its first routed
   # tree; the cap keeps a congested level routable, and sign-off reports
   # what it leaves.
   unset_dont_use [get_lib_cells */HB*xp67_*]
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15} message]} {
     puts "eco: round $round hold repair stopped at its buffer limit: $message"
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
   }
 
   # Endpoints that the repair leaves short (RSZ-0064, delivery's port
