@@ -135,16 +135,25 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$fabric_outside -max 2500.0 [get_ports fabric_rst_n]
   set_input_delay  {*}$fabric_outside -min 0.0    [get_ports fabric_rst_n]
 } else {
+  # The neighbours capture the event and descriptor outputs at their own
+  # edge, 595 ps at SS, and at the 5% early derate 565.25 ps. An output
+  # delay referred to the reference register is timed from that register's
+  # late arrival, 5% late on the top's mean of about 610 ps (640.5 ps), so
+  # the outputs take 80 ps more than their budgets of 375 ps and 470 ps.
+  # Run 25's evt_ready kept 64.2 ps of setup in sign-off and missed the
+  # neighbours' edge by 16.2 ps.
+  set neighbour_capture 80.0
+
   # Events, west
   set_input_delay  {*}$core_outside -max 375.0 $event_inputs
   set_input_delay  {*}$core_outside -min 0.0   $event_inputs
-  set_output_delay {*}$core_outside -max 375.0 $event_outputs
+  set_output_delay {*}$core_outside -max [expr {375.0 + $neighbour_capture}] $event_outputs
   set_output_delay {*}$core_outside -min 0.0   $event_outputs
 
   # Descriptors, east
   set_input_delay  {*}$core_outside -max 470.0 $descriptor_inputs
   set_input_delay  {*}$core_outside -min 0.0   $descriptor_inputs
-  set_output_delay {*}$core_outside -max 470.0 $descriptor_outputs
+  set_output_delay {*}$core_outside -max [expr {470.0 + $neighbour_capture}] $descriptor_outputs
   set_output_delay {*}$core_outside -min 0.0   $descriptor_outputs
 
   # AHB-Lite slave, north
