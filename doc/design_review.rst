@@ -11,7 +11,8 @@ requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements gave findings R17 to R22. Two
 later changes of the plan, the broadcast hold for a waiting table write and the
 ``core_clk`` tree balanced to the neighbours' 595 ps, were reviewed the same
-way and gave R23 to R27. Each
+way and gave R23 to R27, and a change of delivery's descriptor budgets and of
+the ``core_rst_n`` pin's place gave R28 to R31. Each
 finding below is a case that failed on the plan. The table gives its severity,
 the change made to the specification, and the bench run or flow step that
 covers it. Bench runs are named by their plusargs, with ``tb`` for the top-level
@@ -167,6 +168,26 @@ The findings, their fixes and their coverage are listed below.
      - medium
      - The specification takes 595 ps as the arrival that the tree is balanced to, with the neighbours counted as sinks of the 100 ps flat skew. The latest arrival is reported only.
      - ``scripts/flat_sta.tcl`` neighbour skew row, ``scripts/clock_report.tcl``
+   * - R28
+     - Delivery's descriptor budget, 560 ps as first proposed, leaves no room for the top's AND gate on ``desc_valid``: a delivery that uses all of it reaches the pin 11.7 to 19.7 ps late at SS.
+     - medium
+     - The top's SDC times the event and descriptor outputs 80 ps beyond their budgets, from the reference register's late edge, so the top's own paths to the pins, the AND included, are repaired for the neighbours' early edge. Delivery's ``desc_valid`` leaves a register next to its pin.
+     - ``scripts/flat_sta.tcl`` neighbour output rows (``desc_valid`` through the AND)
+   * - R29
+     - The integration guide still gave the descriptor port 500 ps outside and a minimum of 0 ps, and a delivery closed to it misses flat setup by 41.8 ps and FF hold by 16.2 ps.
+     - medium
+     - The guide's budget table and text follow specification section 3.4.
+     - ``doc/integration.rst`` section 3.2
+   * - R30
+     - The descriptor budgets add up only while delivery's registers stay within about 18 ps of the neighbours' 595 ps at SS, and the plan sets no limit on that offset.
+     - low
+     - No limit is added. The flat timing times the descriptor ports from the neighbours' edge on the layout as built, which covers any offset.
+     - ``scripts/flat_sta.tcl`` neighbour rows
+   * - R31
+     - If the ready register were high in reset, ``evt_ready`` would open on the synchronizer's release edge, one edge before the top's logic leaves reset, and a beat taken then would be lost.
+     - medium
+     - The ready register is cleared by the synchronized reset and stays low until the top's reset register has released and the tables are clear (specification section 2.1).
+     - tb ``test=resets`` (a beat taken on the first two edges after release fails)
 
 2 Runs shown to fail without their fix
 ======================================

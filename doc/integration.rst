@@ -149,7 +149,10 @@ FF against 45.6 ps at SS, a difference that was not traced.
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, which the tree puts at the neighbours' arrival at SS.
 The top's hand-off SDC gives the mean of each clock in its opening comment
-lines. The sign-off of run 25 reads the top's mean ``core_clk`` arrival at
+lines. It times ``evt_ready`` and the descriptor outputs at 455 ps and
+550 ps, 80 ps beyond their budgets, because an output delay that refers to
+the reference register is timed from that register's late arrival (about
+640 ps at SS) while the neighbours capture at 595 ps less 5%. The sign-off of run 25 reads the top's mean ``core_clk`` arrival at
 604.7 ps at SS, with every port register within 10.9 ps of it (37.9 ps at FF,
 47.05 ps allowed). Timed from the neighbours' edge, the ports miss (section
 3).
