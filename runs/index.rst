@@ -142,6 +142,14 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 25     moat_egret   ECO           +24.3     0          +8.1      \          1         3      M3 spacing at a VSS stack   thirteenth_pass.rst
 25     moat_egret   sign-off      +22.2     0          +8.1      \          0         3      route fix, SIGNOFF PASS     thirteenth_pass.rst
 25     moat_egret   flat timing   -27.0     -432.2     -0.8      \          \         3      FAIL, ports at 595 ps       thirteenth_pass.rst
+26     delivery     ECO           -164.6    \          +4.2      \          0         3      trial, -60 ps desc_ready    fourteenth_pass.rst
+26     delivery     ECO           +12.1     0          +4.9      \          0         3      545 / -45 ps, cone held     fourteenth_pass.rst
+26     delivery     sign-off      +11.6     0          +3.6      \          0         3      SIGNOFF PASS                fourteenth_pass.rst
+26     match_slice  sign-off      +10.7     0          +8.0      \          0         3      run 25's layout, PASS       fourteenth_pass.rst
+26     match_slice  masked ECO    +7.4      0          +7.3      \          0         3      3.68% touched, PASS         fourteenth_pass.rst
+26     moat_egret   global route  -24.6     -58.7      +7.9      0          \         3      core_rst_n at 280 um        fourteenth_pass.rst
+26     moat_egret   ECO           +28.7     0          +15.2     \          0         3      hold margin 16 ps           fourteenth_pass.rst
+26     moat_egret   flat timing   -8.2      -8.2       +3.1      \          \         3      FAIL, scan_in[2]            fourteenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are
