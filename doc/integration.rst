@@ -22,19 +22,19 @@ names the run that made it; the levels' last sign-off runs are listed below.
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-25   match_slice      build from an empty folder, commit dfd4fa6 (SIGNOFF PASS)
-25   delivery         build from an empty folder, commit dfd4fa6 (SIGNOFF PASS)
-25   match_slice_eco  build from an empty folder (SIGNOFF PASS)
-25   moat_egret       build from an empty folder, sign-off at 26eb547 (SIGNOFF PASS, also with the ECO slice)
+26   match_slice      run 25's layout, its ECO stage run again at commit 1b03752 (SIGNOFF PASS)
+26   delivery         built again from synthesis, commit 1b03752 (SIGNOFF PASS)
+26   match_slice_eco  run 25's layout, built again in run 26's folder (SIGNOFF PASS)
+26   moat_egret       built again from its floorplan, commit 1b03752 (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
-The partitions' layouts and figures in run 25 equal run 23's, since their
-inputs did not change; the top was laid out again for its new RTL and its
-clock root delay (``runs/thirteenth_pass.rst``). Flat timing of run 25 does
-not close (section 3).
+The slice's layout and figures in run 26 equal run 23's. Delivery was laid
+out again for its descriptor budgets and the top for its output delays and
+the ``core_rst_n`` pin (``runs/fourteenth_pass.rst``). Flat timing of run 26
+does not close (section 3).
 
-The hand-off views described below were written from run 25's layouts
-(``make views eco-views``).
+The hand-off views described below were last written from run 25's layouts
+(``make views eco-views``); delivery's and the top's do not match run 26.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -128,23 +128,25 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Top's own registers, mean arrival             595    604.7  458.8  380.7  run 25, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    45.6   63.1   95.8   run 25, ``scripts/clock_report.tcl``
-Flat mean arrival                             595    598.5  \      371.5  run 25, ``scripts/flat_sta.tcl``
-Flat latest arrival (reported)                \      626.5  \      424.2  run 25, ``scripts/flat_sta.tcl``
-Flat skew, the neighbours counted             100    72.3   \      95.8   run 25, ``scripts/flat_sta.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 25, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 25, ``make match_slice-measure``
+Top's own registers, mean arrival             595    604.6  461.3  385.1  run 26, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    49.7   63.0   92.2   run 26, ``scripts/clock_report.tcl``
+Flat mean arrival                             595    605.0  \      374.8  run 26, ``scripts/flat_sta.tcl``
+Flat latest arrival (reported)                \      644.7  \      431.5  run 26, ``scripts/flat_sta.tcl``
+Flat skew, the neighbours counted             100    87.0   \      92.2   run 26, ``scripts/flat_sta.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 26, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 26, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 23, ``make match_slice-views``
-Delivery insertion from its clock pin         350    231.8  183.1  159.6  run 25, ``make delivery-measure``
-Delivery skew                                 80     33.2   28.6   26.7   run 25, ``make delivery-measure``
+Delivery insertion from its clock pin         350    232.1  184.0  161.0  run 26, ``make delivery-measure``
+Delivery skew                                 80     32.5   28.7   27.4   run 26, ``make delivery-measure``
 Delivery mean arrival                         \      217.5  \      \      run 23, ``make delivery-views``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. The 595 ps limit is the neighbours' arrival that the
-tree is balanced to at SS. The partitions of run 25 equal run 23's, whose
-views give their mean arrivals. The top's registers spread over 95.8 ps at
-FF against 45.6 ps at SS, a difference that was not traced.
+tree is balanced to at SS. The slice of run 26 equals run 23's, whose views
+give its mean arrival; delivery's mean is run 23's, as its views were not
+written again. The top's registers spread over 92.2 ps at FF against
+49.7 ps at SS, since the regions balanced with RVT delay steps speed up
+more at FF than those reached through long repeated wires.
 
 The port budgets of section 3 count from the mean clock arrival at the
 macro's registers, which the tree puts at the neighbours' arrival at SS.
@@ -152,10 +154,10 @@ The top's hand-off SDC gives the mean of each clock in its opening comment
 lines. It times ``evt_ready`` and the descriptor outputs at 455 ps and
 550 ps, 80 ps beyond their budgets, because an output delay that refers to
 the reference register is timed from that register's late arrival (about
-640 ps at SS) while the neighbours capture at 595 ps less 5%. The sign-off of run 25 reads the top's mean ``core_clk`` arrival at
-604.7 ps at SS, with every port register within 10.9 ps of it (37.9 ps at FF,
-47.05 ps allowed). Timed from the neighbours' edge, the ports miss (section
-3).
+640 ps at SS) while the neighbours capture at 595 ps less 5%. The clock
+report of run 26 reads the top's mean ``core_clk`` arrival at 604.6 ps at
+SS. Timed from the neighbours' edge, the ports meet setup at SS and miss
+output hold at FF by 4.0 ps (section 3).
 
 The specification gives the neighbours' arrival at SS only. At FF the
 flat timing takes it as 595 ps scaled as the macro's own flat mean, within
@@ -246,12 +248,12 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 25, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 25, sign-off
-Delivery, every path and corner        setup +16.0 ps (SS), hold +2.1 ps (e)      run 25, sign-off
-Flat, four slice placements, setup     -27.0 ps at SS, +172.1 ps at FF (e)        run 25, ``scripts/flat_sta.tcl``
-Flat, hold                             +0.1 ps at SS, -0.8 ps at FF (e)           run 25, ``scripts/flat_sta.tcl``
-Ports from the neighbours' edge        setup -16.2 ps at SS, hold -6.7 ps at FF   run 25, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 26, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 26, sign-off
+Delivery, every path and corner        setup +11.6 ps (SS), hold +3.6 ps (e)      run 26, sign-off
+Flat, four slice placements, setup     -8.2 ps at SS, +181.8 ps at FF (e)         run 26, ``scripts/flat_sta.tcl``
+Flat, hold                             +23.3 ps at SS, +3.1 ps at FF (e)          run 26, ``scripts/flat_sta.tcl``
+Ports from the neighbours' edge        setup +32.9 ps at SS, hold -4.0 ps at FF   run 26, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -262,12 +264,13 @@ same reference register as sign-off's. Run 10's input-port paths,
 through chains of five hold buffers, missed by 279.1 ps. Run 17's flat hold
 misses, boundary paths into the top's late-clocked relay registers, were
 gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
-Run 25's flat setup misses are on ``desc_ready`` into delivery's
-descriptor registers: with the tree at the neighbours' 595 ps, the 5%
-derates put the input budget's reference at 638.9 ps (late) and the capture
-register at 543.4 ps (early), and the top's hold buffer on ``desc_ready``
-(58.5 ps), which FF hold needs, takes the rest. Its flat hold miss at FF is
-on ``u_slice3/match_end`` into the top's ``u_match_relay3.near_end``. In
+Run 25's flat setup misses were on ``desc_ready`` into delivery's
+descriptor registers, behind a 58.5 ps hold cell that the top's ECO put on
+the port for FF; run 26's delivery holds those paths itself at its -45 ps
+minimum, and the misses are gone. Run 26's flat setup miss is ``scan_in[2]``
+in func into ``u_slice0``'s input register, through the slice's own input
+hold cell, on which the slice's timing view takes no derate, and its port
+miss is output hold at FF on ``evt_ready`` (``runs/fourteenth_pass.rst``). In
 run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
 (``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside

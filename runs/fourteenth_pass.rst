@@ -95,6 +95,7 @@ delivery, sign-off              +11.6       +3.6        SIGNOFF PASS, 28 checks
 match_slice, sign-off           +10.7       +8.0        SIGNOFF PASS, run 25's layout
 top, global route               -24.6       +7.9        0 overflow
 top, ECO                        +28.7       +15.2       two rounds, no violations
+top, sign-off                   +29.4       +15.2       SIGNOFF PASS, 29 checks
 ==============================  ==========  ==========  ==============================
 
 Flat timing (``scripts/flat_sta.tcl``) over the top, the four slice
@@ -144,11 +145,18 @@ planted case was caught. Flat timing failed as above.
 
 - The top's first sign-off of run 26 (with ``--record``) ran at the same
   time as the slice's and failed ``levels`` ("no run of its own has judged
-  this GDS"), because the slice's run had not yet been written; the top was
-  signed off again after it. The first run of the masked-equality slice's
+  this GDS"), because the slice's run had not yet been written, and its
+  ``--record`` wrote the top's power without the partitions (49.4 mW). The
+  next run passed every other check and failed ``record`` on that figure
+  (201.32 mW measured), and a third, with ``--record``, gave SIGNOFF PASS
+  (29 checks, setup +29.4 ps, hold +15.2 ps). The first run of the masked-equality slice's
   sign-off was started without its synthesis reference and failed
   ``equiv``, ``gatesim``, ``size`` and ``record``; it ran again by
-  ``make eco-signoff``.
+  ``make eco-signoff`` and passed (31 checks, record compared).
+- The top with the ECO slice: its first run, at the same time as the
+  slice's, failed ``levels`` and recorded no power figure, and the next
+  passed 29 checks and failed ``record`` alone (``power_mw``, 201.4 mW, not
+  in ``runs/signoff.csv``).
 - The hand-off views were not written again from run 26.
 - The top's registers spread over 92.2 ps at FF against 49.7 ps at SS
   (limit 100 ps). Grouped by their leaf buffers on run 25's layout, the taps

@@ -149,6 +149,7 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 26     match_slice  masked ECO    +7.4      0          +7.3      \          0         3      3.68% touched, PASS         fourteenth_pass.rst
 26     moat_egret   global route  -24.6     -58.7      +7.9      0          \         3      core_rst_n at 280 um        fourteenth_pass.rst
 26     moat_egret   ECO           +28.7     0          +15.2     \          0         3      hold margin 16 ps           fourteenth_pass.rst
+26     moat_egret   sign-off      +29.4     0          +15.2     \          0         3      SIGNOFF PASS                fourteenth_pass.rst
 26     moat_egret   flat timing   -8.2      -8.2       +3.1      \          \         3      FAIL, scan_in[2]            fourteenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 

@@ -1,17 +1,17 @@
 name,figure,value
 delivery,bench_event_cycles,64
-delivery,cell_area_um2,2009.75
+delivery,cell_area_um2,2017.11
 delivery,core_area_um2,6189.38
 delivery,die_area_um2,6879.89
 delivery,excepted_endpoints,0
 delivery,exceptions,2
-delivery,hold_slack_ns,0.002031
+delivery,hold_slack_ns,0.003589
 delivery,period_ns,0.941
-delivery,power_mw,14.3014
-delivery,setup_slack_ns,0.01665
+delivery,power_mw,14.2803
+delivery,setup_slack_ns,0.011607
 delivery,synth_cells,10541
 delivery,timed_endpoints,13884
-delivery,wire_length_um,92792.2
+delivery,wire_length_um,93225
 match_slice,bench_latency_cycles,73
 match_slice,bench_slice_event_cycles,64
 match_slice,bench_slice_write_event_cycles,65.6
@@ -52,19 +52,19 @@ moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2137.54
+moat_egret,cell_area_um2,2177.23
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.008119
+moat_egret,hold_slack_ns,0.015175
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,201.326
-moat_egret,setup_slack_ns,0.022244
+moat_egret,power_mw,201.319
+moat_egret,setup_slack_ns,0.029432
 moat_egret,synth_cells,6582
 moat_egret,timed_endpoints,16878
-moat_egret,wire_length_um,333976
+moat_egret,wire_length_um,336859
 moat_egret_eco,bench_alternating_event_cycles,64
 moat_egret_eco,bench_event_cycles,64
 moat_egret_eco,bench_event_cycles_with_writes,65.6
@@ -73,16 +73,15 @@ moat_egret_eco,bench_skewed_event_cycles,64
 moat_egret_eco,bench_uneven_bank_event_cycles,80
 moat_egret_eco,bench_workload_end_ns,8304.6
 moat_egret_eco,bench_workload_start_ns,7642.2
-moat_egret_eco,cell_area_um2,2137.54
+moat_egret_eco,cell_area_um2,2177.23
 moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
 moat_egret_eco,exceptions,7
-moat_egret_eco,hold_slack_ns,0.008119
+moat_egret_eco,hold_slack_ns,0.015175
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
-moat_egret_eco,power_mw,201.412
-moat_egret_eco,setup_slack_ns,0.022244
+moat_egret_eco,setup_slack_ns,0.029432
 moat_egret_eco,synth_cells,6582
 moat_egret_eco,timed_endpoints,16878
-moat_egret_eco,wire_length_um,333976
+moat_egret_eco,wire_length_um,336859

@@ -13,7 +13,7 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 25, written by
+The picture shows the top level after its ECO (run 26, written by
 `flow/scripts/report.tcl` with `STAGE=final` from `final.odb`): the west
 strip with the event FIFO, the four slices in two rows with the broadcast
 rails above and below them, and delivery at the east edge, with the
@@ -24,58 +24,63 @@ delivery, from run 17, are `doc/images/match_slice_final.png` and
 
 ## Status
 
-**Run 25 (`runs/thirteenth_pass.rst`) signs off every level, but flat
-timing does not close: with the macro's registers clocked at the
-neighbours' 595 ps, the event and descriptor ports miss by up to 27.0 ps at
-SS, and one path misses hold by 0.8 ps at FF. The event rate is not met
-with up to 128 hits per slice in any split (128 cycles per event when one
-bank takes every hit).** Run 25 built every level
-from an empty build folder in a fresh clone: the partitions from commit
-dfd4fa6, whose partition inputs equal those of commit 26eb547, and the top
-from the commits up to 7820558 as they landed, with its sign-off at commit
-26eb547. Every figure below is from run 25 unless the row says otherwise.
-Run 25 is no release; release 1.0.1 (commit d9f0765, run 23) is the last.
+**Run 26 (`runs/fourteenth_pass.rst`) signs off the slice, delivery, the
+ECO slice and the top (the top with the ECO slice failed `record` alone),
+and flat timing still misses twice: setup by 8.2 ps at SS on `scan_in[2]` (func) into
+the north-west slice's input register, and output hold by 4.0 ps at FF on
+`evt_ready` timed from the neighbours' late edge. The event and descriptor
+ports now meet the neighbours' edge at SS. The event rate is not met with
+up to 128 hits per slice in any split (128 cycles per event when one bank
+takes every hit).** Run 26 built delivery and the top from commit 1b03752
+(delivery from synthesis, the top from its floorplan); the slice's ECO
+stage ran again and gave run 25's database byte for byte, so the slice and
+the masked-equality ECO slice are run 25's layouts, signed off again. Every
+figure below is from run 26 unless the row says otherwise. Main after
+commit 1b03752 changes only documents and records. Run 26 is no release;
+release 1.0.1 (commit d9f0765, run 23) is the last.
 
-- **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks),
-  setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS clean.
-- **delivery is signed off**: SIGNOFF PASS (29 checks), setup +16.0 ps at
-  SS, hold +2.1 ps, IR drop 0.68%.
-- **moat_egret is signed off**: SIGNOFF PASS (30 checks; a first run
-  wrote its figures to `runs/signoff.csv`, and a second compared them).
-  Setup +22.2 ps (e), on
-  `desc_ready` into delivery, and hold +8.1 ps (e) over every corner and
-  mode, worst slew 258.4 ps at SS (limit 320), clock-pin slew 24.0 ps at
-  TT (limit 60), mean `core_clk` arrival 604.7 ps at SS with every port
-  register within 10.9 ps of it (37.9 ps at FF, 47.05 allowed), static IR
-  drop 1.37% / 1.48% (e), DRC and LVS clean.
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks,
+  record compared with run 25's), setup +10.7 ps at SS, hold +8.0 ps, IR
+  drop 0.57%, DRC and LVS clean.
+- **delivery is signed off**: SIGNOFF PASS (28 checks, record written),
+  setup +11.6 ps at SS, hold +3.6 ps, IR drop 0.57%, with the descriptor
+  ports at 545 ps and a minimum of -45 ps.
+- **moat_egret is signed off**: SIGNOFF PASS (29 checks, with `--record`,
+  which wrote its figures to `runs/signoff.csv`; a run before it passed
+  every other check and failed `record` on the power figure, which a first
+  run that had failed `levels` had recorded). Setup +29.4 ps (e) and hold +15.2 ps (e) over every corner and
+  mode, worst slew 255.8 ps at SS (limit 320), clock-pin slew 25.0 ps at
+  TT (limit 60), mean `core_clk` arrival 604.6 ps at SS with every port
+  register within 12.2 ps of it (38.9 ps at FF, 47.05 allowed), static IR
+  drop 1.35% / 1.29% (e), DRC and LVS clean.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
-  3.68% of the slice's instances touched (877 added, 25 resized, 114
-  reconnected, none moved or removed), setup +7.4 ps, hold +7.3 ps,
-  routing, DRC and LVS clean, equivalence against the patched RTL, its bench
-  with mutants and coverage.
-- **The top with the ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/moat_egret_eco.toml`, 30 checks, run twice as the top was),
-  setup +22.2 ps and hold +8.1 ps, with `levels` on the ECO
-  slice's run and delivery's.
+  (`signoff/match_slice_eco.toml`, 31 checks, record compared) at the
+  slice's locked limits: 3.68% of the slice's instances touched (877 added,
+  25 resized, 114 reconnected, none moved or removed), setup +7.4 ps, hold
+  +7.3 ps, routing, DRC and LVS clean, equivalence against the patched RTL,
+  its bench with mutants and coverage.
+- **The top with the ECO slice is not signed off in run 26**: its
+  sign-off (`signoff/moat_egret_eco.toml`) passed 29 checks and failed
+  `record` alone, since `power_mw` (201.4 mW) was missing from
+  `runs/signoff.csv`, where a first run that had failed `levels` wrote the
+  record without it. Setup +29.4 ps and hold +15.2 ps, as the top's.
 - **Flat timing fails** over the top, the four slice placements and
   delivery on their extracted parasitics (`scripts/flat_sta.tcl`): setup
-  -27.0 ps at SS (TNS -432.2 ps, `desc_ready` into delivery's descriptor
-  registers) and +172.1 ps at FF, hold +0.1 ps at SS and -0.8 ps at FF
-  (`u_slice3/match_end` to `u_match_relay3.near_end`) (e); flat skew 72.3
-  ps at SS and 95.8 ps at FF (limit 100). Timed from the neighbours' edge,
-  the ports miss setup at SS (inputs -12.8 ps, `evt_ready` -16.2 ps) and
-  input hold at FF (-6.7 ps). With the four ECO slices the figures are the
-  same within 0.6 ps (setup -27.6 ps at SS, hold -0.7 ps at FF).
-- **Hand-off views**: `make views eco-views` in run 25's clone wrote every
-  level's views from its layouts (45 files, each checked as it was
-  written).
+  -8.2 ps at SS (`scan_in[2]` into `u_slice0/u_input.data_pin[97]`, one
+  endpoint) and +181.8 ps at FF, hold +23.3 ps at SS and +3.1 ps at FF
+  (e); flat skew 87.0 ps at SS and 92.2 ps at FF (limit 100). Timed from the
+  neighbours' edge, the ports pass at SS (input setup +32.9 ps, output
+  setup +50.2 ps, hold +71.1 / +48.7 ps) and miss output hold at FF by
+  4.0 ps (`evt_ready` from `u_event_fifo.ready_register`; input hold
+  +4.0 ps). With the four ECO slices the figures are -8.4 ps and -4.2 ps.
+- **Hand-off views** were not written from run 26 (`make views
+  eco-views`); those of run 25 do not match its delivery or top.
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
 every SS and FF timing figure that counts an SRAM arc rests on it. Power and
 IR drop take an assumed power for each SRAM (2 mW) and register file
-(1.5 mW). The targets of the specification against what run 25 measured are
+(1.5 mW). The targets of the specification against what run 26 measured are
 listed below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
@@ -85,27 +90,27 @@ listed below, each with the check behind it.
 | Event rate, one bank taking all 128 hits of a slice (32 matches) | at most 64.0 cycles per event | **128.00, not met** (`bench_one_bank_event_cycles`): the counter bank takes one hit a cycle | top bench `test=limits` |
 | Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles | at most 64.0 cycles per event | **69.00, not met**, from a trial in a copy of the bench, not a committed run (`runs/thirteenth_pass.rst`, section 5) | trial only |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +16.0 ps, +2.1 ps; ECO slice +7.4 ps, +7.3 ps; top +22.2 ps, +8.1 ps (e) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +11.6 ps, +3.6 ps; ECO slice +7.4 ps, +7.3 ps; top +29.4 ps, +15.2 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
-| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 231.8 / 183.1 / 159.6 ps | `scripts/clock_report.tcl` |
-| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 33.2 / 28.6 / 26.7 ps | `scripts/clock_report.tcl` |
-| Top's registers, skew | at most 100 ps | 45.6 ps at SS, 63.1 ps at TT, 95.8 ps at FF; latest arrival 625.7 / 486.4 / 424.2 ps (reported) | `scripts/clock_report.tcl` |
-| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 604.7 ps at the top's registers and 598.5 ps flat at SS, flat arrivals 554.2 to 626.5 ps; skew with the neighbours 72.3 ps at SS and 95.8 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
-| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: setup -12.8 ps (`desc_ready` into delivery) and -16.2 ps (`evt_ready`) at SS, hold -6.7 ps (`desc_ready`) at FF (e). The top's registers are clocked 9.7 ps after the neighbours' 595 ps at SS on average (604.7 ps), and at FF within the 350.9 to 387.8 ps taken for the neighbours (380.7 ps); the misses come from the 5% derates on a 595 ps tree | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 72.3 ps at SS, 95.8 ps at FF; with the ECO slices 72.2 ps and 95.8 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | **not met**: setup -27.0 / +172.1 ps, hold +0.1 / -0.8 ps at SS / FF (e); with the ECO slices -27.6 / +170.8 ps and +0.3 / -0.7 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 45.4 ps, top 24.0 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 258.4 ps at SS | sign-off `electrical` |
+| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 232.1 / 184.0 / 161.0 ps | `scripts/clock_report.tcl` |
+| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 32.5 / 28.7 / 27.4 ps | `scripts/clock_report.tcl` |
+| Top's registers, skew | at most 100 ps | 49.7 ps at SS, 63.0 ps at TT, 92.2 ps at FF; latest arrival 629.1 / 492.7 / 431.5 ps (reported) | `scripts/clock_report.tcl` |
+| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 604.6 ps at the top's registers and 605.0 ps flat at SS, flat arrivals 557.7 to 644.7 ps; skew with the neighbours 87.0 ps at SS and 92.2 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
+| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: output hold -4.0 ps at FF (`evt_ready` from the ready register beside its pin), since the SDC's minimum output delay of 0 ps counts from the reference register's early edge. Setup at SS +32.9 ps (inputs) and +50.2 ps (outputs), input hold +4.0 ps at FF (e) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 87.0 ps at SS, 92.2 ps at FF; with the ECO slices 86.8 ps and 92.2 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | **not met**: setup -8.2 / +181.8 ps, hold +23.3 / +3.1 ps at SS / FF (e), the setup miss on `scan_in[2]` in func into `u_slice0`; with the ECO slices -8.4 / +181.6 ps and +23.3 / +3.2 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 44.5 ps, top 25.0 ps; the top's registers and SRAMs 32.0 ps at TT and 43.2 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 255.8 ps at SS | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
-| Final utilization (reported only) | | slice 77.1%, delivery 68.4% of the core less macros and halos | `scripts/layout_report.tcl` |
+| Final utilization (reported only) | | slice 77.1%, delivery 68.5% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
 | Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 7.2% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.61% / 0.68%, top 1.37% / 1.48% (VDD / VSS) (e) | sign-off `ir` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 6.5% | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.50% / 0.57%, top 1.35% / 1.29% (VDD / VSS) (e) | sign-off `ir` |
 | Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 14.3 mW, the whole engine 201.3 mW (e) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 135,405 standard cells besides fill and tap cells: the top's 12,643, four slices of 27,590 and delivery's 12,402. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 136,124 standard cells besides fill and tap cells: the top's 13,315, four slices of 27,590 and delivery's 12,449. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
@@ -131,34 +136,37 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- Flat timing does not close in run 25 (status above, `signoff/pending`).
-  With the tree balanced to the neighbours' 595 ps, the 5% derates part the
-  input budget's reference edge (late) from the capture edge (early) by
-  about 60 ps at SS, against about 37 ps at run 23's 369 ps, and
-  `desc_ready` into delivery's descriptor registers misses setup by up to
-  27.0 ps, behind a 58.5 ps hold buffer that the top's ECO put on the port
-  for FF. `evt_ready`, on the top's worst path from `core_synchronized_n`,
-  misses by 16.2 ps from the neighbours' early edge. One flat hold path
-  misses by 0.8 ps at FF (`u_slice3/match_end` to
-  `u_match_relay3.near_end`). Mending them needs a layout round with more
-  setup margin on those paths, or port budgets that leave room for the
-  derates of a 595 ps tree.
-- The top's registers spread over 95.8 ps at FF against 45.6 ps at SS
-  (limit 100); the cause was not traced.
+- Flat timing does not close in run 26 (status above, `signoff/pending`).
+  `scan_in[2]` in func reaches `u_slice0`'s input register 8.2 ps late at
+  SS, through seven planned scan detour repeaters that the repairs keep as
+  placed and 170 ps of the slice's own input wire and hold cell, on which
+  the slice's timing view takes no derate, so the top with the views kept
+  about 30 ps there. `evt_ready` from the ready register beside its pin
+  misses the neighbours' late edge at FF by 4.0 ps of hold, since the SDC's
+  minimum output delay of 0 ps counts from the reference register's early
+  edge. A next round was written (commit 5ff538f): a minimum output delay
+  of -50 ps on the event and descriptor outputs, a top ECO setup margin of
+  40 ps, and the scan detour repeaters open to the ECO's repair. It was not
+  laid out, and commit b128b7d took those changes back, so that main builds
+  run 26 (`runs/fourteenth_pass.rst`, section 3).
+- The top's registers spread over 92.2 ps at FF against 49.7 ps at SS
+  (limit 100). On run 25's layout the north rail's taps are the latest at
+  FF and a south group the earliest: regions balanced with RVT delay steps
+  speed up more at FF than those reached through long repeated wires
+  (`runs/fourteenth_pass.rst`, section 5).
+- The ECO keeps `desc_ready`'s input net and its cone up to the registers
+  from the hold repair (`eco_split_ports` in delivery's settings), since
+  the repair weighs a new buffer's FF delay against SS setup and, with the
+  port's minimum delay at -60 ps, put an HB4 ahead of every load (-164.6 ps
+  of setup in a first ECO of run 26).
 - The top's ECO stage now moves a pin out from under a power via stack where
   a route violation with it persists (`flow/scripts/route_fix_top.tcl`). In
-  run 25 it ran by hand on the ECO's output, since it landed after the stage
-  had begun (`runs/thirteenth_pass.rst`, section 3).
+  run 26 it ran in the stage and found no violation to mend.
 - The ECO's fourth round stopped delivery's first trial of run 24 in the
   incremental global route (RSZ-0074, cause not traced), so the script
   stops after three rounds. Delivery's third round adds a hold buffer that
   leaves its worst hold in the ECO's view at 0.6 ps (sign-off +2.1 ps), on
   an endpoint that the repair cannot mend within its setup margin.
-- The top's sign-off setup margin is +22.2 ps, on `desc_ready` into
-  delivery (run 23: +48.7 ps). The output path from `core_synchronized_n`
-  to `evt_ready` has +64.2 ps; it takes a wire of 96.9 ps where run 19's
-  record gives 69.7 ps, a difference that was not traced
-  (`runs/eleventh_pass.rst`, section 1).
 - `plan_hops` plans only the hops that one partition blocks. The
   placement's hop report lists the others (on run 23's placement one, from
   `wire6098` to `u_slice1/test_mode`, 116.4 um round, under the 120 um
@@ -200,8 +208,8 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   own extraction, and what the last round changes is judged by sign-off
   only. Run 23's top ended at +1.5 ps of hold at FF for that reason
   (`runs/eleventh_pass.rst`, section 13); the ECO now judges its second
-  round and runs a third while the worst hold is under 4 ps, and run 25's
-  second round read 8.1 ps.
+  round and runs a third while the worst hold is under half its margin
+  (8 ps, 16 ps at the top), and run 26's top read 15.2 ps after its second.
 - Surviving mutants: slice 106 (107 in earlier draws, a staging register
   loaded in idle cycles), top 19 (one hit-queue row's clock gate on the
   opposite edge) and top 109 each have an equivalence proof that closes by
@@ -244,10 +252,10 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` on
 every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
-report's bad inputs, and `signoff run --early` on every level. `bash .ci/run` in a fresh clone of commit 4a7749a, with an empty
-environment and home and `build/` a link to an empty folder, passed in
-764 s (12.7 minutes), and on commit fbf1124 in 958 s on cores that it
-shared with run 25.
+report's bad inputs, and `signoff run --early` on every level. `bash .ci/run`
+in a fresh clone of commit 309a9aa, with an empty environment and home and
+`build/` a link to an empty folder, passed in 989 s (16.5 minutes) on cores
+that it shared with run 26's sign-offs; on commit 4a7749a it took 764 s.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
