@@ -156,7 +156,8 @@ planted case was caught. Flat timing failed as above.
 - The top with the ECO slice: its first run, at the same time as the
   slice's, failed ``levels`` and recorded no power figure, and the next
   passed 29 checks and failed ``record`` alone (``power_mw``, 201.4 mW, not
-  in ``runs/signoff.csv``).
+  in ``runs/signoff.csv``). A third, with ``--record``, gave SIGNOFF PASS
+  (29 checks).
 - The hand-off views were not written again from run 26.
 - The top's registers spread over 92.2 ps at FF against 49.7 ps at SS
   (limit 100 ps). Grouped by their leaf buffers on run 25's layout, the taps

@@ -81,6 +81,7 @@ moat_egret_eco,exceptions,7
 moat_egret_eco,hold_slack_ns,0.015175
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
+moat_egret_eco,power_mw,201.405
 moat_egret_eco,setup_slack_ns,0.029432
 moat_egret_eco,synth_cells,6582
 moat_egret_eco,timed_endpoints,16878

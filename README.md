@@ -24,9 +24,8 @@ delivery, from run 17, are `doc/images/match_slice_final.png` and
 
 ## Status
 
-**Run 26 (`runs/fourteenth_pass.rst`) signs off the slice, delivery, the
-ECO slice and the top (the top with the ECO slice failed `record` alone),
-and flat timing still misses twice: setup by 8.2 ps at SS on `scan_in[2]` (func) into
+**Run 26 (`runs/fourteenth_pass.rst`) signs off every level, and flat
+timing still misses twice: setup by 8.2 ps at SS on `scan_in[2]` (func) into
 the north-west slice's input register, and output hold by 4.0 ps at FF on
 `evt_ready` timed from the neighbours' late edge. The event and descriptor
 ports now meet the neighbours' edge at SS. The event rate is not met with
@@ -59,11 +58,10 @@ release 1.0.1 (commit d9f0765, run 23) is the last.
   25 resized, 114 reconnected, none moved or removed), setup +7.4 ps, hold
   +7.3 ps, routing, DRC and LVS clean, equivalence against the patched RTL,
   its bench with mutants and coverage.
-- **The top with the ECO slice is not signed off in run 26**: its
-  sign-off (`signoff/moat_egret_eco.toml`) passed 29 checks and failed
-  `record` alone, since `power_mw` (201.4 mW) was missing from
-  `runs/signoff.csv`, where a first run that had failed `levels` wrote the
-  record without it. Setup +29.4 ps and hold +15.2 ps, as the top's.
+- **The top with the ECO slice is signed off**: SIGNOFF PASS
+  (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`; a run before
+  it failed `record` alone, as `power_mw` was missing from
+  `runs/signoff.csv`). Setup +29.4 ps and hold +15.2 ps, as the top's.
 - **Flat timing fails** over the top, the four slice placements and
   delivery on their extracted parasitics (`scripts/flat_sta.tcl`): setup
   -8.2 ps at SS (`scan_in[2]` into `u_slice0/u_input.data_pin[97]`, one
