@@ -128,8 +128,11 @@ from delivery.
 ------------
 
 Delivery registers every functional input and output at its pins. Each slice's
-matches go into a queue of eight entries, and one credit returns per freed
-entry. Slices 0 and 1 share bitmap SRAM 0 and slices 2 and 3 share SRAM 1, and
+matches go into a queue of sixteen entries, and one credit returns per freed
+entry. Seven further credits are returned once the table clear after reset has
+ended, so a slice holds up to fifteen. Fifteen credits cover the round trip
+through the top's relays, and a bank can complete matches in consecutive
+cycles without waiting for one. Slices 0 and 1 share bitmap SRAM 0 and slices 2 and 3 share SRAM 1, and
 each SRAM does one lookup per cycle. When both slices of a pair have a match
 waiting, the SRAM serves them in turn, so neither waits for more than one
 lookup of the other. The merge unit ORs the bitmaps of all
@@ -201,7 +204,7 @@ gives two event credits and one write credit.
 --------------
 
 Each slice sends matches to delivery on the port below. The slice starts with
-eight credits.
+eight credits, and delivery returns seven more when its table clear ends.
 
 ========================  =====  ======  ==================================================
 Port                      Dir    Width   Meaning

@@ -116,6 +116,7 @@ module delivery
       .second_valid (second_valid[s]),
       .second_end   (second_end[s]),
       .pop_count    (pop_count[s]),
+      .clear_done   (clear_done),
       .match_credit (match_credit[s])
     );
   end

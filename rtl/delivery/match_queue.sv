@@ -22,11 +22,16 @@ module match_queue
   input  logic [1:0] pop_count,
 
   // Credit pin register
+  input  logic       clear_done,
   output logic       match_credit
 );
 
-  localparam int DEPTH = MATCH_CREDITS;
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // The slice starts with MATCH_CREDITS and its count holds up to 15, so
+  // the queue owes it the rest of a 15-entry window from reset. Eight
+  // credits cover only eight matches in the 11-cycle credit loop.
+  localparam int DEPTH         = 16;
+  localparam int OWED_AT_RESET = DEPTH - 1 - MATCH_CREDITS;
+  localparam int POINTER_BITS  = $clog2(DEPTH);
 
   logic [9:0]              entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -66,12 +71,13 @@ module match_queue
 
   // Credit return
   // Up to two entries free in one cycle, but the port carries one pulse a
-  // cycle, so freed entries are owed and paid back one at a time.
-  assign credit_next = (credits_owed != '0);
+  // cycle, so freed entries are owed and paid back one at a time. Nothing
+  // is paid during the table clear.
+  assign credit_next = (credits_owed != '0) && clear_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed <= '0;
+      credits_owed <= 4'(OWED_AT_RESET);
       match_credit <= 1'b0;
     end else begin
       credits_owed <= credits_owed + 4'(pop_count) - 4'(credit_next);
