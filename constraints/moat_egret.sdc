@@ -141,20 +141,24 @@ if {$mode eq "shift"} {
   # late arrival, 5% late on the top's mean of about 610 ps (640.5 ps), so
   # the outputs take 80 ps more than their budgets of 375 ps and 470 ps.
   # Run 25's evt_ready kept 64.2 ps of setup in sign-off and missed the
-  # neighbours' edge by 16.2 ps.
+  # neighbours' edge by 16.2 ps. For hold the neighbours' late edge comes
+  # up to 50 ps after the reference register's early one (406.5 ps against
+  # about 356 ps at FF), and run 26's evt_ready, from the ready register
+  # beside its pin, missed that edge by 4.2 ps at FF.
   set neighbour_capture 80.0
+  set neighbour_hold    50.0
 
   # Events, west
   set_input_delay  {*}$core_outside -max 375.0 $event_inputs
   set_input_delay  {*}$core_outside -min 0.0   $event_inputs
   set_output_delay {*}$core_outside -max [expr {375.0 + $neighbour_capture}] $event_outputs
-  set_output_delay {*}$core_outside -min 0.0   $event_outputs
+  set_output_delay {*}$core_outside -min [expr {-$neighbour_hold}] $event_outputs
 
   # Descriptors, east
   set_input_delay  {*}$core_outside -max 470.0 $descriptor_inputs
   set_input_delay  {*}$core_outside -min 0.0   $descriptor_inputs
   set_output_delay {*}$core_outside -max [expr {470.0 + $neighbour_capture}] $descriptor_outputs
-  set_output_delay {*}$core_outside -min 0.0   $descriptor_outputs
+  set_output_delay {*}$core_outside -min [expr {-$neighbour_hold}] $descriptor_outputs
 
   # AHB-Lite slave, north
   set_input_delay  {*}$fabric_outside -max 1125.0 $host_inputs

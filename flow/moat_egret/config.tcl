@@ -55,6 +55,13 @@ set max_layer   M7
 # the partition's own clock tree and paths.
 set eco_hold_margin 16.0
 
+# Setup margin of the ECO's repairs, for the same reason. Flat timing read
+# scan_in[2] into u_slice0's input register 8.4 ps short at SS where the
+# top with the views kept some 30 ps (run 26): the path ends in 170 ps of
+# the slice's own input wire and hold cell, and the view's setup arc takes
+# no derate on them or on the slice's 260 ps of tree.
+set eco_setup_margin 40.0
+
 # Partitions from their views: the routed partitions' (views), or up to
 # detailed routing those written from their built trees (BLOCK_VIEWS set to
 # views_early by make)

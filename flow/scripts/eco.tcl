@@ -52,8 +52,9 @@ set test_pins [get_ports {scan_en test_mode}]
 # config.tcl may set eco_hold_margin to take more.
 set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 8.0}]
 # Setup margin of the repairs. It was 5 ps until run 15, whose slice
-# sign-off read one scan input 1.0 ps short.
-set setup_margin 10.0
+# sign-off read one scan input 1.0 ps short. A level's config.tcl may set
+# eco_setup_margin to take more.
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10.0}]
 
 set route_args [list \
   -droute_end_iter 64 \
@@ -582,7 +583,8 @@ if {$kind eq "top"} {
 # Here they are timed on their routed wires, and repair may buffer their
 # nets (a dont_touch repeater as a load stopped it, RSZ-3006).
 foreach inst [$block getInsts] {
-  if {[string match bcast_repeater_* [$inst getName]] || [string match hop_detour_* [$inst getName]]} {
+  if {[string match bcast_repeater_* [$inst getName]] || [string match hop_detour_* [$inst getName]]
+      || [string match scan_detour_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
