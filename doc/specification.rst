@@ -457,8 +457,11 @@ The outlines are derived from the cell area after scan insertion and the
 macro area. The slice's height is set by its macro stack (a 46.8 um predicate
 SRAM, a 2 um keep-out and a 28 um counter register file, rounded up to the row
 grid), and its width by 54% utilization of the core less macros. Delivery takes
-the top's core height at 52%. The top is twice as wide as it is high, and its
-west strip takes the width that is left. The outlines are listed below.
+the top's core height at 52%. The outlines were fixed at RTL freeze, and the
+top is built round them. Delivery's sixteen-entry match queues came later and
+added 234.4 um2 of cells (1,959.2 um2 in all), so delivery starts at 58.0%
+in the same outline. The top is twice as wide as it is high, and its west
+strip takes the width that is left. The outlines are listed below.
 
 =============  ====================  ====================  ==========================
 Level          Die (um)              Core (um)             Derived from

@@ -19,8 +19,14 @@ set kind           delivery
 #   core height   218.16 - 2 x 2.16 = 213.84
 #   core width    (1,724.8 / 0.52 + 2,809.0) / 213.84 = 28.65, so 28.944
 #   die           31.536 x 218.16 um
-set core_height    213.84
-set macro_gap      2.0
+# The outline was fixed at RTL freeze (sign-off's die_area_um2 limit,
+# 6,880 um2) and the top is built round it. The 16-entry match queues
+# added 234.4 um2 of cells after it, so the width is held and the
+# starting utilization is 58.0%:
+#   (1,959.2 / (28.944 x 213.84 - 2,809.0)) = 0.580
+set core_height       213.84
+set core_width_frozen 28.944
+set macro_gap         2.0
 
 # Outputs tied to a constant
 # The descriptor's match count field is 16 bits wide, but an event can

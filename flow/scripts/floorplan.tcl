@@ -84,7 +84,11 @@ if {$kind eq "slice"} {
   puts [format "floorplan: %d logic columns of %.2f um" $pairs $column_width]
 } else {
   set core_height [snap $core_height $grid_y]
-  set core_width  [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
+  if {[info exists core_width_frozen]} {
+    set core_width $core_width_frozen
+  } else {
+    set core_width [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
+  }
 }
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
