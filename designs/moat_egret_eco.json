@@ -53,7 +53,7 @@
       "+test=epoch",
       "+test=rewrite",
       "+test=ordering",
-      "+test=skewed",
+      "+test=bursts",
       "+test=overtake"
     ],
     "timescale": "1ns/1ps"

@@ -375,9 +375,7 @@ predicate write adds one cycle between two sweeps of its slice, and a
 counter-target write adds four. A bank that receives more than 64 hits in an
 event, or a slice with more than 32 matches, slows the engine by back-pressure,
 and nothing is dropped. One bank that receives all 128 hits of a slice takes
-128 cycles per event. Matches that one bank completes in consecutive cycles
-also slow it: 32 matches of 64 hits in one bank, completed in 32 consecutive
-cycles, were measured at 69 cycles per event.
+128 cycles per event.
 
 A slice sends the last match and the end marker of an event at most 73 cycles
 after the event reaches its input register, when the slice is idle and no

@@ -28,6 +28,8 @@ module delivery_tb;
   localparam int  CLEAR_CYCLES     = 256;
   localparam int  TURN_SLACK       = 2;
   localparam int  CARRY_BIT        = 22;
+  localparam int  CREDIT_WINDOW    = 15;
+  localparam int  LATE_CREDITS     = CREDIT_WINDOW - MATCH_CREDITS;
 
   localparam logic [11:0] ADDRESS_STATUS      = 12'h020;
   localparam logic [11:0] ADDRESS_DESC_COUNT  = 12'h021;
@@ -177,6 +179,7 @@ module delivery_tb;
   longint       beats_sent = 0;
   bit           sent_ends [SLICES][$];
   int           credits_taken [SLICES];
+  int           late_credits [SLICES];
 
   // Credit rules
   bit           clear_credit_check = 1'b0;
@@ -341,7 +344,7 @@ module delivery_tb;
 
   function automatic bit slices_idle();
     for (int slice = 0; slice < slice_count; slice++) begin
-      if (beats[slice].size() != 0 || outstanding[slice] != 0) begin
+      if (beats[slice].size() != 0 || outstanding[slice] != 0 || late_credits[slice] != 0) begin
         return 1'b0;
       end
     end
@@ -404,6 +407,7 @@ module delivery_tb;
       sent_ends[slice].delete();
       credits[slice] = MATCH_CREDITS;
       outstanding[slice] = 0;
+      late_credits[slice] = LATE_CREDITS;
     end
     expected.delete();
     model.clear();
@@ -482,6 +486,9 @@ module delivery_tb;
   // Slices
   // ==========================================================================
 
+  // Delivery returns LATE_CREDITS more than it took after each reset, and a
+  // pulse does not say which kind it is, so the first pulses are counted as
+  // those and only the rest as freed entries
   function automatic void take_credits();
     if (!outputs_judged() || reset_active) begin
       return;
@@ -489,7 +496,10 @@ module delivery_tb;
     for (int slice = 0; slice < slice_count; slice++) begin
       if (match_credit[slice] === 1'b1) begin
         last_progress = cycle;
-        if (outstanding[slice] == 0) begin
+        if (late_credits[slice] > 0) begin
+          late_credits[slice]--;
+          credits[slice]++;
+        end else if (outstanding[slice] == 0) begin
           fail($sformatf("slice %0d: credit returned with no entry in use", slice));
         end else begin
           outstanding[slice]--;
@@ -605,7 +615,11 @@ module delivery_tb;
     beat_t       beat;
     for (int slice = 0; slice < slice_count; slice++) begin
       if (match_credit[slice] === 1'b1) begin
-        outstanding[slice]--;
+        if (late_credits[slice] > 0) begin
+          late_credits[slice]--;
+        end else begin
+          outstanding[slice]--;
+        end
         credits[slice]++;
       end
       valid_next[slice] = 1'b0;
@@ -772,13 +786,19 @@ module delivery_tb;
   // ==========================================================================
 
   function automatic void check_progress();
+    int owed;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, cycle_limit));
       finish_run();
     end
     if ((!slices_idle() || expected.size() > 0) && ready_percent > 0 && !reset_active
         && cycle - last_progress > STALL_CYCLES) begin
-      fail($sformatf("watchdog: no progress for %0d cycles (%0d descriptors expected)", STALL_CYCLES, expected.size()));
+      owed = 0;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        owed += late_credits[slice] + outstanding[slice];
+      end
+      fail($sformatf("watchdog: no progress for %0d cycles (%0d descriptors expected, %0d credits owed to the slices)",
+                     STALL_CYCLES, expected.size(), owed));
       finish_run();
     end
   endfunction
@@ -1483,8 +1503,23 @@ module delivery_tb;
     wait_quiet();
   endtask
 
+  // A slice's credits, and the entries that it has in use, make up its whole
+  // window once the late credits are in
+  function automatic void check_window(bit full);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      if (late_credits[slice] != 0 || credits[slice] + outstanding[slice] != CREDIT_WINDOW) begin
+        fail($sformatf("slice %0d: %0d credits, %0d entries in use and %0d late credits still owed, window %0d",
+                       slice, credits[slice], outstanding[slice], late_credits[slice], CREDIT_WINDOW));
+      end else if (full && outstanding[slice] != CREDIT_WINDOW) begin
+        fail($sformatf("slice %0d: %0d entries in use with the descriptor port held, expected %0d",
+                       slice, outstanding[slice], CREDIT_WINDOW));
+      end
+    end
+  endfunction
+
   // Match queues and credits: nothing is taken during the clear after reset,
-  // and the two slices of a pair take turns at their table
+  // the window widens to CREDIT_WINDOW after it, and the two slices of a pair
+  // take turns at their table
   task automatic test_credits();
     int none [$];
     int matched [$];
@@ -1503,6 +1538,7 @@ module delivery_tb;
     wait_clear();
     wait_quiet();
     clear_credit_check = 1'b0;
+    check_window(1'b0);
 
     load_hot_entries();
     for (int slice = 0; slice < slice_count; slice++) begin
@@ -1521,6 +1557,25 @@ module delivery_tb;
     events_wanted = events_pushed;
     wait_quiet();
     turn_check = 1'b0;
+
+    // Held descriptors back up every queue, so each slice ends with its
+    // whole window in use
+    ready_percent = 0;
+    for (int index = 0; index < 12; index++) begin
+      matched.delete();
+      for (int slice = 0; slice < slice_count; slice++) begin
+        for (int local_number = 0; local_number < 24; local_number++) begin
+          matched.push_back(global_subscription(slice, local_number));
+        end
+      end
+      push_event(matched);
+    end
+    events_wanted = events_pushed;
+    wait_cycles(600);
+    check_window(1'b1);
+    ready_percent = 100;
+    wait_quiet();
+    check_window(1'b0);
   endtask
 
   // Streams events until they are all sent and counted, then checks every
@@ -1568,6 +1623,7 @@ module delivery_tb;
     for (int slice = 0; slice < slice_count; slice++) begin
       credits[slice] = MATCH_CREDITS;
       outstanding[slice] = 0;
+      late_credits[slice] = LATE_CREDITS;
       send_percent[slice] = 100;
     end
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);

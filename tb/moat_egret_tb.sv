@@ -2530,11 +2530,10 @@ module moat_egret_tb;
     end
   endfunction
 
-  task automatic test_skewed();
+  task automatic skewed_rate();
     logic [255:0] events [$];
     int           first;
     real          rate;
-    start_engine();
     load_skewed();
     note($sformatf("skewed tables loaded, %0d writes", writes_done));
     wait_merged(20000);
@@ -2558,6 +2557,11 @@ module moat_egret_tb;
       end
     end
     drain_and_check();
+  endtask
+
+  task automatic test_skewed();
+    start_engine();
+    skewed_rate();
   endtask
 
   // ==========================================================================
@@ -2970,6 +2974,153 @@ module moat_egret_tb;
   endtask
 
   // ==========================================================================
+  // test=bursts
+  // ==========================================================================
+
+  // Subscription 2i of every slice, i = 0 to 31, is counted in bank 0 and
+  // matches on the second of its two hits. All first predicates come before
+  // all second ones in the sweep, so each bank completes its 32 matches in 32
+  // consecutive cycles. Placement 0 puts the second predicates at sweep
+  // positions 32 to 63, placements 1 and 2 one a word in lane 0 of words 6
+  // to 37 and 32 to 63.
+  localparam int BURST_SUBS       = 32;
+  localparam int BURST_PLACEMENTS = 3;
+  localparam int BURST_EVENTS     = 180;
+  localparam int BURST_FIRST      = 80;
+
+  // Sweep position p is predicate p mod 2 of lane (p / 2) mod LANES in word
+  // p / (2 * LANES)
+  function automatic void burst_slot(input int position, output int lane, output int word, output int half);
+    half = position % 2;
+    lane = (position / 2) % LANES;
+    word = position / (2 * LANES);
+  endfunction
+
+  function automatic void burst_second_slot(input int placement, input int i, output int lane, output int word, output int half);
+    if (placement == 0) begin
+      burst_slot(BURST_SUBS + i, lane, word, half);
+    end else begin
+      lane = 0;
+      word = (placement == 1 ? 6 : 32) + i;
+      half = 0;
+    end
+  endfunction
+
+  task automatic load_bursts(input int placement);
+    logic [127:0] halves [LANES][SWEEP_WORDS][2];
+    logic         used   [LANES][SWEEP_WORDS];
+    int           lane;
+    int           word;
+    int           half;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      halves = '{default: '{default: '{default: '0}}};
+      used   = '{default: '{default: 1'b0}};
+      for (int i = 0; i < BURST_SUBS; i++) begin
+        burst_slot(i, lane, word, half);
+        halves[lane][word][half] = always_hit(i % 8, 2 * i);
+        used[lane][word]         = 1'b1;
+        burst_second_slot(placement, i, lane, word, half);
+        halves[lane][word][half] = always_hit((i + 3) % 8, 2 * i);
+        used[lane][word]         = 1'b1;
+      end
+      for (lane = 0; lane < LANES; lane++) begin
+        for (word = 0; word < SWEEP_WORDS; word++) begin
+          if (used[lane][word]) begin
+            write_predicate(slice, lane, word, halves[lane][word][0], halves[lane][word][1]);
+          end
+        end
+      end
+      for (int i = 0; i < BURST_SUBS; i++) begin
+        write_target(slice, 2 * i, 2);
+      end
+
+      // Subscriptions 2i and 2i + 2 share a bitmap entry, in words 0 and 2
+      for (int i = 0; i < BURST_SUBS; i += 2) begin
+        table_write(TABLE_BITMAP, 2'b0, 9'(128 * slice + i / 2),
+                    {128'b0, 32'h0, 32'h1 << ((i + 1 + slice) % 32), 32'h0, 32'h1 << ((i + slice) % 32)});
+      end
+    end
+  endtask
+
+  // Every event gives 64 hits to bank 0, none to bank 1 and 32 matches in
+  // every slice
+  function automatic void check_burst_shape(input logic [255:0] events [$]);
+    moat_egret_model scratch;
+    int              match_count;
+    logic [31:0]     bitmap;
+    scratch = candidates[0].copy();
+    scratch.apply_all();
+    foreach (events[i]) begin
+      scratch.evaluate(events[i], match_count, bitmap);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (scratch.bank_hits[slice][0] != 2 * BURST_SUBS || scratch.bank_hits[slice][1] != 0
+            || scratch.slice_matches[slice] != BURST_SUBS) begin
+          fail($sformatf("bench stream: slice %0d gets %0d + %0d hits and %0d matches", slice,
+                         scratch.bank_hits[slice][0], scratch.bank_hits[slice][1], scratch.slice_matches[slice]));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_bursts();
+    logic [255:0] events [$];
+    real          accept_cycles;
+    real          descriptor_cycles;
+    real          worst_accept;
+    real          worst_descriptor;
+    worst_accept     = 0.0;
+    worst_descriptor = 0.0;
+    start_engine();
+    for (int placement = 0; placement < BURST_PLACEMENTS; placement++) begin
+      if (placement > 0) begin
+        core_reset(CORE_RESET_CYCLES);
+        wait_for_ready();
+      end
+      load_bursts(placement);
+      note($sformatf("burst tables of placement %0d loaded, %0d writes", placement, writes_done));
+
+      events.delete();
+      for (int n = 0; n < BURST_EVENTS; n++) begin
+        events.push_back(random_event());
+      end
+      check_burst_shape(events);
+      foreach (events[n]) begin
+        send_queue.push_back(events[n]);
+      end
+      wait_merged(20000);
+      if (accepted_data.size() != BURST_EVENTS || descriptor_time.size() != BURST_EVENTS) begin
+        fail($sformatf("placement %0d: %0d events accepted and %0d descriptors taken, expected %0d",
+                       placement, accepted_data.size(), descriptor_time.size(), BURST_EVENTS));
+      end else begin
+        accept_cycles     = accept_rate(BURST_FIRST, BURST_EVENTS - 1);
+        descriptor_cycles = descriptor_rate(BURST_FIRST, BURST_EVENTS - 1);
+        note($sformatf("placement %0d: %0.2f cycles between events, %0.2f between descriptors",
+                       placement, accept_cycles, descriptor_cycles));
+        if (accept_cycles > worst_accept) begin
+          worst_accept = accept_cycles;
+        end
+        if (descriptor_cycles > worst_descriptor) begin
+          worst_descriptor = descriptor_cycles;
+        end
+        if (accept_cycles > RATE_LIMIT || descriptor_cycles > RATE_LIMIT) begin
+          fail($sformatf("placement %0d: %0.2f cycles per event accepted and %0.2f per descriptor with 32 matches a bank in consecutive cycles, limit %0.1f",
+                         placement, accept_cycles, descriptor_cycles, RATE_LIMIT));
+        end
+      end
+      drain_and_check();
+    end
+    $display("FIGURE burst_event_cycles %0.2f", worst_accept);
+    $display("FIGURE burst_descriptor_cycles %0.2f", worst_descriptor);
+
+    // The skewed case closes this run, because the sign-off takes at most
+    // twelve runs of the bench
+    core_reset(CORE_RESET_CYCLES);
+    wait_for_ready();
+    skewed_rate();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3009,6 +3160,7 @@ module moat_egret_tb;
       "ordering":     watchdog_ns = 30_000.0;
       "skewed":       watchdog_ns = 30_000.0;
       "overtake":     watchdog_ns = 60_000.0;
+      "bursts":       watchdog_ns = 100_000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3104,6 +3256,14 @@ module moat_egret_tb;
     #0.002;
     if (test_name == "overtake") begin
       test_overtake();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "bursts") begin
+      test_bursts();
       finish_run();
     end
   end
