@@ -581,11 +581,14 @@ if {$kind eq "top"} {
 # The broadcast repeaters and the chains round the partitions
 # (broadcast_top.tcl) were kept from the repairs on placement estimates.
 # Here they are timed on their routed wires, and repair may buffer their
-# nets (a dont_touch repeater as a load stopped it, RSZ-3006).
+# nets (a dont_touch repeater as a load stopped it, RSZ-3006). They were
+# placed FIRM, and a resized one could not be legalized (scan_detour_16 as
+# a BUFx12f over an endcap, DPL-0033), so they are left PLACED.
 foreach inst [$block getInsts] {
   if {[string match bcast_repeater_* [$inst getName]] || [string match hop_detour_* [$inst getName]]
       || [string match scan_detour_* [$inst getName]]} {
     $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
   }
 }
 # Ports are buffered on the placement (place.tcl, broadcast_top.tcl)
