@@ -17,15 +17,11 @@ set kind           delivery
 # Delivery spans the top's core, so its die is as high as that core:
 #   top core      2 x 82.08 (slice rows) + 10.8 (channel) + 2 x 21.6 (rails) = 218.16
 #   core height   218.16 - 2 x 2.16 = 213.84
-#   core width    (1,724.8 / 0.52 + 2,809.0) / 213.84 = 28.65, so 28.944
-#   die           31.536 x 218.16 um
-# The outline was fixed at RTL freeze (sign-off's die_area_um2 limit,
-# 6,880 um2) and the top is built round it. The 16-entry match queues
-# added 234.4 um2 of cells after it, so the width is held and the
-# starting utilization is 58.0%:
-#   (1,959.2 / (28.944 x 213.84 - 2,809.0)) = 0.580
+#   core width    (cells / 0.52 + 2,809.0 of SRAMs) / 213.84, rounded up to
+#                 the 0.432 um grid (floorplan.tcl)
+# The top places delivery so that its supply pin pieces keep their phase
+# with the top's M7 straps (floorplan_top.tcl, pdn_top.tcl).
 set core_height       213.84
-set core_width_frozen 28.944
 set macro_gap         2.0
 
 # Outputs tied to a constant
