@@ -188,6 +188,11 @@ The findings, their fixes and their coverage are listed below.
      - medium
      - The ready register is cleared by the synchronized reset and stays low until the top's reset register has released and the tables are clear (specification section 2.1).
      - tb ``test=resets`` (a beat taken on the first two edges after release fails)
+   * - R32
+     - Eight match credits cover only eight matches in the 11-cycle credit loop through the top's relays, so a bank that completes its matches in consecutive cycles fills its match FIFO and stops, and the pairs that share a bitmap lookup drain at half rate.
+     - high
+     - Delivery's match queues have sixteen entries and return seven further credits once the table clear has ended, so each slice holds fifteen (specification section 2.3). The slice is unchanged.
+     - tb ``test=bursts`` (rate over events 80 to 179 at most 64.0), delivery tb ``test=credits`` (window of fifteen)
 
 2 Runs shown to fail without their fix
 ======================================
@@ -204,6 +209,11 @@ out:
   queue without it.
 - R18 and R1 (word age): slice mutants that let one word escape its age, or
   restart it on a write of another word, fail slice ``test=wrap``.
+- R32: with delivery's eight-entry queues, tb ``test=bursts`` reads 79.00
+  cycles per event in each of its three placements, with both slice builds,
+  and fails. Every delivery tb run fails on them (the slice models wait for
+  seven credits that never come), and every run fails on a queue that
+  returns eight.
 
 For the other findings the runs were written to the failing cases of the plan
 and pass on the design, but a version of the design without each fix was not

@@ -17,11 +17,15 @@ set_propagated_clock [all_clocks]
 # at every corner, and the beat registers' clock-to-output at FF is far
 # less), and its route ended with 1,740 violations among them. Repaired
 # here, the buffers are placed and then routed with everything else. The
-# margins are the partitions' at their tree stage (cts.tcl).
+# hold margin is the ECO's (eco_hold_margin): at the partitions' 8 ps, run
+# 27's ECO found 952 endpoints short of its margin on the routed top,
+# inserted 1,027 hold buffers there, and its routing kept 153 violations
+# beside the host bridge and in the channel between the slice rows. The
+# setup margin is the partitions' at their tree stage (cts.tcl).
 if {$kind eq "top"} {
   estimate_parasitics -placement
   unset_dont_use [get_lib_cells */HB*xp67_*]
-  repair_timing -hold -hold_margin 8.0 -setup_margin 20.0
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 20.0
   detailed_placement -max_displacement {160 80}
   check_placement -verbose
   global_connect

@@ -84,9 +84,9 @@ listed below, each with the check behind it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
-| Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=skewed` |
+| Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=bursts`, which ends with the skewed case |
 | Event rate, one bank taking all 128 hits of a slice (32 matches) | at most 64.0 cycles per event | **128.00, not met** (`bench_one_bank_event_cycles`): the counter bank takes one hit a cycle | top bench `test=limits` |
-| Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles | at most 64.0 cycles per event | **69.00, not met**, from a trial in a copy of the bench, not a committed run (`runs/thirteenth_pass.rst`, section 5) | trial only |
+| Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles, in every slice | at most 64.0 cycles per event | @@BURST@@ (`bench_burst_event_cycles`, the worst of three placements; 79.00 before the 16-entry match queues) | top bench `test=bursts` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
 | Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +11.6 ps, +3.6 ps; ECO slice +7.4 ps, +7.3 ps; top +29.4 ps, +15.2 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
@@ -122,8 +122,7 @@ waits in the holding register and `desc_ready` is high (`doc/interface.rst`,
 section 7). The requirement asks for it with up to 128 hits per slice in any
 split, which is not met: each counter bank takes one hit a cycle, so one bank
 with all 128 hits takes 128 cycles per event, and 80 and 48 hits take 80
-(`bench_uneven_bank_event_cycles`). Nor is it met when one bank completes its
-matches in consecutive cycles (69 cycles per event in a trial, above). With
+(`bench_uneven_bank_event_cycles`). With
 table writes the bench measures 65.6 cycles per event
 (`bench_event_cycles_with_writes`).
 
