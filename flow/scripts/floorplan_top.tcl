@@ -105,8 +105,84 @@ set core_left   $margin_x
 set core_bottom $margin_y
 set core_top    [expr {$margin_y + $core_height}]
 set delivery_x  [expr {floor(($margin_x + $core_width - $delivery_width - $east_gap) / $grid_x) * $grid_x}]
+
+# Supply phase. The top's M7 straps (pdn_top.tcl) come in VSS and VDD pairs
+# every 10.8 um, 0.544 um wide and 0.256 um apart, the first VSS strap
+# 1.728 um east of the core's edge (pdngen's offset of 2.0 um on M7's
+# tracks; pdn_top.tcl stops if a strap stands elsewhere). A partition cuts
+# a strap where its macro grid's halo ends across it, leaving a sliver of
+# strap with narrow via stacks beside the halo (318 in the first floorplan
+# with delivery 33.696 um wide, at the west slices' halo), and its supply
+# pin pieces split a strap's V6 array where a piece ends under it. Each
+# column therefore moves east on the grid, narrowing the channel west of
+# it, until neither a halo edge nor a piece edge comes within 0.1 um of a
+# strap; delivery moves west, widening the port strip.
+set strap_first [expr {$margin_x + 1.728}]
+set strap_pitch 10.8
+set strap_width 0.544
+set strap_step  [expr {0.544 + 0.256}]
+proc cuts_strap {x} {
+  set phase [expr {fmod($x - $::strap_first, $::strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::strap_pitch}]
+  }
+  foreach start [list 0.0 $::strap_step $::strap_pitch] {
+    if {$phase > $start - 0.1 && $phase < $start + $::strap_width + 0.1} {
+      return 1
+    }
+  }
+  return 0
+}
+# Interior ends of a partition's supply pin pieces, from its LEF
+proc piece_edges {inst} {
+  set edges {}
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getDX] <= [$box getDY]} {
+          continue
+        }
+        foreach x [list [$box xMin] [$box xMax]] {
+          if {$x > 0 && $x < [$master getWidth]} {
+            lappend edges [expr {$x / double($::dbu)}]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -real -unique $edges]
+}
+proc phase_clear {inst x} {
+  lassign [size_of $inst] width
+  if {[cuts_strap [expr {$x - $::macro_halo}]] || [cuts_strap [expr {$x + $width + $::macro_halo}]]} {
+    return 0
+  }
+  foreach edge [piece_edges $inst] {
+    if {[cuts_strap [expr {$x + $edge}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc in_phase {inst x step} {
+  set start $x
+  while {![phase_clear $inst $x]} {
+    set x [expr {$x + $step}]
+    if {abs($x - $start) > $::strap_pitch} {
+      error "floorplan: no position of [$inst getName] near $start um keeps the supply phase"
+    }
+  }
+  return $x
+}
+set delivery_x  [in_phase $delivery $delivery_x [expr {-$grid_x}]]
 set east_x      [expr {ceil(($delivery_x - $channel - $slice_width) / $grid_x) * $grid_x}]
+set east_x      [in_phase [lindex $slices 1] $east_x $grid_x]
 set west_x      [expr {ceil(($east_x - $channel - $slice_width) / $grid_x) * $grid_x}]
+set west_x      [in_phase [lindex $slices 0] $west_x $grid_x]
 set south_y     [on_grid [expr {$core_bottom + $rail_height}] $grid_y]
 set north_y     [expr {$south_y + $slice_height + floor($channel / $grid_y) * $grid_y}]
 place_block $delivery $delivery_x $core_bottom R0

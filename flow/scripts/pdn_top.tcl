@@ -45,6 +45,46 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
+# The floorplan placed the partitions by the straps' phase
+# (floorplan_top.tcl): every long M7 strap across a partition or its halo
+# must stand where it expects. pdngen adds pairs of its own in a channel
+# that no regular pair crosses and at the core's east edge; those meet no
+# partition and are left out.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spans {}
+foreach inst [concat $slices [list $delivery]] {
+  set box [$inst getBBox]
+  lappend spans [list [expr {[$box xMin] - $macro_halo * $dbu}] [expr {[$box xMax] + $macro_halo * $dbu}]]
+}
+set off_phase 0
+set long_straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDY] < 50 * $dbu} {
+        continue
+      }
+      set across 0
+      foreach span $spans {
+        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+          set across 1
+        }
+      }
+      if {!$across} {
+        continue
+      }
+      incr long_straps
+      set phase [expr {fmod([$box xMin] / double($dbu) - $strap_first + 1e-3, $strap_pitch)}]
+      if {abs($phase - 1e-3) > 2e-3 && abs($phase - $strap_step - 1e-3) > 2e-3} {
+        incr off_phase
+      }
+    }
+  }
+}
+if {$long_straps == 0 || $off_phase} {
+  error "pdn_top: $off_phase of $long_straps long M7 straps stand off the phase that the floorplan assumed"
+}
+
 # Partition straps reach the top in pieces (abstract.tcl). A piece edge
 # under an M7 strap would split its V6 array in two, closer than the cut
 # spacing allows.
