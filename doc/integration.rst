@@ -103,7 +103,7 @@ delivery     South  ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_mode``     
 
 The slice is 155.52 um by 82.08 um with every pin on its south edge. The
 south row is placed R0 and the north row MX, so every slice's pins face the
-broadcast rail between it and the die edge. Delivery is 31.536 um by
+broadcast rail between it and the die edge. Delivery is 33.696 um by
 218.16 um. Slice s reaches delivery on ``match_valid[s]``, ``match_end[s]``,
 ``match_credit[s]`` and ``match_sub[9s+8:9s]``.
 
