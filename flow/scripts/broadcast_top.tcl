@@ -265,6 +265,58 @@ foreach inst [$block getInsts] {
 }
 puts "broadcast: $released relay registers released for legalization"
 
+# The reset synchronizer's flop gates evt_ready on the west edge and
+# desc_valid on the east edge (core_rst_n is placed for that, pins.tcl).
+# Global placement sets a cell between the flop and a port's gate on the
+# straight line between them, across the partitions, and spreading then
+# moves it off them to wherever there is room: in run 28's first placement
+# the inverter ahead of desc_valid's gate stood in the channel between the
+# south slice columns, 40 um west of the flop, and its planned chain ran
+# north round the south-east slice and back south round delivery, 172.8 ps
+# short at global route. The single-input cells between the flop and each
+# gate go back beside the flop, so that the chain starts on the south rail.
+set sync_flop [$block findInst {core_synchronized_n$_DFF_P_}]
+if {$sync_flop eq "NULL"} {
+  error "broadcast: no reset synchronizer flop core_synchronized_n"
+}
+set gate_cells {}
+foreach port {evt_ready desc_valid} {
+  set gate [net_driver [[$block findBTerm $port] getNet]]
+  if {$gate eq ""} {
+    error "broadcast: $port has no driver"
+  }
+  set found 0
+  foreach input [[$gate getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set cells {}
+    set upstream [net_driver [$input getNet]]
+    while {$upstream ne "" && [$upstream getInst] ne $sync_flop} {
+      set inst [$upstream getInst]
+      set inputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] \
+        {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}] {}]
+      if {[llength $inputs] != 1 || [[$inst getMaster] isBlock] || [llength $cells] > 3} {
+        set upstream ""
+        break
+      }
+      lappend cells $inst
+      set upstream [net_driver [lindex $inputs 0]]
+    }
+    if {$upstream ne ""} {
+      set found 1
+      lappend gate_cells {*}$cells
+    }
+  }
+  if {!$found} {
+    error "broadcast: $port's gate is not reached from core_synchronized_n"
+  }
+}
+foreach inst $gate_cells {
+  $inst setLocation {*}[$sync_flop getLocation]
+}
+puts "broadcast: [llength $gate_cells] cells between the reset synchronizer and the port gates set beside it: [lmap inst $gate_cells {$inst getName}]"
+
 # ----------------------------------------------------------------------------
 # Scan detours
 # ----------------------------------------------------------------------------
