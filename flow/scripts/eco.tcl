@@ -649,7 +649,17 @@ for {set round 2} {$round <= $last_round + 1} {incr round} {
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
-  repair_round $round $before
+  # Delivery's third round of run 28 stopped in its slew repair on the
+  # incremental global route, as the fourth of run 24 had (RSZ-0074). The
+  # stage's output on disk is then the last routed round's, filled, which
+  # sign-off judges; any other stop is an error.
+  if {[catch {repair_round $round $before} message]} {
+    if {$round > 2 && [string match *RSZ-0074* $message]} {
+      puts "eco: round $round stopped in its repair ($message); the output of round $previous stands"
+      break
+    }
+    error $message
+  }
   set changed [changed_nets $before]
   if {[dict size $changed] == 0} {
     global_route -end_incremental
