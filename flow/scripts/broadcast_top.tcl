@@ -281,7 +281,11 @@ if {$sync_flop eq "NULL"} {
 }
 set gate_cells {}
 foreach port {evt_ready desc_valid} {
+  # The gate, behind the placer's buffers on the port's net
   set gate [net_driver [[$block findBTerm $port] getNet]]
+  while {$gate ne "" && [is_buffer [$gate getInst]]} {
+    set gate [net_driver [[[$gate getInst] findITerm A] getNet]]
+  }
   if {$gate eq ""} {
     error "broadcast: $port has no driver"
   }
@@ -296,7 +300,7 @@ foreach port {evt_ready desc_valid} {
       set inst [$upstream getInst]
       set inputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] \
         {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}] {}]
-      if {[llength $inputs] != 1 || [[$inst getMaster] isBlock] || [llength $cells] > 3} {
+      if {[llength $inputs] != 1 || [[$inst getMaster] isBlock] || [llength $cells] > 20} {
         set upstream ""
         break
       }
@@ -312,6 +316,7 @@ foreach port {evt_ready desc_valid} {
     error "broadcast: $port's gate is not reached from core_synchronized_n"
   }
 }
+set gate_cells [lsearch -all -inline -not [lmap inst $gate_cells {expr {[$inst getPlacementStatus] eq "FIRM" ? "" : $inst}}] {}]
 foreach inst $gate_cells {
   $inst setLocation {*}[$sync_flop getLocation]
 }
