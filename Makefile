@@ -64,12 +64,14 @@ cts_scripts_moat_egret        := $(SCRIPTS)/clock_top.tcl $(SCRIPTS)/clock_balan
 eco_scripts_match_slice       :=
 eco_scripts_delivery          :=
 eco_scripts_moat_egret        := $(SCRIPTS)/clock_top_eco.tcl $(SCRIPTS)/clock_balance_top.tcl $(SCRIPTS)/clock_regions_top.tcl \
-                                 $(SCRIPTS)/route_fix_top.tcl
+                                 $(SCRIPTS)/route_fix_top.tcl $(SCRIPTS)/hold_fix_top.tcl
 
-# The top's last route violations at the power grid, after the ECO
+# The top's last route violations at the power grid, and the hold of
+# partition outputs into its registers to a margin of their own, after the ECO
 eco_after_match_slice :=
 eco_after_delivery    :=
-eco_after_moat_egret   = $(call run,LEVEL=moat_egret $(OPENROAD) $(SCRIPTS)/route_fix_top.tcl,$(BUILD)/moat_egret/5_3_eco_fix.log)
+eco_after_moat_egret   = ( $(call run,LEVEL=moat_egret $(OPENROAD) $(SCRIPTS)/route_fix_top.tcl,$(BUILD)/moat_egret/5_3_eco_fix.log) ) && \
+                         ( $(call run,LEVEL=moat_egret $(OPENROAD) $(SCRIPTS)/hold_fix_top.tcl,$(BUILD)/moat_egret/5_3_eco_hold.log) )
 
 # Early sign-off reads the placed partitions and the top's netlist
 early_match_slice := $(BUILD)/match_slice/3_place.odb
