@@ -45,16 +45,25 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set block_hold_margin 28.0
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10.0}]
 
-# The ECO's routed wires, extracted, at every corner, in the functional
-# mode with the test pins free as the ECO times them
+# The ECO's extraction of its last routed round, which is this database
+# unless route_fix_top.tcl moved a cell off a power via (whose nets then
+# keep the round's parasitics here), at every corner, in the functional mode with the test pins
+# free as the ECO times them. An extraction here dropped the wires'
+# patches, and the detailed route below then began with 428,051
+# violations and crashed.
+set spefs [lsort -dictionary [glob -nocomplain build/$level/5_3_eco_round*.spef]]
+set spefs [lmap spef $spefs {
+  expr {[file mtime $spef] >= [file mtime build/$level/eco.stamp] ? $spef : [continue]}
+}]
+if {![llength $spefs]} {
+  error "hold_fix_top: no extraction of this ECO stage's rounds"
+}
+set spef [lindex $spefs end]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set ::free_test_pins 1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/5_3_eco_hold.spef
 foreach name {slow typical fast} {
-  read_spef -corner $name build/$level/5_3_eco_hold.spef
+  read_spef -corner $name $spef
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
