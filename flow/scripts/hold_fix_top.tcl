@@ -53,7 +53,7 @@ set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10.
 # violations and crashed.
 set spefs [lsort -dictionary [glob -nocomplain build/$level/5_3_eco_round*.spef]]
 set spefs [lmap spef $spefs {
-  expr {[file mtime $spef] >= [file mtime build/$level/eco.stamp] ? $spef : [continue]}
+  expr {[file mtime $spef] >= [file mtime build/$level/5_route.odb] ? $spef : [continue]}
 }]
 if {![llength $spefs]} {
   error "hold_fix_top: no extraction of this ECO stage's rounds"
@@ -76,8 +76,7 @@ foreach pin [all_registers -data_pins] {
   if {$hold eq "" || $hold >= $block_hold_margin} {
     continue
   }
-  # A delay cell costs setup too: the smallest takes some 25 ps at SS
-  if {[get_property $pin slack_max] < $setup_margin + 30.0} {
+  if {[get_property $pin slack_max] < $setup_margin} {
     continue
   }
   set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
@@ -114,7 +113,19 @@ foreach pin $short {
   insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -buffer_name $name -net_name ${name}_net
   set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
   if {[get_property $pin slack_max] < $setup_margin} {
+    # Even the smallest cell costs the setup margin: taken out again, the
+    # pin back on its net
+    set inst [sta::sta_to_db_inst $cell]
+    set old_net [[$inst findITerm A] getNet]
+    set new_net [[$inst findITerm Y] getNet]
+    set load [sta::sta_to_db_pin $pin]
+    $load disconnect
+    $load connect $old_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $new_net
+    puts [format "hold_fix_top: %s %.1f ps, no setup room for a delay cell" [get_full_name $pin] $from]
     incr over
+    continue
   }
   set size 0
   while {[get_property $pin slack_min] < $block_hold_margin && $size < 3} {
@@ -131,7 +142,7 @@ foreach pin $short {
   incr count
 }
 set_dont_use [get_lib_cells */HB*xp67_*]
-puts "hold_fix_top: $count delay cells (HB1 to HB4: $sizes), $over of them leave setup under the margin"
+puts "hold_fix_top: $count delay cells (HB1 to HB4: $sizes), $over pins without setup room for one"
 
 # Only the new cells move, with a site free on each side
 set locked {}
