@@ -22,19 +22,19 @@ names the run that made it; the levels' last sign-off runs are listed below.
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-26   match_slice      run 25's layout, its ECO stage run again at commit 1b03752 (SIGNOFF PASS)
-26   delivery         built again from synthesis, commit 1b03752 (SIGNOFF PASS)
-26   match_slice_eco  run 25's layout, built again in run 26's folder (SIGNOFF PASS)
-26   moat_egret       built again from its floorplan, commit 1b03752 (SIGNOFF PASS, also with the ECO slice)
+28   match_slice      run 25's layout, its stages run again at commit 1ddfb5c (SIGNOFF PASS)
+28   delivery         built again from synthesis at 52%, commit 1ddfb5c (SIGNOFF PASS)
+28   match_slice_eco  run 25's layout, built again in run 28's folder (SIGNOFF PASS)
+28   moat_egret       built again from synthesis, commit 1ddfb5c (SIGNOFF PASS; with the ECO slice not finished at this commit)
 ===  ===============  ==============================================================
 
-The slice's layout and figures in run 26 equal run 23's. Delivery was laid
-out again for its descriptor budgets and the top for its output delays and
-the ``core_rst_n`` pin (``runs/fourteenth_pass.rst``). Flat timing of run 26
-does not close (section 3).
+The slice's layout and figures in run 28 equal run 23's. Delivery was laid
+out again for its 16-entry match queues, in an outline sized at 52% again,
+and the top with it (``runs/sixteenth_pass.rst``). Flat timing of run
+28 meets setup and misses hold at FF by 0.1 ps on one endpoint (section 3).
 
 The hand-off views described below were last written from run 25's layouts
-(``make views eco-views``); delivery's and the top's do not match run 26.
+(``make views eco-views``); delivery's and the top's do not match run 28.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -128,24 +128,24 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Top's own registers, mean arrival             595    604.6  461.3  385.1  run 26, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    49.7   63.0   92.2   run 26, ``scripts/clock_report.tcl``
-Flat mean arrival                             595    605.0  \      374.8  run 26, ``scripts/flat_sta.tcl``
-Flat latest arrival (reported)                \      644.7  \      431.5  run 26, ``scripts/flat_sta.tcl``
-Flat skew, the neighbours counted             100    87.0   \      92.2   run 26, ``scripts/flat_sta.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 26, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 26, ``make match_slice-measure``
+Top's own registers, mean arrival             595    606.4  462.1  384.6  run 28, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    66.2   62.8   82.3   run 28, ``scripts/clock_report.tcl``
+Flat mean arrival                             595    595.4  \      370.2  run 28, ``scripts/flat_sta.tcl``
+Flat latest arrival (reported)                \      633.7  \      427.4  run 28, ``scripts/flat_sta.tcl``
+Flat skew, the neighbours counted             100    79.3   \      86.3   run 28, ``scripts/flat_sta.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 28, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 28, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 23, ``make match_slice-views``
-Delivery insertion from its clock pin         350    232.1  184.0  161.0  run 26, ``make delivery-measure``
-Delivery skew                                 80     32.5   28.7   27.4   run 26, ``make delivery-measure``
-Delivery mean arrival                         \      217.5  \      \      run 23, ``make delivery-views``
+Delivery insertion from its clock pin         350    252.8  199.3  173.4  run 28, ``make delivery-measure``
+Delivery skew                                 80     35.5   32.4   31.0   run 28, ``make delivery-measure``
+Delivery mean arrival                         \      227.8  \      \      run 28, sign-off ``clocks``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. The 595 ps limit is the neighbours' arrival that the
-tree is balanced to at SS. The slice of run 26 equals run 23's, whose views
-give its mean arrival; delivery's mean is run 23's, as its views were not
-written again. The top's registers spread over 92.2 ps at FF against
-49.7 ps at SS, since the regions balanced with RVT delay steps speed up
+tree is balanced to at SS. The slice of run 28 equals run 23's, whose views
+give its mean arrival; delivery's mean is its sign-off's of run 28, as its
+hand-off views were not written again. The top's registers spread over 82.3 ps at FF against
+66.2 ps at SS, since the regions balanced with RVT delay steps speed up
 more at FF than those reached through long repeated wires.
 
 The port budgets of section 3 count from the mean clock arrival at the
@@ -155,9 +155,9 @@ lines. It times ``evt_ready`` and the descriptor outputs at 455 ps and
 550 ps, 80 ps beyond their budgets, because an output delay that refers to
 the reference register is timed from that register's late arrival (about
 640 ps at SS) while the neighbours capture at 595 ps less 5%. The clock
-report of run 26 reads the top's mean ``core_clk`` arrival at 604.6 ps at
-SS. Timed from the neighbours' edge, the ports meet setup at SS and miss
-output hold at FF by 4.0 ps (section 3).
+report of run 28 reads the top's mean ``core_clk`` arrival at 606.4 ps at
+SS. Timed from the neighbours' edge, the ports meet setup at SS and hold
+at FF (section 3).
 
 The specification gives the neighbours' arrival at SS only. At FF the
 flat timing takes it as 595 ps scaled as the macro's own flat mean, within
@@ -238,7 +238,7 @@ descriptor budgets include them for setup and hold, so that no hold delay
 is needed on the top's ``desc_ready`` wire.
 
 Every budget counts from the mean clock arrival at the partition's own
-registers (237.4 ps for the slice and 217.5 ps for delivery at SS, section
+registers (237.4 ps for the slice and 227.8 ps for delivery at SS, section
 2), and each hand-off SDC refers its delays to the register nearest that
 mean. The top matches the partitions' means to its own registers (section
 2), so a budget on one side meets the other side's at the same edge.
@@ -248,12 +248,12 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 26, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 26, sign-off
-Delivery, every path and corner        setup +11.6 ps (SS), hold +3.6 ps (e)      run 26, sign-off
-Flat, four slice placements, setup     -8.2 ps at SS, +181.8 ps at FF (e)         run 26, ``scripts/flat_sta.tcl``
-Flat, hold                             +23.3 ps at SS, +3.1 ps at FF (e)          run 26, ``scripts/flat_sta.tcl``
-Ports from the neighbours' edge        setup +32.9 ps at SS, hold -4.0 ps at FF   run 26, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 28, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 28, sign-off
+Delivery, every path and corner        setup +14.6 ps (SS), hold +1.6 ps (e)      run 28, sign-off
+Flat, four slice placements, setup     +3.9 ps at SS, +146.0 ps at FF (e)         run 28, ``scripts/flat_sta.tcl``
+Flat, hold                             +23.9 ps at SS, -0.1 ps at FF (e)          run 28, ``scripts/flat_sta.tcl``
+Ports from the neighbours' edge        setup +13.9 ps at SS, hold +0.2 ps at FF   run 28, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -267,10 +267,14 @@ gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
 Run 25's flat setup misses were on ``desc_ready`` into delivery's
 descriptor registers, behind a 58.5 ps hold cell that the top's ECO put on
 the port for FF; run 26's delivery holds those paths itself at its -45 ps
-minimum, and the misses are gone. Run 26's flat setup miss is ``scan_in[2]``
-in func into ``u_slice0``'s input register, through the slice's own input
-hold cell, on which the slice's timing view takes no derate, and its port
-miss is output hold at FF on ``evt_ready`` (``runs/fourteenth_pass.rst``). In
+minimum, and the misses are gone. Run 26's flat setup miss on ``scan_in[2]``
+and its output hold miss on ``evt_ready`` are gone in run 28. Run 28's one
+miss is hold at FF, -0.1 ps, from delivery's ``match_credit`` of queue 0
+into the top relay's ``far_credit``: delivery's view reads its
+clock-to-output about 10 ps later than the flat path and takes no derate
+on delivery's tree, and the top's hold step for partition outputs
+(``hold_fix_top.tcl``, 28 ps in the top's timing) finds no setup room
+there for a delay cell (``runs/sixteenth_pass.rst``). In
 run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
 (``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside

@@ -458,7 +458,9 @@ macro area. The slice's height is set by its macro stack (a 46.8 um predicate
 SRAM, a 2 um keep-out and a 28 um counter register file, rounded up to the row
 grid), and its width by 54% utilization of the core less macros. Delivery takes
 the top's core height, and its width by 52% utilization of the core less
-macros, rounded up to the 0.432 um grid (51.0%). The top is twice as wide as
+macros, rounded up to the 0.432 um grid. Delivery's 1,959.2 um2 of cells
+then start at 50.99%, so the 52% target, held within a point, is not met:
+by 0.01 point. The next grid step down (30.672 um) would start at 52.2%. The top is twice as wide as
 it is high, and its west strip takes the width that is left. The outlines
 are listed below.
 

@@ -151,6 +151,20 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 26     moat_egret   ECO           +28.7     0          +15.2     \          0         3      hold margin 16 ps           fourteenth_pass.rst
 26     moat_egret   sign-off      +29.4     0          +15.2     \          0         3      SIGNOFF PASS                fourteenth_pass.rst
 26     moat_egret   flat timing   -8.2      -8.2       +3.1      \          \         3      FAIL, scan_in[2]            fourteenth_pass.rst
+27     delivery     sign-off      +14.2     0          +2.1      \          0         3      58.0% start, SIGNOFF PASS   fifteenth_pass.rst
+27     moat_egret   global route  -25.4     -43.1      -26.8     0          \         3      hold repair at 8 ps margin  fifteenth_pass.rst
+27     moat_egret   ECO           \         \          \         \          153       3      stopped, 1,027 hold bufs    fifteenth_pass.rst
+28     delivery     global route  -1.3      -1.3       +22.7     0          \         3      50.99% start                sixteenth_pass.rst
+28     delivery     ECO           +13.2     0          +1.1      \          0         3      round 3 stopped, RSZ-0074   sixteenth_pass.rst
+28     delivery     sign-off      +14.6     0          +1.6      \          0         3      SIGNOFF PASS                sixteenth_pass.rst
+28     match_slice  sign-off      +10.7     0          +8.0      \          0         3      run 25's layout, PASS       sixteenth_pass.rst
+28     moat_egret   global route  -172.8    -172.8     +15.8     0          \         3      desc_valid chain detoured   sixteenth_pass.rst
+28     moat_egret   global route  0.0       0          +15.8     0          \         3      hold margin 16 ps           sixteenth_pass.rst
+28     moat_egret   ECO           +41.6     0          +16.0     \          0         3      180 hold buffers            sixteenth_pass.rst
+28     moat_egret   flat timing   +3.0      0          -3.8      \          \         3      FAIL, cfg_rdata hold at FF  sixteenth_pass.rst
+28     moat_egret   hold fix      \         \          \         \          0         3      18 delay cells, 28 ps       sixteenth_pass.rst
+28     moat_egret   sign-off      +40.8     0          +16.0     \          0         3      SIGNOFF PASS                sixteenth_pass.rst
+28     moat_egret   flat timing   +3.9      0          -0.1      \          \         3      FAIL, far_credit at FF      sixteenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

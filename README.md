@@ -13,7 +13,7 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO (run 26, written by
+The picture shows the top level after its ECO stage (run 28, written by
 `flow/scripts/report.tcl` with `STAGE=final` from `final.odb`): the west
 strip with the event FIFO, the four slices in two rows with the broadcast
 rails above and below them, and delivery at the east edge, with the
@@ -24,61 +24,61 @@ delivery, from run 17, are `doc/images/match_slice_final.png` and
 
 ## Status
 
-**Run 26 (`runs/fourteenth_pass.rst`) signs off every level, and flat
-timing still misses twice: setup by 8.2 ps at SS on `scan_in[2]` (func) into
-the north-west slice's input register, and output hold by 4.0 ps at FF on
-`evt_ready` timed from the neighbours' late edge. The event and descriptor
-ports now meet the neighbours' edge at SS. The event rate is not met with
-up to 128 hits per slice in any split (128 cycles per event when one bank
-takes every hit).** Run 26 built delivery and the top from commit 1b03752
-(delivery from synthesis, the top from its floorplan); the slice's ECO
-stage ran again and gave run 25's database byte for byte, so the slice and
-the masked-equality ECO slice are run 25's layouts, signed off again. Every
-figure below is from run 26 unless the row says otherwise. Main after
-commit 1b03752 changes only documents and records. Run 26 is no release;
-release 1.0.1 (commit d9f0765, run 23) is the last.
+**Run 28 (`runs/sixteenth_pass.rst`) lays delivery and the top out again
+with the 16-entry match queues, delivery's outline sized at 52% again and
+the top's fixes of this round. Every level gives SIGNOFF PASS. Flat timing
+over the four slice placements meets setup and misses hold at FF by
+0.1 ps on one endpoint. The event rate is 64 cycles in every case within
+the interface's conditions, the burst case included. Two targets are not
+met besides: delivery starts at 50.99%, 0.01 point under the floorplan
+check's bound of 52% held within a point, and the event rate with up to
+128 hits per slice in any split (128 cycles per event when one bank takes
+every hit).** Commit 1ddfb5c builds every layout of run 28: delivery and
+the top ran from synthesis, and the slice and the masked-equality ECO
+slice are run 25's layouts, their stages run again with the same
+databases. Main after commit 1ddfb5c changes only documents, records and
+the pending list. Every figure below is from run 28 unless the row says
+otherwise. Run 28 is no release; release 1.0.1 (commit d9f0765, run 23)
+is the last.
 
-- **match_slice is signed off**: SIGNOFF PASS in func and shift (29 checks,
-  record compared with run 25's), setup +10.7 ps at SS, hold +8.0 ps, IR
-  drop 0.57%, DRC and LVS clean.
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (28 checks,
+  record written), setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC
+  and LVS clean.
 - **delivery is signed off**: SIGNOFF PASS (28 checks, record written),
-  setup +11.6 ps at SS, hold +3.6 ps, IR drop 0.57%, with the descriptor
-  ports at 545 ps and a minimum of -45 ps.
+  setup +14.6 ps at SS, hold +1.6 ps, IR drop 0.40%, die 33.696 x 218.16 um
+  (7,351.1 um2, limit 7,352).
 - **moat_egret is signed off**: SIGNOFF PASS (29 checks, with `--record`,
-  which wrote its figures to `runs/signoff.csv`; a run before it passed
-  every other check and failed `record` on the power figure, which a first
-  run that had failed `levels` had recorded). Setup +29.4 ps (e) and hold +15.2 ps (e) over every corner and
-  mode, worst slew 255.8 ps at SS (limit 320), clock-pin slew 25.0 ps at
-  TT (limit 60), mean `core_clk` arrival 604.6 ps at SS with every port
-  register within 12.2 ps of it (38.9 ps at FF, 47.05 allowed), static IR
-  drop 1.35% / 1.29% (e), DRC and LVS clean.
+  which wrote its figures to `runs/signoff.csv`). Setup +40.8 ps (e) and
+  hold +16.0 ps (e) over every corner and mode, worst slew 254.3 ps at SS
+  (limit 320), clock-pin slew 25.6 ps at TT (limit 60), mean `core_clk`
+  arrival 606.4 ps at SS with every port register within 22.8 ps of it
+  (47.05 allowed), static IR drop 1.36% / 1.37% (e), DRC and LVS clean.
 - **The masked-equality ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/match_slice_eco.toml`, 31 checks, record compared) at the
-  slice's locked limits: 3.68% of the slice's instances touched (877 added,
-  25 resized, 114 reconnected, none moved or removed), setup +7.4 ps, hold
-  +7.3 ps, routing, DRC and LVS clean, equivalence against the patched RTL,
-  its bench with mutants and coverage.
-- **The top with the ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`; a run before
-  it failed `record` alone, as `power_mw` was missing from
-  `runs/signoff.csv`). Setup +29.4 ps and hold +15.2 ps, as the top's.
-- **Flat timing fails** over the top, the four slice placements and
-  delivery on their extracted parasitics (`scripts/flat_sta.tcl`): setup
-  -8.2 ps at SS (`scan_in[2]` into `u_slice0/u_input.data_pin[97]`, one
-  endpoint) and +181.8 ps at FF, hold +23.3 ps at SS and +3.1 ps at FF
-  (e); flat skew 87.0 ps at SS and 92.2 ps at FF (limit 100). Timed from the
-  neighbours' edge, the ports pass at SS (input setup +32.9 ps, output
-  setup +50.2 ps, hold +71.1 / +48.7 ps) and miss output hold at FF by
-  4.0 ps (`evt_ready` from `u_event_fifo.ready_register`; input hold
-  +4.0 ps). With the four ECO slices the figures are -8.4 ps and -4.2 ps.
-- **Hand-off views** were not written from run 26 (`make views
+  (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
+  3.68% of the slice's instances touched (877 added, 25 resized, 114
+  reconnected, none moved or removed), setup +7.4 ps, hold +7.3 ps,
+  routing, DRC and LVS clean, equivalence against the patched RTL, its
+  bench with mutants and coverage. Its ECO script is not repeatable (open
+  items).
+- **The top with the ECO slice**: its sign-off on run 28's layout
+  (`signoff/moat_egret_eco.toml`) had not finished at this commit.
+- **Flat timing** over the top, the four slice placements and delivery on
+  their extracted parasitics (`scripts/flat_sta.tcl`): setup +3.9 ps at SS and +146.0 ps at FF, hold +23.9 ps at SS and
+  **-0.1 ps at FF** (e) on one endpoint, delivery's
+  `gen_queue[0].u_queue.match_credit` into the top relay's `far_credit`,
+  whose setup leaves no room within the ECO's 40 ps margin for a delay
+  cell; flat skew 79.3 ps at SS and 86.3 ps at FF (limit 100). Timed from
+  the neighbours' edge the ports pass: input setup +13.9 ps and output
+  setup +43.2 ps at SS, input hold +0.2 ps and output hold +6.5 ps at FF.
+  With the four ECO slices: setup +4.2 ps, hold -0.1 ps at FF.
+- **Hand-off views** were not written from run 28 (`make views
   eco-views`); those of run 25 do not match its delivery or top.
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
 every SS and FF timing figure that counts an SRAM arc rests on it. Power and
 IR drop take an assumed power for each SRAM (2 mW) and register file
-(1.5 mW). The targets of the specification against what run 26 measured are
+(1.5 mW). The targets of the specification against what run 28 measured are
 listed below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
@@ -86,34 +86,34 @@ listed below, each with the check behind it.
 | Event rate, sustained workload | at most 64.0 cycles per event | 64.00 | top bench `test=workload`, CI |
 | Event rate, two slices sharing a table with 32 matches each at opposite ends of the sweep | at most 64.0 cycles per event | 64.00 (`bench_skewed_event_cycles`) | top bench `test=bursts`, which ends with the skewed case |
 | Event rate, one bank taking all 128 hits of a slice (32 matches) | at most 64.0 cycles per event | **128.00, not met** (`bench_one_bank_event_cycles`): the counter bank takes one hit a cycle | top bench `test=limits` |
-| Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles, in every slice | at most 64.0 cycles per event | @@BURST@@ (`bench_burst_event_cycles`, the worst of three placements; 79.00 before the 16-entry match queues) | top bench `test=bursts` |
+| Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles, in every slice | at most 64.0 cycles per event | 64.00 (`bench_burst_event_cycles`, the worst of three placements; 79.00 before the 16-entry match queues) | top bench `test=bursts` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +11.6 ps, +3.6 ps; ECO slice +7.4 ps, +7.3 ps; top +29.4 ps, +15.2 ps (e) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +14.6 ps, +1.6 ps; ECO slice +7.4 ps, +7.3 ps; top +40.8 ps, +16.0 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
-| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 232.1 / 184.0 / 161.0 ps | `scripts/clock_report.tcl` |
-| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 32.5 / 28.7 / 27.4 ps | `scripts/clock_report.tcl` |
-| Top's registers, skew | at most 100 ps | 49.7 ps at SS, 63.0 ps at TT, 92.2 ps at FF; latest arrival 629.1 / 492.7 / 431.5 ps (reported) | `scripts/clock_report.tcl` |
-| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 604.6 ps at the top's registers and 605.0 ps flat at SS, flat arrivals 557.7 to 644.7 ps; skew with the neighbours 87.0 ps at SS and 92.2 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
-| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | **not met**: output hold -4.0 ps at FF (`evt_ready` from the ready register beside its pin), since the SDC's minimum output delay of 0 ps counts from the reference register's early edge. Setup at SS +32.9 ps (inputs) and +50.2 ps (outputs), input hold +4.0 ps at FF (e) | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 87.0 ps at SS, 92.2 ps at FF; with the ECO slices 86.8 ps and 92.2 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | **not met**: setup -8.2 / +181.8 ps, hold +23.3 / +3.1 ps at SS / FF (e), the setup miss on `scan_in[2]` in func into `u_slice0`; with the ECO slices -8.4 / +181.6 ps and +23.3 / +3.2 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 44.5 ps, top 25.0 ps; the top's registers and SRAMs 32.0 ps at TT and 43.2 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 255.8 ps at SS | sign-off `electrical` |
-| Starting utilization | 54% slice, 52% delivery | 53.7% and 51.0% | `scripts/layout_report.tcl STAGE=start`, `runs/rtl_freeze.rst` |
-| Final utilization (reported only) | | slice 77.1%, delivery 68.5% of the core less macros and halos | `scripts/layout_report.tcl` |
+| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 252.8 / 199.3 / 173.4 ps | `scripts/clock_report.tcl` |
+| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 35.5 / 32.4 / 31.0 ps | `scripts/clock_report.tcl` |
+| Top's registers, skew | at most 100 ps | 66.2 ps at SS, 62.8 ps at TT, 82.3 ps at FF; latest arrival 633.7 / 492.0 / 427.5 ps (reported) | `scripts/clock_report.tcl` |
+| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 606.4 ps at the top's registers and 595.4 ps flat at SS, flat arrivals 554.3 to 633.7 ps; skew with the neighbours 79.3 ps at SS and 86.3 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
+| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | setup at SS +13.9 ps (inputs) and +43.2 ps (outputs), hold at FF +0.2 ps (inputs) and +6.5 ps (outputs) (e) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 79.3 ps at SS, 86.3 ps at FF; with the ECO slices 79.3 ps and 85.4 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | **not met by 0.1 ps**: setup +3.9 / +146.0 ps, hold +23.9 / **-0.1** ps at SS / FF (e), the hold miss on delivery's `match_credit` of queue 0 into the relay's `far_credit`, one endpoint; with the ECO slices +4.2 / +146.7 ps and +23.9 / -0.1 ps | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 47.9 ps, top 25.6 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 254.3 ps at SS | sign-off `electrical` |
+| Starting utilization | 54% slice, 52% delivery, each held within a point | slice 53.7%; **delivery 50.99%, not met by 0.01 point**: its width from 52% rounded up to the 0.432 um grid (31.104 um); the next step down (30.672 um) gives 52.2% and needs delivery and the top laid out again | `scripts/layout_report.tcl STAGE=start` |
+| Final utilization (reported only) | | slice 77.1%, delivery 66.8% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
-| Channels between partitions | at most 12 um | 11.7 um and 10.8 um | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.7%, top 6.5% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.50% / 0.57%, top 1.35% / 1.29% (VDD / VSS) (e) | sign-off `ir` |
-| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 14.3 mW, the whole engine 201.3 mW (e) | sign-off `ir` |
+| Channels between partitions | at most 12 um | 10.4 um between the slice columns, 11.7 um before delivery, 10.8 um between the rows | `scripts/layout_report.tcl` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.6%, top 6.6% | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.40% / 0.40%, top 1.36% / 1.37% (VDD / VSS) (e) | sign-off `ir` |
+| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 15.3 mW, the whole engine 201.8 mW (e) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 136,124 standard cells besides fill and tap cells: the top's 13,315, four slices of 27,590 and delivery's 12,449. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 137,519 standard cells besides fill and tap cells: the top's 13,095, four slices of 27,590 and delivery's 14,064. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
 | Bench mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, delivery 100% and 100%, top 96.7% and 100%, ECO slice 100% and 95% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.0%, ECO slice 100% / 100% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | slice 100% / 100%, delivery 100% / 100%, top 99.8% / 99.3%, ECO slice 100% / 100% | sign-off `coverage` |
 | Masked-equality ECO | under 5% of slice instances | 3.68%: 1,016 of 27,595 (877 added, 25 resized, 114 reconnected, of which 110 spare gates and 4 frozen gates, none moved or removed); SIGNOFF PASS | `scripts/eco_touch.py`, sign-off of `match_slice_eco` |
 
 The event rate of 64 cycles is met for events on which each counter bank
@@ -133,37 +133,57 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- Flat timing does not close in run 26 (status above, `signoff/pending`).
-  `scan_in[2]` in func reaches `u_slice0`'s input register 8.2 ps late at
-  SS, through seven planned scan detour repeaters that the repairs keep as
-  placed and 170 ps of the slice's own input wire and hold cell, on which
-  the slice's timing view takes no derate, so the top with the views kept
-  about 30 ps there. `evt_ready` from the ready register beside its pin
-  misses the neighbours' late edge at FF by 4.0 ps of hold, since the SDC's
-  minimum output delay of 0 ps counts from the reference register's early
-  edge. A next round was written (commit 5ff538f): a minimum output delay
-  of -50 ps on the event and descriptor outputs, a top ECO setup margin of
-  40 ps, and the scan detour repeaters open to the ECO's repair. It was not
-  laid out, and commit b128b7d took those changes back, so that main builds
-  run 26 (`runs/fourteenth_pass.rst`, section 3).
-- The top's registers spread over 92.2 ps at FF against 49.7 ps at SS
-  (limit 100). On run 25's layout the north rail's taps are the latest at
-  FF and a south group the earliest: regions balanced with RVT delay steps
-  speed up more at FF than those reached through long repeated wires
-  (`runs/fourteenth_pass.rst`, section 5).
+- Flat timing misses hold at FF by 0.1 ps on one endpoint in run 28
+  (status above, `signoff/pending`): delivery's `match_credit` register of
+  queue 0 into the top relay's `far_credit`. The top read it at +20.2 ps
+  with delivery's timing view, and its setup leaves no room within the
+  ECO's 40 ps setup margin for the smallest delay cell, so
+  `hold_fix_top.tcl` leaves it. Run 26's two misses are gone: the setup
+  miss on `scan_in[2]` (the ECO's setup margin of 40 ps and the scan detour
+  repeaters open to its repair) and `evt_ready`'s output hold (a minimum
+  output delay of -50 ps on the event and descriptor outputs).
+- Delivery starts at 50.99% utilization, 0.01 point under the floorplan
+  check's bound of 52% held within a point (`signoff/pending`). Its width
+  is 52% rounded up to the 0.432 um grid (31.104 um), as the flow sizes
+  every level; the next grid step down (30.672 um) would start at 52.2%,
+  and needs delivery and the top laid out again.
+- The top's registers spread over 82.3 ps at FF against 66.2 ps at SS
+  (limit 100, run 28). On run 25's layout the north rail's taps are the
+  latest at FF and a south group the earliest: regions balanced with RVT
+  delay steps speed up more at FF than those reached through long repeated
+  wires (`runs/fourteenth_pass.rst`, section 5).
 - The ECO keeps `desc_ready`'s input net and its cone up to the registers
   from the hold repair (`eco_split_ports` in delivery's settings), since
   the repair weighs a new buffer's FF delay against SS setup and, with the
   port's minimum delay at -60 ps, put an HB4 ahead of every load (-164.6 ps
   of setup in a first ECO of run 26).
-- The top's ECO stage now moves a pin out from under a power via stack where
-  a route violation with it persists (`flow/scripts/route_fix_top.tcl`). In
-  run 26 it ran in the stage and found no violation to mend.
+- The top's ECO stage moves a pin out from under a power via stack where
+  a route violation with it persists (`flow/scripts/route_fix_top.tcl`).
+  In run 28 it ran in the stage and found no violation to mend.
+- The partitions' timing views read hold on their outputs better than flat
+  timing does: at FF, delivery's view gives `cfg_rdata`'s clock-to-output
+  about 10 ps above the flat path, and no view takes a derate on its
+  partition's own tree and cells. The top read delivery's `cfg_rdata` into
+  the register bus relay 21.7 ps better than flat timing (run 28). The
+  top's ECO stage therefore holds every register pin whose worst hold path
+  starts at a partition to 28 ps in its own timing
+  (`flow/scripts/hold_fix_top.tcl`, 18 delay cells in run 28). The views
+  themselves were not corrected.
+- The masked-equality ECO (`eco_masked.tcl`) is not repeatable: run 28 ran
+  it three times on the same start database and extraction, and the second
+  run removed the hold cell `hold5850` of the start, which sign-off's
+  `frozen` check failed; the first and third wrote run 25's database byte
+  for byte, which is the one signed off. The cause was not traced.
+- The slice's own bench never runs with more than eight match credits
+  outstanding; the 15-credit window that delivery's queues now give is
+  exercised only by the top's bench (`test=bursts`) and delivery's
+  (`test=credits`).
 - The ECO's fourth round stopped delivery's first trial of run 24 in the
   incremental global route (RSZ-0074, cause not traced), so the script
-  stops after three rounds. Delivery's third round adds a hold buffer that
-  leaves its worst hold in the ECO's view at 0.6 ps (sign-off +2.1 ps), on
-  an endpoint that the repair cannot mend within its setup margin.
+  stops after three rounds. Delivery's third round of run 28 stopped on the
+  same error; `eco.tcl` then keeps the second round's routed output, whose
+  worst hold in the ECO's view is 1.1 ps (+1.6 ps at sign-off), on an
+  endpoint that the repair cannot mend within its setup margin.
 - `plan_hops` plans only the hops that one partition blocks. The
   placement's hop report lists the others (on run 23's placement one, from
   `wire6098` to `u_slice1/test_mode`, 116.4 um round, under the 120 um
@@ -195,9 +215,11 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   input stage, clear and predicate SRAMs, with their outputs free, and
   covers the valids, not the hit and target data.
 - The partitions' supply pins are drawn in the LEF in pieces that end
-  midway between the top's M7 strap pairs. The pieces' phase (1.136 um in
-  a 10.8 um pitch) is set for the top's M7 offset and the partitions'
-  placements; `pdn_top.tcl` stops if a piece edge splits a V6 array.
+  1.136 um into each 10.8 um of a partition's width. The top's floorplan
+  places each partition so that neither a piece end nor the edge of its
+  supply grid's halo falls under an M7 strap, from a model of where
+  `pdngen` puts the straps; `pdn_top.tcl` stops if a strap stands off that
+  model or a V6 array is split.
 - The clock balance steps in one BUFx4 (20 to 38 ps), which leaves the
   top's register groups and partitions spread over about 32 ps at SS.
 - The ECO's rounds judge the nets that they create or buffer without
@@ -206,7 +228,7 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   only. Run 23's top ended at +1.5 ps of hold at FF for that reason
   (`runs/eleventh_pass.rst`, section 13); the ECO now judges its second
   round and runs a third while the worst hold is under half its margin
-  (8 ps, 16 ps at the top), and run 26's top read 15.2 ps after its second.
+  (8 ps, 16 ps at the top), and run 28's top read 16.0 ps after its second.
 - Surviving mutants: slice 106 (107 in earlier draws, a staging register
   loaded in idle cycles), top 19 (one hit-queue row's clock gate on the
   opposite edge) and top 109 each have an equivalence proof that closes by
@@ -250,9 +272,12 @@ every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
 report's bad inputs, and `signoff run --early` on every level. `bash .ci/run`
-in a fresh clone of commit 309a9aa, with an empty environment and home and
-`build/` a link to an empty folder, passed in 989 s (16.5 minutes) on cores
-that it shared with run 26's sign-offs; on commit 4a7749a it took 764 s.
+in a fresh clone of commit 1262537, with an empty environment, `HOME` an
+empty folder and `build/` a link to an empty folder, passed in 1,478 s
+(24.6 minutes) on four cores that it shared with run 28's layout and
+sign-offs; on commit 309a9aa it took 989 s and on 4a7749a 764 s. The
+commits after 1262537 change the top's ECO stage, the Makefile's ECO
+step and one planted case of `make measure-cases`, which CI does not run.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
