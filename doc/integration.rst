@@ -25,7 +25,7 @@ Run  Level            Layout and sign-off
 28   match_slice      run 25's layout, its stages run again at commit 1ddfb5c (SIGNOFF PASS)
 28   delivery         built again from synthesis at 52%, commit 1ddfb5c (SIGNOFF PASS)
 28   match_slice_eco  run 25's layout, built again in run 28's folder (SIGNOFF PASS)
-28   moat_egret       built again from synthesis, commit 1ddfb5c (SIGNOFF PASS; with the ECO slice not finished at this commit)
+28   moat_egret       built again from synthesis, commit 1ddfb5c (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
 The slice's layout and figures in run 28 equal run 23's. Delivery was laid

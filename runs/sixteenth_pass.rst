@@ -191,8 +191,8 @@ reads setup +4.2 ps and hold -0.1 ps on the same endpoint, flat skew
 ``u_slice0`` (-8.2 ps at SS then) and ``evt_ready``'s output hold from the
 neighbours' edge (-4.0 ps at FF then).
 
-The top with the ECO slice: its sign-off with ``--record`` was running
-when this record was written.
+The top with the ECO slice: SIGNOFF PASS, 29 checks, with ``--record``,
+setup +40.8 ps, hold +16.0 ps, 201.9 mW.
 
 4 Own checks
 ============

@@ -60,8 +60,9 @@ is the last.
   routing, DRC and LVS clean, equivalence against the patched RTL, its
   bench with mutants and coverage. Its ECO script is not repeatable (open
   items).
-- **The top with the ECO slice**: its sign-off on run 28's layout
-  (`signoff/moat_egret_eco.toml`) had not finished at this commit.
+- **The top with the ECO slice is signed off**: SIGNOFF PASS
+  (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`). Setup
+  +40.8 ps and hold +16.0 ps, as the top's; 201.9 mW.
 - **Flat timing** over the top, the four slice placements and delivery on
   their extracted parasitics (`scripts/flat_sta.tcl`): setup +3.9 ps at SS and +146.0 ps at FF, hold +23.9 ps at SS and
   **-0.1 ps at FF** (e) on one endpoint, delivery's
