@@ -12,6 +12,14 @@
 # hold path starts at a partition therefore gets a delay cell up to a
 # margin of its own (block_hold_margin), where setup keeps the ECO's setup
 # margin, and the new cells are placed and routed here.
+#
+# The cell goes on the hold path's load pin nearest the register whose
+# setup has room for it: the register's data pin, or a gate input further
+# back on the path. The relay register far_credit takes its data through an
+# AND gate with the synchronous reset, whose path from the reset register
+# leaves its data pin under the setup margin; its hold path from delivery's
+# match_credit comes in on the gate's other input (flat hold -0.1 ps at FF
+# in run 28, with the cell left out for want of setup room).
 
 source flow/scripts/settings.tcl
 set_thread_count $threads
@@ -68,15 +76,13 @@ foreach name {slow typical fast} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Endpoints under the margin whose worst hold path starts at a partition
+# Endpoints under the margin whose worst hold path starts at a partition,
+# each with the load pins of its hold path at the top, nearest first
 set partitions {match_slice delivery}
 set short {}
 foreach pin [all_registers -data_pins] {
   set hold [get_property $pin slack_min]
   if {$hold eq "" || $hold >= $block_hold_margin} {
-    continue
-  }
-  if {[get_property $pin slack_max] < $setup_margin} {
     continue
   }
   set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
@@ -85,17 +91,30 @@ foreach pin [all_registers -data_pins] {
   }
   set start [get_property $path startpoint]
   set cell [get_cells -quiet -of_objects $start]
-  if {$cell ne "" && [get_property $cell ref_name] in $partitions} {
-    lappend short $pin
+  if {$cell eq "" || [get_property $cell ref_name] ni $partitions} {
+    continue
   }
+  set loads {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set point_cell [get_cells -quiet -of_objects $point_pin]
+    if {$point_cell ne "" && [get_property $point_cell ref_name] ni $partitions
+        && [get_property $point_pin direction] eq "input"} {
+      set loads [linsert $loads 0 $point_pin]
+    }
+  }
+  if {![llength $loads]} {
+    error "hold_fix_top: no load pin on the hold path to [get_full_name $pin]"
+  }
+  lappend short [list $pin $loads]
 }
-puts "hold_fix_top: [llength $short] register pins from a partition under $block_hold_margin ps of hold, with setup room"
+puts "hold_fix_top: [llength $short] register pins from a partition under $block_hold_margin ps of hold"
 if {![llength $short]} {
   exit
 }
 
-# A delay cell before each, grown a size at a time while hold is short and
-# setup keeps the margin
+# A delay cell before one load pin, grown a size at a time while hold is
+# short and setup through that pin keeps the margin
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_*]
@@ -104,42 +123,62 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# Takes the new cell out again and puts the load back on its net
+proc take_out {cell load} {
+  set inst [sta::sta_to_db_inst $cell]
+  set old_net [[$inst findITerm A] getNet]
+  set new_net [[$inst findITerm Y] getNet]
+  set iterm [sta::sta_to_db_pin $load]
+  $iterm disconnect
+  $iterm connect $old_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $new_net
+}
+
 set count 0
 set sizes {0 0 0 0}
 set over 0
-foreach pin $short {
-  set name hold_block_$count
+foreach entry $short {
+  lassign $entry pin loads
   set from [get_property $pin slack_min]
-  insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -buffer_name $name -net_name ${name}_net
-  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-  if {[get_property $pin slack_max] < $setup_margin} {
-    # Even the smallest cell costs the setup margin: taken out again, the
-    # pin back on its net
-    set inst [sta::sta_to_db_inst $cell]
-    set old_net [[$inst findITerm A] getNet]
-    set new_net [[$inst findITerm Y] getNet]
-    set load [sta::sta_to_db_pin $pin]
-    $load disconnect
-    $load connect $old_net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $new_net
-    puts [format "hold_fix_top: %s %.1f ps, no setup room for a delay cell" [get_full_name $pin] $from]
-    incr over
+  if {$from >= $block_hold_margin} {
+    puts [format "hold_fix_top: %s %.1f ps after the cells before it" [get_full_name $pin] $from]
     continue
   }
-  set size 0
-  while {[get_property $pin slack_min] < $block_hold_margin && $size < 3} {
-    replace_cell $cell [lindex $ladder [expr {$size + 1}]]
-    if {[get_property $pin slack_max] < $setup_margin} {
-      replace_cell $cell [lindex $ladder $size]
-      break
+  set placed 0
+  foreach load $loads {
+    if {[get_property $load slack_max] < $setup_margin} {
+      continue
     }
-    incr size
+    set name hold_block_$count
+    insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $load -buffer_name $name -net_name ${name}_net
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]]
+    if {[get_property $load slack_max] < $setup_margin} {
+      # Even the smallest cell costs the setup margin here
+      take_out $cell $load
+      continue
+    }
+    set size 0
+    while {[get_property $pin slack_min] < $block_hold_margin && $size < 3} {
+      replace_cell $cell [lindex $ladder [expr {$size + 1}]]
+      if {[get_property $load slack_max] < $setup_margin} {
+        replace_cell $cell [lindex $ladder $size]
+        break
+      }
+      incr size
+    }
+    lset sizes $size [expr {[lindex $sizes $size] + 1}]
+    puts [format "hold_fix_top: %s %.1f to %.1f ps (%s before %s)" [get_full_name $pin] $from \
+      [get_property $pin slack_min] [get_property $cell ref_name] [get_full_name $load]]
+    incr count
+    set placed 1
+    break
   }
-  lset sizes $size [expr {[lindex $sizes $size] + 1}]
-  puts [format "hold_fix_top: %s %.1f to %.1f ps (%s)" [get_full_name $pin] $from \
-    [get_property $pin slack_min] [get_property $cell ref_name]]
-  incr count
+  if {!$placed} {
+    puts [format "hold_fix_top: %s %.1f ps, no setup room for a delay cell on its hold path" [get_full_name $pin] $from]
+    incr over
+  }
 }
 set_dont_use [get_lib_cells */HB*xp67_*]
 puts "hold_fix_top: $count delay cells (HB1 to HB4: $sizes), $over pins without setup room for one"
