@@ -136,6 +136,18 @@ $(ECO_ABSTRACT) &: $(ECO_BUILD)/abstract.stamp
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl,../abstract_typical.log)
 	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl,../abstract_fast.log)
 
+# The hand-off models, with the clock port undriven (views.mk)
+ECO_HANDOFF_MODELS := $(foreach corner,slow typical fast,$(ECO_BUILD)/views_handoff/match_slice_$(corner).lib)
+
+$(ECO_BUILD)/abstract_handoff.stamp: FORCE | $(ECO_BUILD)/final.odb
+	@$(ECO_STAMP) $(SCRIPTS)/abstract.tcl $(call loaded,match_slice) \
+	  $(abspath $(ECO_BUILD))/final.odb $(abspath $(ECO_BUILD))/6_final.spef
+
+$(ECO_HANDOFF_MODELS) &: $(ECO_BUILD)/abstract_handoff.stamp
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=SS CLOCK_DRIVE=ideal VIEWS=build/match_slice/views_handoff $(OPENROAD) flow/scripts/abstract.tcl,../abstract_handoff_slow.log)
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=TT CLOCK_DRIVE=ideal VIEWS=build/match_slice/views_handoff $(OPENROAD) flow/scripts/abstract.tcl,../abstract_handoff_typical.log)
+	cd $(ECO_SOURCE) && $(call run,LEVEL=match_slice CORNER=FF CLOCK_DRIVE=ideal VIEWS=build/match_slice/views_handoff $(OPENROAD) flow/scripts/abstract.tcl,../abstract_handoff_fast.log)
+
 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/final.odb ;
 
 # ----------------------------------------------------------------------------
@@ -219,7 +231,7 @@ endef
 $(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.gds,$(ECO_BUILD)/final.gds,gds,match_slice))
 $(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.lef,$(ECO_BUILD)/views/match_slice.lef,lef,match_slice))
 $(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice.v,$(ECO_BUILD)/6_final.v,v,match_slice))
-$(foreach corner,$(CORNERS),$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice_$(corner).lib,$(ECO_BUILD)/views/match_slice_$(corner).lib,lib,match_slice_$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call eco_copy,$(ECO_HANDOFF)/match_slice_$(corner).lib,$(ECO_BUILD)/views_handoff/match_slice_$(corner).lib,lib,match_slice_$(corner))))
 $(eval $(call eco_copy,$(HANDOFF)/moat_egret_eco/moat_egret.gds,$(ECO_TOP)/final.gds,gds,moat_egret))
 
 define eco_spef

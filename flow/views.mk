@@ -17,6 +17,24 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_side_files,$(level))))
 
 # ----------------------------------------------------------------------------
+# Hand-off timing models
+# ----------------------------------------------------------------------------
+
+# The flow's own views count the SDC's driving cell on the clock ports into
+# every arc (abstract.tcl); the hand-off models are written with the clock
+# ports undriven, one corner a session, from the routed level
+define handoff_models
+$(BUILD)/$(1)/abstract_handoff.stamp: FORCE | $(BUILD)/$(1)/final.odb
+	@$(STAMP) $$@ $(SCRIPTS)/abstract.tcl $(call loaded,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/6_final.spef
+
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/views_handoff/$(1)_$(corner).lib) &: $(BUILD)/$(1)/abstract_handoff.stamp
+	$(call run,LEVEL=$(1) CORNER=SS CLOCK_DRIVE=ideal VIEWS=$(BUILD)/$(1)/views_handoff $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_handoff_slow.log)
+	$(call run,LEVEL=$(1) CORNER=TT CLOCK_DRIVE=ideal VIEWS=$(BUILD)/$(1)/views_handoff $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_handoff_typical.log)
+	$(call run,LEVEL=$(1) CORNER=FF CLOCK_DRIVE=ideal VIEWS=$(BUILD)/$(1)/views_handoff $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(BUILD)/$(1)/abstract_handoff_fast.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_models,$(level))))
+
+# ----------------------------------------------------------------------------
 # Views of one level
 # ----------------------------------------------------------------------------
 
@@ -56,7 +74,7 @@ $(call handoff_copy,$(1),$(BUILD)/$(1)/final.gds,$(1).gds,gds,$(1))
 $(call handoff_copy,$(1),$(BUILD)/$(1)/views/$(1).lef,$(1).lef,lef,$(1))
 $(call handoff_copy,$(1),$(BUILD)/$(1)/6_final.v,$(1).v,v,$(1))
 $(foreach corner,$(CORNERS),
-$(call handoff_copy,$(1),$(BUILD)/$(1)/views/$(1)_$(corner).lib,$(1)_$(corner).lib,lib,$(1)_$(corner))
+$(call handoff_copy,$(1),$(BUILD)/$(1)/views_handoff/$(1)_$(corner).lib,$(1)_$(corner).lib,lib,$(1)_$(corner))
 $(call handoff_spef,$(1),$(corner)))
 $(foreach mode,$(MODES),
 $(call handoff_sdc,$(1),$(mode)))

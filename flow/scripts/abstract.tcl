@@ -12,6 +12,40 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 # Functional case analysis, so the model holds functional arcs only
 set ::free_test_pins 0
 
+# The clock ports' driver. OpenSTA times a port from its SDC driving cell
+# wherever one is set, even after set_drive, and a model counts that
+# cell's delay into every arc and clock tree path: on run 28's delivery a
+# BUFx4 on core_clk made the clock-to-output of match_credit 40.8 ps longer
+# at SS and 14.8 ps longer at FF, and the latest clock tree path 257.0
+# against 216.2 ps at SS. CLOCK_DRIVE=sdc (the default) keeps it: the
+# views that the top is laid out and balanced on were written so. The
+# hand-off views are written with CLOCK_DRIVE=ideal, where the SDC's
+# set_driving_cell leaves out the clock ports, and are timing models only.
+set clock_drive [expr {[info exists ::env(CLOCK_DRIVE)] ? $::env(CLOCK_DRIVE) : "sdc"}]
+if {$clock_drive ni {sdc ideal}} {
+  error "abstract: CLOCK_DRIVE must be sdc or ideal, not $clock_drive"
+}
+if {$clock_drive eq "ideal"} {
+  rename set_driving_cell ::abstract_set_driving_cell
+  proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    if {![llength $clock_ports]} {
+      error "abstract: set_driving_cell before any clock is created"
+    }
+    set kept [lmap port [lindex $args end] {
+      expr {[get_full_name $port] in $clock_ports ? [continue] : $port}
+    }]
+    if {[llength $kept]} {
+      ::abstract_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
+  }
+}
+
 if {$stage eq "final"} {
   set ::clock_tree_built 1
   set stage_input_db build/$::env(LEVEL)/final.odb
@@ -47,8 +81,8 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# The clock port is driven ideally, since the model would count the SDC's
-# driving cell into every arc and the top drives the pin with its own tree
+# A drive of 0 on the clock port, which leaves the SDC's driving cell in
+# place where there is one (above)
 set_drive 0 [get_ports core_clk]
 
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
@@ -56,7 +90,7 @@ write_timing_model -library_name ${level}_$corner_name $views/${level}_$corner_n
 # The obstruction covers the whole outline on each layer in use, so that the
 # LEF of the built tree and of the routed partition are the same: the top
 # is laid out on the first and finished on the second.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $clock_drive eq "sdc"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   set die [[ord::get_db_block] getDieArea]
   set outline [format "RECT  0 0 %g %g ;" \
