@@ -25,16 +25,17 @@ Run  Level            Layout and sign-off
 28   match_slice      run 25's layout, its stages run again at commit 1ddfb5c (SIGNOFF PASS)
 28   delivery         built again from synthesis at 52%, commit 1ddfb5c (SIGNOFF PASS)
 28   match_slice_eco  run 25's layout, built again in run 28's folder (SIGNOFF PASS)
-28   moat_egret       built again from synthesis, commit 1ddfb5c (SIGNOFF PASS, also with the ECO slice)
+29   moat_egret       run 28's layout to detailed routing, its ECO stage run again at commit aa9e4f8 (SIGNOFF PASS, also with the ECO slice)
 ===  ===============  ==============================================================
 
 The slice's layout and figures in run 28 equal run 23's. Delivery was laid
 out again for its 16-entry match queues, in an outline sized at 52% again,
-and the top with it (``runs/sixteenth_pass.rst``). Flat timing of run
-28 meets setup and misses hold at FF by 0.1 ps on one endpoint (section 3).
+and the top with it (``runs/sixteenth_pass.rst``). Run 29 keeps those
+layouts and runs the top's ECO stage again (``runs/seventeenth_pass.rst``);
+its flat timing meets setup and hold at both corners (section 3).
 
-The hand-off views described below were last written from run 25's layouts
-(``make views eco-views``); delivery's and the top's do not match run 28.
+The hand-off views described below were written from run 29's layouts by
+``make views eco-views``.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -143,8 +144,7 @@ Delivery mean arrival                         \      227.8  \      \      run 28
 
 All values are in ps. The 595 ps limit is the neighbours' arrival that the
 tree is balanced to at SS. The slice of run 28 equals run 23's, whose views
-give its mean arrival; delivery's mean is its sign-off's of run 28, as its
-hand-off views were not written again. The top's registers spread over 82.3 ps at FF against
+give its mean arrival; delivery's mean is its sign-off's of run 28. The top's registers spread over 82.3 ps at FF against
 66.2 ps at SS, since the regions balanced with RVT delay steps speed up
 more at FF than those reached through long repeated wires.
 
@@ -251,9 +251,9 @@ Check                                  Result                                   
 Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 28, sign-off
 Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 28, sign-off
 Delivery, every path and corner        setup +14.6 ps (SS), hold +1.6 ps (e)      run 28, sign-off
-Flat, four slice placements, setup     +3.9 ps at SS, +146.0 ps at FF (e)         run 28, ``scripts/flat_sta.tcl``
-Flat, hold                             +23.9 ps at SS, -0.1 ps at FF (e)          run 28, ``scripts/flat_sta.tcl``
-Ports from the neighbours' edge        setup +13.9 ps at SS, hold +0.2 ps at FF   run 28, ``scripts/flat_sta.tcl``
+Flat, four slice placements, setup     +3.3 ps at SS, +145.3 ps at FF (e)         run 29, ``scripts/flat_sta.tcl``
+Flat, hold                             +23.9 ps at SS, +7.0 ps at FF (e)          run 29, ``scripts/flat_sta.tcl``
+Ports from the neighbours' edge        setup +13.9 ps at SS, hold +0.2 ps at FF   run 29, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
 Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
@@ -269,12 +269,17 @@ descriptor registers, behind a 58.5 ps hold cell that the top's ECO put on
 the port for FF; run 26's delivery holds those paths itself at its -45 ps
 minimum, and the misses are gone. Run 26's flat setup miss on ``scan_in[2]``
 and its output hold miss on ``evt_ready`` are gone in run 28. Run 28's one
-miss is hold at FF, -0.1 ps, from delivery's ``match_credit`` of queue 0
-into the top relay's ``far_credit``: delivery's view reads its
-clock-to-output about 10 ps later than the flat path and takes no derate
-on delivery's tree, and the top's hold step for partition outputs
-(``hold_fix_top.tcl``, 28 ps in the top's timing) finds no setup room
-there for a delay cell (``runs/sixteenth_pass.rst``). In
+miss was hold at FF, -0.1 ps, from delivery's ``match_credit`` of queue 0
+into the top relay's ``far_credit``: delivery's view counts the SDC's
+driving cell on ``core_clk`` into its clock-to-output (section 6.2), and
+the top's hold step for partition outputs (``hold_fix_top.tcl``, 28 ps in
+the top's timing) found no setup room on the relay's data pin, which the
+synchronous reset's path reaches through the same gate
+(``runs/sixteenth_pass.rst``). The step now puts its delay cell on the
+hold path's load pin nearest the register whose setup has room, here the
+gate's input from ``match_credit``, and run 29's flat hold at FF is +7.0
+ps, on delivery's ``cfg_rdata[29]`` into the register bus relay
+(``runs/seventeenth_pass.rst``). In
 run 19 the flat hold margin at FF was 0.5 ps, on the credit from
 delivery's queue register to the top relay's ``far_credit`` register
 (``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside
@@ -403,7 +408,8 @@ content of its inputs changes.
 View      Make target         Script
 ========  ==================  ===========================================================
 GDS       ``LEVEL-gds``       ``flow/scripts/gds.sh``
-LEF, Lib  ``LEVEL-abstract``  ``flow/scripts/abstract.tcl``, one session per corner
+LEF       ``LEVEL-abstract``  ``flow/scripts/abstract.tcl``, in its SS session
+Lib       ``LEVEL-views``     ``flow/scripts/abstract.tcl`` with ``CLOCK_DRIVE=ideal``, one session per corner
 Netlist   ``LEVEL-final``     ``flow/scripts/final.tcl``
 SPEF      ``LEVEL-final``     ``flow/scripts/final.tcl``, then one copy per corner
 SDC       ``LEVEL-views``     ``flow/scripts/write_sdc.tcl``, one session per mode
@@ -411,8 +417,19 @@ SDC       ``LEVEL-views``     ``flow/scripts/write_sdc.tcl``, one session per mo
 
 A timing model is written in a session with one corner's libraries loaded,
 because with several loaded the fast model takes the slow clock-to-output.
-Its clock port is driven ideally, so that the SDC's driving cell is not
-counted into every arc. The SRAM views are typical only and take 10% derates,
+The hand-off models (``build/LEVEL/views_handoff/``) are written with no
+driver on the clock ports: the SDC's ``set_driving_cell`` leaves them out,
+so that no driving cell is counted into every arc. The flow's own views,
+on which the top is laid out and its clock tree balanced
+(``build/LEVEL/views_early/`` and ``build/LEVEL/views/``), keep the SDC's
+BUFx4 on ``core_clk``: OpenSTA times a port from its driving cell wherever
+one is set, and ``set_drive 0`` does not take it off. On run 28's delivery
+that cell made ``match_credit``'s clock-to-output 40.8 ps longer at SS and
+14.8 ps longer at FF, and the latest clock tree path 257.0 ps against 216.2
+ps at SS. Without it, delivery's fast model read the hold path from
+``match_credit`` of queue 0 into the top relay's ``far_credit`` at +6.2 ps
+where flat timing read -0.1 ps (run 28); the models' tables are indexed by
+load only and count no input slew at the clock pin. The SRAM views are typical only and take 10% derates,
 so every SRAM arc in the slow and fast models is an estimate.
 
 The installed ASAP7 platform has one extraction rule file
@@ -434,12 +451,15 @@ that corner.
 
 - Every level's views, the top's with the partitions' timing models, and
   the ECO slice's and the ECO top's GDS were written by ``make views
-  eco-views`` from run 23's clean build of commit d9f0765, and each passed
-  its check as it was written (``runs/eleventh_pass.rst``, section 11).
+  eco-views`` from run 29's build of commit aa9e4f8, and each passed its
+  check as it was written; ``make views-cases`` caught each of its damaged
+  copies (``runs/seventeenth_pass.rst``).
 - The top's own LEF and timing models are written by the same script as
   the partitions'; no level above the top has read them.
-- The top's timing model drives only ``core_clk`` ideally, so its
-  ``fabric_clk`` arcs count the SDC's driving cell.
+- The hand-off models leave every clock port undriven, ``fabric_clk`` too;
+  the integrating level's tree gives the clock's delay and slew at the pin.
+  The flow's own views differ from them by the BUFx4 driving cell on
+  ``core_clk`` (section 6.2).
 
 6.4 The masked-equality slice
 -----------------------------

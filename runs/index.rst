@@ -165,6 +165,9 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 28     moat_egret   hold fix      \         \          \         \          0         3      18 delay cells, 28 ps       sixteenth_pass.rst
 28     moat_egret   sign-off      +40.8     0          +16.0     \          0         3      SIGNOFF PASS                sixteenth_pass.rst
 28     moat_egret   flat timing   +3.9      0          -0.1      \          \         3      FAIL, far_credit at FF      sixteenth_pass.rst
+29     moat_egret   hold fix      \         \          \         \          0         3      24 delay cells, 6 on gates  seventeenth_pass.rst
+29     moat_egret   sign-off      +40.8     0          +16.0     \          0         3      SIGNOFF PASS                seventeenth_pass.rst
+29     moat_egret   flat timing   +3.3      0          +7.0      \          \         3      pass, both corners          seventeenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

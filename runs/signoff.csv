@@ -54,7 +54,7 @@ moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2153.09
+moat_egret,cell_area_um2,2153.5
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
@@ -66,7 +66,7 @@ moat_egret,power_mw,201.826
 moat_egret,setup_slack_ns,0.040789
 moat_egret,synth_cells,6582
 moat_egret,timed_endpoints,16878
-moat_egret,wire_length_um,333738
+moat_egret,wire_length_um,333740
 moat_egret_eco,bench_alternating_event_cycles,64
 moat_egret_eco,bench_burst_descriptor_cycles,64
 moat_egret_eco,bench_burst_event_cycles,64
@@ -77,7 +77,7 @@ moat_egret_eco,bench_skewed_event_cycles,64
 moat_egret_eco,bench_uneven_bank_event_cycles,80
 moat_egret_eco,bench_workload_end_ns,8304.6
 moat_egret_eco,bench_workload_start_ns,7642.2
-moat_egret_eco,cell_area_um2,2153.09
+moat_egret_eco,cell_area_um2,2153.5
 moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
@@ -89,4 +89,4 @@ moat_egret_eco,power_mw,201.913
 moat_egret_eco,setup_slack_ns,0.040789
 moat_egret_eco,synth_cells,6582
 moat_egret_eco,timed_endpoints,16878
-moat_egret_eco,wire_length_um,333738
+moat_egret_eco,wire_length_um,333740

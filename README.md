@@ -13,7 +13,7 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO stage (run 28, written by
+The picture shows the top level after its ECO stage (run 29, written by
 `flow/scripts/report.tcl` with `STAGE=final` from `final.odb`): the west
 strip with the event FIFO, the four slices in two rows with the broadcast
 rails above and below them, and delivery at the east edge, with the
@@ -24,36 +24,40 @@ delivery, from run 17, are `doc/images/match_slice_final.png` and
 
 ## Status
 
-**Run 28 (`runs/sixteenth_pass.rst`) lays delivery and the top out again
-with the 16-entry match queues, delivery's outline sized at 52% again and
-the top's fixes of this round. Every level gives SIGNOFF PASS. Flat timing
-over the four slice placements meets setup and misses hold at FF by
-0.1 ps on one endpoint. The event rate is 64 cycles in every case within
-the interface's conditions, the burst case included. Two targets are not
-met besides: delivery starts at 50.99%, 0.01 point under the floorplan
-check's bound of 52% held within a point, and the event rate with up to
-128 hits per slice in any split (128 cycles per event when one bank takes
-every hit).** Commit 1ddfb5c builds every layout of run 28: delivery and
-the top ran from synthesis, and the slice and the masked-equality ECO
-slice are run 25's layouts, their stages run again with the same
-databases. Main after commit 1ddfb5c changes only documents, records and
-the pending list. Every figure below is from run 28 unless the row says
-otherwise. Run 28 is no release; release 1.0.1 (commit d9f0765, run 23)
-is the last.
+**Run 29 (`runs/seventeenth_pass.rst`) runs the top's ECO stage again on
+run 28's layouts, with the top's partition hold step placing its delay
+cell on the hold path where the register's own data pin has no setup
+room. Every level gives SIGNOFF PASS, and flat timing over the four slice
+placements meets setup and hold at both corners (+3.3 ps setup at SS, +7.0
+ps hold at FF). The event rate is 64 cycles in every case within the
+interface's conditions, the burst case included. Two targets are not met:
+delivery starts at 50.99%, 0.01 point under the floorplan check's bound of
+52% held within a point, and the event rate with up to 128 hits per slice
+in any split (128 cycles per event when one bank takes every hit).**
+Commit aa9e4f8 builds every layout of run 29: the top's ECO stage and
+everything after it ran at that commit; delivery, the slice, the
+masked-equality ECO slice and the top's stages up to detailed routing are
+run 28's (commit 1ddfb5c), whose stages were run again with the same
+inputs. Main after commit aa9e4f8 changes only documents, records, the
+pending list and the layout picture. Every figure below is from run 29
+unless it names another run. Run 29 is no release; release 1.0.1 (commit
+d9f0765, run 23) is the last.
 
-- **match_slice is signed off**: SIGNOFF PASS in func and shift (28 checks,
+- **match_slice is signed off** (run 28, its layout unchanged in run 29): SIGNOFF PASS in func and shift (28 checks,
   record written), setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC
   and LVS clean.
-- **delivery is signed off**: SIGNOFF PASS (28 checks, record written),
+- **delivery is signed off** (run 28, its layout unchanged in run 29): SIGNOFF PASS (28 checks, record written),
   setup +14.6 ps at SS, hold +1.6 ps, IR drop 0.40%, die 33.696 x 218.16 um
   (7,351.1 um2, limit 7,352).
 - **moat_egret is signed off**: SIGNOFF PASS (29 checks, with `--record`,
   which wrote its figures to `runs/signoff.csv`). Setup +40.8 ps (e) and
-  hold +16.0 ps (e) over every corner and mode, worst slew 254.3 ps at SS
-  (limit 320), clock-pin slew 25.6 ps at TT (limit 60), mean `core_clk`
-  arrival 606.4 ps at SS with every port register within 22.8 ps of it
-  (47.05 allowed), static IR drop 1.36% / 1.37% (e), DRC and LVS clean.
-- **The masked-equality ECO slice is signed off**: SIGNOFF PASS
+  hold +16.0 ps (e) over every corner and mode, static IR drop 1.36% /
+  1.37% (e), 201.8 mW (e), DRC and LVS clean. From run 28 and not read
+  again from run 29's reports: worst slew 254.3 ps at SS (limit 320),
+  clock-pin slew 25.6 ps at TT (limit 60), mean `core_clk` arrival 606.4
+  ps at SS with every port register within 22.8 ps of it (47.05 allowed).
+- **The masked-equality ECO slice is signed off** (run 28, its layout
+  unchanged in run 29): SIGNOFF PASS
   (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
   3.68% of the slice's instances touched (877 added, 25 resized, 114
   reconnected, none moved or removed), setup +7.4 ps, hold +7.3 ps,
@@ -62,25 +66,31 @@ is the last.
   items).
 - **The top with the ECO slice is signed off**: SIGNOFF PASS
   (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`). Setup
-  +40.8 ps and hold +16.0 ps, as the top's; 201.9 mW.
+  +40.8 ps and hold +16.0 ps, as the top's; 201.9 mW (run 29).
 - **Flat timing** over the top, the four slice placements and delivery on
-  their extracted parasitics (`scripts/flat_sta.tcl`): setup +3.9 ps at SS and +146.0 ps at FF, hold +23.9 ps at SS and
-  **-0.1 ps at FF** (e) on one endpoint, delivery's
-  `gen_queue[0].u_queue.match_credit` into the top relay's `far_credit`,
-  whose setup leaves no room within the ECO's 40 ps margin for a delay
-  cell; flat skew 79.3 ps at SS and 86.3 ps at FF (limit 100). Timed from
-  the neighbours' edge the ports pass: input setup +13.9 ps and output
-  setup +43.2 ps at SS, input hold +0.2 ps and output hold +6.5 ps at FF.
-  With the four ECO slices: setup +4.2 ps, hold -0.1 ps at FF.
-- **Hand-off views** were not written from run 28 (`make views
-  eco-views`); those of run 25 do not match its delivery or top.
+  their extracted parasitics (`scripts/flat_sta.tcl`): setup +3.3 ps at SS
+  and +145.3 ps at FF, hold +23.9 ps at SS and +7.0 ps at FF (e), in func
+  and shift; flat skew 79.3 ps at SS and 86.3 ps at FF (limit 100). The
+  worst setup path is `desc_ready` into delivery's `desc_increment`
+  register, the worst hold path delivery's `cfg_rdata[29]` into the
+  register bus relay. Run 28's one miss, hold -0.1 ps at FF from
+  delivery's `match_credit` of queue 0 into the top relay's `far_credit`,
+  is not among the 20 worst hold paths. Timed from the neighbours' edge
+  the ports pass: input setup +13.9 ps and output setup +43.2 ps at SS,
+  input hold +0.2 ps and output hold +6.5 ps at FF. With the four ECO
+  slices: setup +3.8 / +146.0 ps, hold +23.9 / +7.0 ps at SS / FF.
+- **Hand-off views** were written from run 29 by `make views eco-views`
+  and each passed its check as it was written; `make views-cases` caught
+  every damaged copy. Their timing models are written with the clock ports
+  undriven (`doc/integration.rst`, section 6.2).
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
 every SS and FF timing figure that counts an SRAM arc rests on it. Power and
 IR drop take an assumed power for each SRAM (2 mW) and register file
-(1.5 mW). The targets of the specification against what run 28 measured are
-listed below, each with the check behind it.
+(1.5 mW). The targets of the specification against what was measured are
+listed below, each with the check behind it: the top and flat timing from
+run 29, the partitions from run 28, whose layouts run 29 keeps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -97,7 +107,7 @@ listed below, each with the check behind it.
 | Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 606.4 ps at the top's registers and 595.4 ps flat at SS, flat arrivals 554.3 to 633.7 ps; skew with the neighbours 79.3 ps at SS and 86.3 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
 | Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | setup at SS +13.9 ps (inputs) and +43.2 ps (outputs), hold at FF +0.2 ps (inputs) and +6.5 ps (outputs) (e) | `scripts/flat_sta.tcl` |
 | Flat skew | at most 100 ps | 79.3 ps at SS, 86.3 ps at FF; with the ECO slices 79.3 ps and 85.4 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | **not met by 0.1 ps**: setup +3.9 / +146.0 ps, hold +23.9 / **-0.1** ps at SS / FF (e), the hold miss on delivery's `match_credit` of queue 0 into the relay's `far_credit`, one endpoint; with the ECO slices +4.2 / +146.7 ps and +23.9 / -0.1 ps | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | met: setup +3.3 / +145.3 ps, hold +23.9 / +7.0 ps at SS / FF (e); with the ECO slices +3.8 / +146.0 ps and +23.9 / +7.0 ps | `scripts/flat_sta.tcl` |
 | Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 47.9 ps, top 25.6 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
 | Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 254.3 ps at SS | sign-off `electrical` |
 | Starting utilization | 54% slice, 52% delivery, each held within a point | slice 53.7%; **delivery 50.99%, not met by 0.01 point**: its width from 52% rounded up to the 0.432 um grid (31.104 um); the next step down (30.672 um) gives 52.2% and needs delivery and the top laid out again | `scripts/layout_report.tcl STAGE=start` |
@@ -109,7 +119,7 @@ listed below, each with the check behind it.
 | Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 15.3 mW, the whole engine 201.8 mW (e) | sign-off `ir` |
 | DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 137,519 standard cells besides fill and tap cells: the top's 13,095, four slices of 27,590 and delivery's 14,064. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 137,525 standard cells besides fill and tap cells: the top's 13,101 (run 29), four slices of 27,590 and delivery's 14,064. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
@@ -134,15 +144,6 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- Flat timing misses hold at FF by 0.1 ps on one endpoint in run 28
-  (status above, `signoff/pending`): delivery's `match_credit` register of
-  queue 0 into the top relay's `far_credit`. The top read it at +20.2 ps
-  with delivery's timing view, and its setup leaves no room within the
-  ECO's 40 ps setup margin for the smallest delay cell, so
-  `hold_fix_top.tcl` leaves it. Run 26's two misses are gone: the setup
-  miss on `scan_in[2]` (the ECO's setup margin of 40 ps and the scan detour
-  repeaters open to its repair) and `evt_ready`'s output hold (a minimum
-  output delay of -50 ps on the event and descriptor outputs).
 - Delivery starts at 50.99% utilization, 0.01 point under the floorplan
   check's bound of 52% held within a point (`signoff/pending`). Its width
   is 52% rounded up to the 0.432 um grid (31.104 um), as the flow sizes
@@ -160,16 +161,23 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   of setup in a first ECO of run 26).
 - The top's ECO stage moves a pin out from under a power via stack where
   a route violation with it persists (`flow/scripts/route_fix_top.tcl`).
-  In run 28 it ran in the stage and found no violation to mend.
-- The partitions' timing views read hold on their outputs better than flat
-  timing does: at FF, delivery's view gives `cfg_rdata`'s clock-to-output
-  about 10 ps above the flat path, and no view takes a derate on its
-  partition's own tree and cells. The top read delivery's `cfg_rdata` into
-  the register bus relay 21.7 ps better than flat timing (run 28). The
-  top's ECO stage therefore holds every register pin whose worst hold path
-  starts at a partition to 28 ps in its own timing
-  (`flow/scripts/hold_fix_top.tcl`, 18 delay cells in run 28). The views
-  themselves were not corrected.
+  In run 29 it ran in the stage and found no violation to mend.
+- The timing views that the top is laid out, balanced and repaired on
+  count the SDC's BUFx4 driving cell on each partition's `core_clk` into
+  every arc (`set_drive 0` does not take it off): on run 28's delivery it
+  made `match_credit`'s clock-to-output 40.8 ps longer at SS and 14.8 ps
+  at FF. They therefore read hold at the partitions' outputs better than
+  flat timing does (delivery's `cfg_rdata` into the register bus relay
+  21.7 ps better, run 28) and setup at the partitions' inputs better too.
+  The top's ECO stage holds every register pin whose worst hold path
+  starts at a partition to 28 ps in its own timing, with a delay cell on
+  the hold path's load pin nearest the register whose setup has room
+  (`flow/scripts/hold_fix_top.tcl`, 24 delay cells in run 29). The views
+  were kept so, since the top's clock balance was set on them; written
+  without the cell, a slice's mean insertion reads 34 ps and delivery's
+  40.5 ps shorter at SS, and a balance on them would move every partition
+  later against the top's registers. Only the hand-off models leave the
+  cell out.
 - The masked-equality ECO (`eco_masked.tcl`) is not repeatable: run 28 ran
   it three times on the same start database and extraction, and the second
   run removed the hold cell `hold5850` of the start, which sign-off's
@@ -273,12 +281,11 @@ every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
 report's bad inputs, and `signoff run --early` on every level. `bash .ci/run`
-in a fresh clone of commit 1262537, with an empty environment, `HOME` an
-empty folder and `build/` a link to an empty folder, passed in 1,478 s
-(24.6 minutes) on four cores that it shared with run 28's layout and
-sign-offs; on commit 309a9aa it took 989 s and on 4a7749a 764 s. The
-commits after 1262537 change the top's ECO stage, the Makefile's ECO
-step and one planted case of `make measure-cases`, which CI does not run.
+in a fresh clone of commit aa9e4f8, with an empty environment, `HOME` an
+empty folder and `build/` a link to an empty folder, passed in 1,028 s
+(17.1 minutes) on four cores that it shared with run 29's sign-offs; on
+commit 1262537 it took 1,478 s. The commits after aa9e4f8 change only
+documents, records, the pending list and the layout picture.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
