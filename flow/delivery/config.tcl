@@ -17,8 +17,10 @@ set kind           delivery
 # Delivery spans the top's core, so its die is as high as that core:
 #   top core      2 x 82.08 (slice rows) + 10.8 (channel) + 2 x 21.6 (rails) = 218.16
 #   core height   218.16 - 2 x 2.16 = 213.84
-#   core width    (cells / 0.52 + 2,809.0 of SRAMs) / 213.84, rounded up to
-#                 the 0.432 um grid (floorplan.tcl)
+#   core width    (cells / 0.52 + 2,809.0 of SRAMs) / 213.84 on the 0.432 um
+#                 grid: rounded up it would start at 50.99%, more than a
+#                 point under 52%, so floorplan.tcl takes the step below
+#                 (30.672 um, 52.2%)
 # The top places delivery so that its supply pin pieces keep their phase
 # with the top's M7 straps (floorplan_top.tcl, pdn_top.tcl).
 set core_height       213.84

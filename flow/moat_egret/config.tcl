@@ -17,7 +17,7 @@ set sync_first_stage  *first_stage*
 
 # Floorplan
 # Outline, from slices of 155.52 x 82.08 um and delivery of
-# 33.696 x 218.16 um:
+# 33.264 x 218.16 um:
 #   core height   delivery's 218.16 (rails of 21.6 and a 10.8 um channel
 #                 between the slice rows of 82.08)
 #   die           (218.16 + 2 x 2.16) x 2 = 222.48 x 444.96 um, 2:1
@@ -26,8 +26,8 @@ set sync_first_stage  *first_stage*
 #                 least 5.184 um for the descriptor ports' buffers, slice
 #                 columns west of it with channels of at most 12 um on the
 #                 0.432 um grid, each placed in phase with the M7 straps
-#                 (floorplan_top.tcl): 5.616 um, 11.664 um and 10.368 um
-#   west strip    442.368 - 5.616 - 33.696 - 2 x 155.52 - 11.664 - 10.368 = 69.984
+#                 (floorplan_top.tcl, which prints the strips and channels
+#                 it gives); the west strip takes the rest of the width
 set utilization 0.50
 set kind        top
 set channel     12.0

@@ -69,6 +69,29 @@ set grid_y   2.16
 set margin_x [expr {3 * $grid_x}]
 set margin_y $grid_y
 
+# Width on the grid for a core height. The width is rounded up to the grid,
+# unless that starts the level more than a point under its utilization
+# (layout_report.tcl holds the start within a point of the target, as
+# standard-cell area over the core less its macros); then it is the grid
+# step below, which must not start it more than a point over.
+set utilization_margin 0.01
+proc start_utilization {width height} {
+  return [expr {$::cell_area / ($width * $height - $::macro_area)}]
+}
+proc fit_width {height} {
+  set width [expr {ceil($::core_area / $height / $::grid_x) * $::grid_x}]
+  if {[start_utilization $width $height] < $::utilization - $::utilization_margin} {
+    set width [expr {$width - $::grid_x}]
+    if {[start_utilization $width $height] > $::utilization + $::utilization_margin} {
+      error [format "floorplan: no width on the %.3f um grid starts within a point of %.0f%%" \
+        $::grid_x [expr {100 * $::utilization}]]
+    }
+  }
+  puts [format "floorplan: core width %.3f um starts at %.2f%% utilization" \
+    $width [expr {100 * [start_utilization $width $height]}]]
+  return $width
+}
+
 if {$kind eq "slice"} {
   # As high as the SRAM row over the counter band, as wide as the area
   # needs; the logic columns share what the SRAMs leave of the width
@@ -78,7 +101,7 @@ if {$kind eq "slice"} {
   lassign [macro_size fakeregfile_64x64] bank_width bank_height
   set pairs [expr {([llength $tables] + 1) / 2}]
   set core_height [expr {ceil(($table_height + $macro_gap + $bank_height) / $grid_y) * $grid_y}]
-  set core_width  [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
+  set core_width  [fit_width $core_height]
   set column_width [expr {($core_width - [llength $tables] * $table_width \
     - ($pairs - 1) * $macro_gap) / $pairs}]
   puts [format "floorplan: %d logic columns of %.2f um" $pairs $column_width]
@@ -87,7 +110,7 @@ if {$kind eq "slice"} {
   if {[info exists core_width_frozen]} {
     set core_width $core_width_frozen
   } else {
-    set core_width [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
+    set core_width [fit_width $core_height]
   }
 }
 set die_width  [expr {$core_width + 2 * $margin_x}]

@@ -111,8 +111,7 @@ set delivery_x  [expr {floor(($margin_x + $core_width - $delivery_width - $east_
 # 1.728 um east of the core's edge (pdngen's offset of 2.0 um on M7's
 # tracks; pdn_top.tcl stops if a strap stands elsewhere). A partition cuts
 # a strap where its macro grid's halo ends across it, leaving a sliver of
-# strap with narrow via stacks beside the halo (318 in the first floorplan
-# with delivery 33.696 um wide, at the west slices' halo), and its supply
+# strap with narrow via stacks beside the halo, and its supply
 # pin pieces split a strap's V6 array where a piece ends under it. Each
 # column therefore moves east on the grid, narrowing the channel west of
 # it, until neither a halo edge nor a piece edge comes within 0.1 um of a
