@@ -458,26 +458,27 @@ macro area. The slice's height is set by its macro stack (a 46.8 um predicate
 SRAM, a 2 um keep-out and a 28 um counter register file, rounded up to the row
 grid), and its width by 54% utilization of the core less macros. Delivery takes
 the top's core height, and its width by 52% utilization of the core less
-macros, rounded up to the 0.432 um grid. Delivery's 1,959.2 um2 of cells
-then start at 50.99%, so the 52% target, held within a point, is not met:
-by 0.01 point. The next grid step down (30.672 um) would start at 52.2%. The top is twice as wide as
-it is high, and its west strip takes the width that is left. The outlines
+macros. Each width is rounded up to the 0.432 um grid, unless that starts
+the level more than a point under its target; then it takes the grid step
+below. Rounded up, delivery's 1,959.2 um2 of cells would start at 50.99%,
+so its core is 30.672 um wide and starts at 52.2%. The top is twice as
+wide as it is high, and its west strip takes the width that is left. The outlines
 are listed below.
 
 =============  ====================  ====================  ==========================
 Level          Die (um)              Core (um)             Derived from
 =============  ====================  ====================  ==========================
 match_slice    155.520 x 82.080      152.928 x 77.760      3,634.8 um2 of cells, 5,136.5 um2 of macros
-delivery       33.696 x 218.160      31.104 x 213.840      1,959.2 um2 of cells, 2,809.0 um2 of macros
+delivery       33.264 x 218.160      30.672 x 213.840      1,959.2 um2 of cells, 2,809.0 um2 of macros
 moat_egret     444.960 x 222.480     \                     two slice rows, a 10.8 um channel, two 21.6 um rails
 =============  ====================  ====================  ==========================
 
 The top's M7 supply straps come in pairs every 10.8 um, and a partition is
 placed so that neither the edge of its supply grid's 2 um halo nor the end
 of one of its supply pin pieces falls under a strap. The channels are
-10.368 um between the slice columns, 11.664 um before delivery and 10.8 um
-between the rows. A 5.616 um strip east of delivery holds the buffers of the
-descriptor ports, and the west strip is 69.984 um wide.
+9.504 um between the slice columns, 10.8 um before delivery and 10.8 um
+between the rows. A 10.8 um strip east of delivery holds the buffers of the
+descriptor ports, and the west strip is 66.96 um wide.
 
 The broadcast bus runs up to 445 um from the source's rows to the farthest
 tap, about 100 um to a rail and 345 um east along it. Each net leaving for the

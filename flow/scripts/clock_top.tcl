@@ -200,6 +200,12 @@ set west_x     [expr {$west_edge - round(3.0 * $dbu)}]
 # 20 ps: sqrt(2 x 20 / (0.019 x 0.17)) = 110 um. At 80 um a stage read
 # 39 ps, 0.49 ps a micron.
 set spacing [expr {round(110.0 * $dbu)}]
+# The register region branches share their rail nets with the roots of the
+# groups along them, up to a dozen BUFx12f inputs a net, so their repeaters
+# stand at half that spacing. At the full spacing such a net is mostly wire
+# delay, which does not speed up at FF as the buffers do, and the regions
+# on it then spread from the rest of the top's registers at FF.
+set region_spacing [expr {$spacing / 2}]
 
 # Points every spacing along a path of corners, from its first corner to
 # its last. The first repeater stands beside the root, so that the root
@@ -302,7 +308,7 @@ foreach iterm $root_iterms {
   $iterm disconnect
   set driver $trunk
   set index 0
-  foreach point [lrange [path_points $corners $spacing] 0 end-1] {
+  foreach point [lrange [path_points $corners $region_spacing] 0 end-1] {
     lassign $point px py
     set key "$px,$py,[$driver getName]"
     if {[dict exists $shared_repeaters $key]} {
