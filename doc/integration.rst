@@ -14,28 +14,20 @@ west edge, descriptors leave on the east edge, the AHB-Lite slave is on the
 north edge, and clocks, resets and test pins are on the south edge. The ports
 and registers are specified in doc/interface.rst.
 
-Every level is signed off: the slice, delivery, the masked-equality ECO
-slice, the top and the top with the ECO slice each gave SIGNOFF PASS in run
-23, the clean build of commit d9f0765, which is release 1.0.1. Every figure
-names the run that made it; the levels' last sign-off runs are listed below.
+The levels' last layouts and sign-off runs are listed below
+(``runs/eighteenth_pass.rst``). Every figure names the run that made it.
 
 ===  ===============  ==============================================================
 Run  Level            Layout and sign-off
 ===  ===============  ==============================================================
-28   match_slice      run 25's layout, its stages run again at commit 1ddfb5c (SIGNOFF PASS)
-28   delivery         built again from synthesis at 52%, commit 1ddfb5c (SIGNOFF PASS)
-28   match_slice_eco  run 25's layout, built again in run 28's folder (SIGNOFF PASS)
-29   moat_egret       run 28's layout to detailed routing, its ECO stage run again at commit aa9e4f8 (SIGNOFF PASS, also with the ECO slice)
+31   match_slice      built from synthesis at commit 88de20f, run 30 (SIGNOFF PASS)
+31   delivery         built from synthesis at commit 88de20f, 30.672 um core (SIGNOFF PASS)
+31   match_slice_eco  built from run 30's slice (SIGNOFF PASS)
+31   moat_egret       clock tree stage onwards at commit 2c0de6d (SIGNOFF PASS with ``--record``)
 ===  ===============  ==============================================================
 
-The slice's layout and figures in run 28 equal run 23's. Delivery was laid
-out again for its 16-entry match queues, in an outline sized at 52% again,
-and the top with it (``runs/sixteenth_pass.rst``). Run 29 keeps those
-layouts and runs the top's ECO stage again (``runs/seventeenth_pass.rst``);
-its flat timing meets setup and hold at both corners (section 3).
-
-The hand-off views described below were written from run 29's layouts by
-``make views eco-views``.
+The hand-off views described below were not written from run 31's
+layouts; ``make views eco-views`` writes them.
 The figures of sections 2 to 4 name their runs.
 
 Some figures rest on models rather than on characterized views, and are
@@ -104,7 +96,7 @@ delivery     South  ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_mode``     
 
 The slice is 155.52 um by 82.08 um with every pin on its south edge. The
 south row is placed R0 and the north row MX, so every slice's pins face the
-broadcast rail between it and the die edge. Delivery is 33.696 um by
+broadcast rail between it and the die edge. Delivery is 33.264 um by
 218.16 um. Slice s reaches delivery on ``match_valid[s]``, ``match_end[s]``,
 ``match_credit[s]`` and ``match_sub[9s+8:9s]``.
 
@@ -129,23 +121,23 @@ late arrival.
 ============================================  =====  =====  =====  =====  ===============================================
 Figure                                        Limit  SS     TT     FF     Run and command
 ============================================  =====  =====  =====  =====  ===============================================
-Top's own registers, mean arrival             595    606.4  462.1  384.6  run 28, ``scripts/clock_report.tcl``
-Top's own registers, skew                     100    66.2   62.8   82.3   run 28, ``scripts/clock_report.tcl``
-Flat mean arrival                             595    595.4  \      370.2  run 28, ``scripts/flat_sta.tcl``
-Flat latest arrival (reported)                \      633.7  \      427.4  run 28, ``scripts/flat_sta.tcl``
-Flat skew, the neighbours counted             100    79.3   \      86.3   run 28, ``scripts/flat_sta.tcl``
-Slice insertion from its clock pin            350    257.7  195.0  162.9  run 28, ``make match_slice-measure``
-Slice skew                                    80     52.1   38.7   31.5   run 28, ``make match_slice-measure``
+Top's own registers, mean arrival             595    606.6  455.2  373.4  run 31, ``scripts/clock_report.tcl``
+Top's own registers, skew                     100    59.8   52.3   70.5   run 31, ``scripts/clock_report.tcl``
+Flat mean arrival                             595    605.1  \      373.9  run 31, ``scripts/flat_sta.tcl``
+Flat latest arrival (reported)                \      636.8  \      407.3  run 31, ``scripts/flat_sta.tcl``
+Flat skew, the neighbours counted             100    73.1   \      70.5   run 31, ``scripts/flat_sta.tcl``
+Slice insertion from its clock pin            350    257.7  195.0  162.9  run 31, ``make match_slice-measure``
+Slice skew                                    80     52.1   38.7   31.5   run 31, ``make match_slice-measure``
 Slice mean arrival                            \      237.4  \      \      run 23, ``make match_slice-views``
-Delivery insertion from its clock pin         350    252.8  199.3  173.4  run 28, ``make delivery-measure``
-Delivery skew                                 80     35.5   32.4   31.0   run 28, ``make delivery-measure``
-Delivery mean arrival                         \      227.8  \      \      run 28, sign-off ``clocks``
+Delivery insertion from its clock pin         350    244.2  192.3  167.9  run 31, ``make delivery-measure``
+Delivery skew                                 80     27.5   23.3   21.9   run 31, ``make delivery-measure``
+Delivery mean arrival                         \      226.2  \      \      run 31, sign-off ``clocks``
 ============================================  =====  =====  =====  =====  ===============================================
 
 All values are in ps. The 595 ps limit is the neighbours' arrival that the
-tree is balanced to at SS. The slice of run 28 equals run 23's, whose views
-give its mean arrival; delivery's mean is its sign-off's of run 28. The top's registers spread over 82.3 ps at FF against
-66.2 ps at SS, since the regions balanced with RVT delay steps speed up
+tree is balanced to at SS. The slice of run 31 equals run 23's, whose views
+give its mean arrival; delivery's mean is its sign-off's of run 31. The top's registers spread over 70.5 ps at FF against
+59.8 ps at SS, since the regions balanced with RVT delay steps speed up
 more at FF than those reached through long repeated wires.
 
 The port budgets of section 3 count from the mean clock arrival at the
@@ -155,7 +147,7 @@ lines. It times ``evt_ready`` and the descriptor outputs at 455 ps and
 550 ps, 80 ps beyond their budgets, because an output delay that refers to
 the reference register is timed from that register's late arrival (about
 640 ps at SS) while the neighbours capture at 595 ps less 5%. The clock
-report of run 28 reads the top's mean ``core_clk`` arrival at 606.4 ps at
+report of run 31 reads the top's mean ``core_clk`` arrival at 606.6 ps at
 SS. Timed from the neighbours' edge, the ports meet setup at SS and hold
 at FF (section 3).
 
@@ -238,7 +230,7 @@ descriptor budgets include them for setup and hold, so that no hold delay
 is needed on the top's ``desc_ready`` wire.
 
 Every budget counts from the mean clock arrival at the partition's own
-registers (237.4 ps for the slice and 227.8 ps for delivery at SS, section
+registers (237.4 ps for the slice and 226.2 ps for delivery at SS, section
 2), and each hand-off SDC refers its delays to the register nearest that
 mean. The top matches the partitions' means to its own registers (section
 2), so a budget on one side meets the other side's at the same edge.
@@ -248,47 +240,21 @@ The budgets against the routed layouts stand as follows.
 =====================================  =========================================  =========================================
 Check                                  Result                                     Run
 =====================================  =========================================  =========================================
-Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 28, sign-off
-Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 28, sign-off
-Delivery, every path and corner        setup +14.6 ps (SS), hold +1.6 ps (e)      run 28, sign-off
-Flat, four slice placements, setup     +3.3 ps at SS, +145.3 ps at FF (e)         run 29, ``scripts/flat_sta.tcl``
-Flat, hold                             +23.9 ps at SS, +7.0 ps at FF (e)          run 29, ``scripts/flat_sta.tcl``
-Ports from the neighbours' edge        setup +13.9 ps at SS, hold +0.2 ps at FF   run 29, ``scripts/flat_sta.tcl``
+Slice, every path and corner           setup +10.7 ps (SS) (e)                    run 31, sign-off
+Slice, every path, hold                hold +8.0 ps (worst corner) (e)            run 31, sign-off
+Delivery, every path and corner        setup +11.1 ps (SS), hold +0.4 ps (e)      run 31, sign-off
+Flat, four slice placements, setup     +6.6 ps at SS, +181.9 ps at FF (e)         run 31, ``scripts/flat_sta.tcl``
+Flat, hold                             +11.5 ps at SS, +8.0 ps at FF (e)          run 31, ``scripts/flat_sta.tcl``
+Ports from the neighbours' edge        setup +25.9 ps at SS, hold +4.7 ps at FF   run 31, ``scripts/flat_sta.tcl``
 =====================================  =========================================  =========================================
 
-Run 15's slice missed by 1.0 ps on the path from ``scan_in[3]`` to the
-scan input of ``forward_word[30]``, through an HB4xp67 that the ECO put
-there for hold; the ECO now sizes each such cell to its pin, and reads the
-SDC on each round's parasitics, so that its port budgets count from the
-same reference register as sign-off's. Run 10's input-port paths,
-through chains of five hold buffers, missed by 279.1 ps. Run 17's flat hold
-misses, boundary paths into the top's late-clocked relay registers, were
-gone with the top's clock groups of run 18 (``runs/seventh_pass.rst``).
-Run 25's flat setup misses were on ``desc_ready`` into delivery's
-descriptor registers, behind a 58.5 ps hold cell that the top's ECO put on
-the port for FF; run 26's delivery holds those paths itself at its -45 ps
-minimum, and the misses are gone. Run 26's flat setup miss on ``scan_in[2]``
-and its output hold miss on ``evt_ready`` are gone in run 28. Run 28's one
-miss was hold at FF, -0.1 ps, from delivery's ``match_credit`` of queue 0
-into the top relay's ``far_credit``: delivery's view counts the SDC's
-driving cell on ``core_clk`` into its clock-to-output (section 6.2), and
-the top's hold step for partition outputs (``hold_fix_top.tcl``, 28 ps in
-the top's timing) found no setup room on the relay's data pin, which the
-synchronous reset's path reaches through the same gate
-(``runs/sixteenth_pass.rst``). The step now puts its delay cell on the
-hold path's load pin nearest the register whose setup has room, here the
-gate's input from ``match_credit``, and run 29's flat hold at FF is +7.0
-ps, on delivery's ``cfg_rdata[29]`` into the register bus relay
-(``runs/seventeenth_pass.rst``). In
-run 19 the flat hold margin at FF was 0.5 ps, on the credit from
-delivery's queue register to the top relay's ``far_credit`` register
-(``runs/eighth_pass.rst``, section 4); in run 21 it was 8.0 ps, inside
-delivery. In run 23 it is 1.5 ps, on a scan path between two of the top's
-east-rail register groups (``runs/eleventh_pass.rst``, sections 11 and
-13). The ECO script on main after release 1.0.1 adds a third round that
-mends it; run 24, a trial of that script on run 23's layouts, ended the top
-at +8.1 ps of hold in sign-off and 8.0 ps flat at FF
-(``runs/twelfth_pass.rst``). Release 1.0.1's layouts keep 1.5 ps.
+The worst flat setup path at SS is in the AHB-Lite slave, from
+``u_host.read_hold[12]`` to ``u_host.u_slave.read_data[12]``; the worst
+flat hold path at FF is inside slice 0's hit queue. The top's ECO holds
+every register pin whose worst hold path starts at a partition to 28 ps in
+its own timing (``flow/scripts/hold_fix_top.tcl``, 8 delay cells in run
+31), since the partitions' views read hold at their outputs better than
+flat timing does (section 6.2).
 
 4 Power and IR drop
 ===================
@@ -307,12 +273,12 @@ functional mode, at the level's workload).
 ===========  ======  ==========  ==========  ==================  ===========================
 Level        Copies  Power (mW)  Drop limit  Drop VDD / VSS      Run
 ===========  ======  ==========  ==========  ==================  ===========================
-match_slice  4       38.0 (e)    1%          0.57% / 0.56% (e)   run 23, sign-off
-delivery     1       14.3 (e)    1%          0.61% / 0.68% (e)   run 23, sign-off
-moat_egret   1       200.8 (e)   2%          1.42% / 1.28% (e)   run 23, sign-off
+match_slice  4       38.0 (e)    1%          0.57% / 0.56% (e)   run 31, sign-off
+delivery     1       15.3 (e)    1%          0.35% / 0.36% (e)   run 31, sign-off
+moat_egret   1       201.9 (e)   2%          1.25%, worst (e)    run 31, sign-off
 ===========  ======  ==========  ==========  ==================  ===========================
 
-The top's sign-off counts the partitions' power with its own (200.8 mW
+The top's sign-off counts the partitions' power with its own (201.9 mW
 for the whole engine). Every level meets its drop share. The top's drop
 peaks at a clock leaf beside delivery on VDD and at a register file's clock
 buffer on VSS; with each partition strap drawn as one rectangle, the

@@ -168,6 +168,11 @@ Run    Level        Stage         WNS (ps)  TNS (ps)   Hold(ps)  Overflow   DRC 
 29     moat_egret   hold fix      \         \          \         \          0         3      24 delay cells, 6 on gates  seventeenth_pass.rst
 29     moat_egret   sign-off      +40.8     0          +16.0     \          0         3      SIGNOFF PASS                seventeenth_pass.rst
 29     moat_egret   flat timing   +3.3      0          +7.0      \          \         3      pass, both corners          seventeenth_pass.rst
+30     delivery     sign-off      +11.1     0          +0.4      \          0         3      52.2% start, SIGNOFF PASS   eighteenth_pass.rst
+30     moat_egret   measure       \         \          \         \          \         3      FAIL, FF skew 112.8 ps      eighteenth_pass.rst
+31     moat_egret   ECO           +43.0     0          +16.0     \          0         3      region repeaters at 55 um   eighteenth_pass.rst
+31     moat_egret   sign-off      +45.9     0          +16.0     \          0         3      SIGNOFF PASS, --record      eighteenth_pass.rst
+31     moat_egret   flat timing   +6.6      0          +8.0      \          \         3      pass, FF skew 70.5 ps       eighteenth_pass.rst
 =====  ===========  ============  ========  =========  ========  =========  ========  =====  ==========================  ==========================
 
 Hold is not repaired before the clock tree, so the placed hold figures are

@@ -54,19 +54,19 @@ moat_egret,bench_skewed_event_cycles,64
 moat_egret,bench_uneven_bank_event_cycles,80
 moat_egret,bench_workload_end_ns,8304.6
 moat_egret,bench_workload_start_ns,7642.2
-moat_egret,cell_area_um2,2153.5
+moat_egret,cell_area_um2,2197.34
 moat_egret,core_area_um2,96507
 moat_egret,die_area_um2,98994.7
 moat_egret,excepted_endpoints,1361
 moat_egret,exceptions,7
-moat_egret,hold_slack_ns,0.016018
+moat_egret,hold_slack_ns,0.016002
 moat_egret,max_delays_ns,0.941
 moat_egret,period_ns,0.941
-moat_egret,power_mw,201.826
-moat_egret,setup_slack_ns,0.040789
+moat_egret,power_mw,201.899
+moat_egret,setup_slack_ns,0.045868
 moat_egret,synth_cells,6582
 moat_egret,timed_endpoints,16878
-moat_egret,wire_length_um,333740
+moat_egret,wire_length_um,331348
 moat_egret_eco,bench_alternating_event_cycles,64
 moat_egret_eco,bench_burst_descriptor_cycles,64
 moat_egret_eco,bench_burst_event_cycles,64

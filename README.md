@@ -13,7 +13,7 @@ Yosys and OpenROAD scripts, as a top level with two hardened partitions
 
 ![Routed top level](doc/images/moat_egret_route.png)
 
-The picture shows the top level after its ECO stage (run 29, written by
+The picture shows the top level after its ECO stage (run 31, written by
 `flow/scripts/report.tcl` with `STAGE=final` from `final.odb`): the west
 strip with the event FIFO, the four slices in two rows with the broadcast
 rails above and below them, and delivery at the east edge, with the
@@ -24,73 +24,62 @@ delivery, from run 17, are `doc/images/match_slice_final.png` and
 
 ## Status
 
-**Run 29 (`runs/seventeenth_pass.rst`) runs the top's ECO stage again on
-run 28's layouts, with the top's partition hold step placing its delay
-cell on the hold path where the register's own data pin has no setup
-room. Every level gives SIGNOFF PASS, and flat timing over the four slice
-placements meets setup and hold at both corners (+3.3 ps setup at SS, +7.0
-ps hold at FF). The event rate is 64 cycles in every case within the
-interface's conditions, the burst case included. Two targets are not met:
-delivery starts at 50.99%, 0.01 point under the floorplan check's bound of
-52% held within a point, and the event rate with up to 128 hits per slice
-in any split (128 cycles per event when one bank takes every hit).**
-Commit aa9e4f8 builds every layout of run 29: the top's ECO stage and
-everything after it ran at that commit; delivery, the slice, the
-masked-equality ECO slice and the top's stages up to detailed routing are
-run 28's (commit 1ddfb5c), whose stages were run again with the same
-inputs. Main after commit aa9e4f8 changes only documents, records, the
-pending list and the layout picture. Every figure below is from run 29
-unless it names another run. Run 29 is no release; release 1.0.1 (commit
-d9f0765, run 23) is the last.
+**Run 31 (`runs/eighteenth_pass.rst`) builds every level of commit 2c0de6d
+with `make signoff`: delivery in its 30.672 um core (52.2% at the start),
+the slice, the masked-equality ECO slice and the top, whose register
+region branches are repeated every 55 um. Every level's layout passes every
+check of its sign-off; the top's sign-off failed only `record` (standard-cell
+area 2,197.3 um2 against 2,153.5 recorded) and was run again with
+`--record`, which wrote the new figures to `runs/signoff.csv`. Flat timing
+over the four slice placements meets setup and hold at both corners (+6.6
+ps setup at SS, +8.0 ps hold at FF), and the top's registers spread over
+70.5 ps at FF (limit 100). The event rate is 64 cycles in every case
+within the interface's conditions, the burst case included. One target is
+not met: the event rate with up to 128 hits per slice in any split (128
+cycles per event when one bank takes every hit).** Run 31 is no release;
+release 1.0.1 (commit d9f0765, run 23) is the last. Every figure below is
+from run 31 unless it names another run.
 
-- **match_slice is signed off** (run 28, its layout unchanged in run 29): SIGNOFF PASS in func and shift (28 checks,
-  record written), setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC
-  and LVS clean.
-- **delivery is signed off** (run 28, its layout unchanged in run 29): SIGNOFF PASS (28 checks, record written),
-  setup +14.6 ps at SS, hold +1.6 ps, IR drop 0.40%, die 33.696 x 218.16 um
-  (7,351.1 um2, limit 7,352).
+- **match_slice is signed off**: SIGNOFF PASS in func and shift (29
+  checks), setup +10.7 ps at SS, hold +8.0 ps, IR drop 0.57%, DRC and LVS
+  clean; its layout is run 28's, rebuilt from the same inputs.
+- **delivery is signed off**: SIGNOFF PASS (29 checks), setup +11.1 ps at
+  SS, hold +0.4 ps at FF, IR drop 0.35% / 0.36% (VDD / VSS), die 33.264 x
+  218.16 um (7,256.9 um2, limit 7,352).
 - **moat_egret is signed off**: SIGNOFF PASS (29 checks, with `--record`,
-  which wrote its figures to `runs/signoff.csv`). Setup +40.8 ps (e) and
-  hold +16.0 ps (e) over every corner and mode, static IR drop 1.36% /
-  1.37% (e), 201.8 mW (e), DRC and LVS clean. From run 28 and not read
-  again from run 29's reports: worst slew 254.3 ps at SS (limit 320),
-  clock-pin slew 25.6 ps at TT (limit 60), mean `core_clk` arrival 606.4
-  ps at SS with every port register within 22.8 ps of it (47.05 allowed).
-- **The masked-equality ECO slice is signed off** (run 28, its layout
-  unchanged in run 29): SIGNOFF PASS
+  which wrote its figures to `runs/signoff.csv`). Setup +45.9 ps (e) and
+  hold +16.0 ps (e) over every corner and mode, static IR drop at most
+  1.25% (e), 201.9 mW (e), clock-pin slew 25.5 ps at TT, DRC and LVS
+  clean. The same run without `--record`, in `make signoff`, failed only
+  `record` (standard-cell area 2,197.3 um2 against 2,153.5 recorded).
+- **The masked-equality ECO slice is signed off**: SIGNOFF PASS
   (`signoff/match_slice_eco.toml`, 31 checks) at the slice's locked limits:
   3.68% of the slice's instances touched (877 added, 25 resized, 114
   reconnected, none moved or removed), setup +7.4 ps, hold +7.3 ps,
   routing, DRC and LVS clean, equivalence against the patched RTL, its
   bench with mutants and coverage. Its ECO script is not repeatable (open
   items).
-- **The top with the ECO slice is signed off**: SIGNOFF PASS
-  (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`). Setup
-  +40.8 ps and hold +16.0 ps, as the top's; 201.9 mW (run 29).
+- **The top with the ECO slice**: in `make signoff`, every check of
+  `signoff/moat_egret_eco.toml` passed but `record`, for the same area
+  figure; its run with `--record` is in `runs/eighteenth_pass.rst`. Flat
+  timing over the four ECO slice placements: setup +4.3 / +181.3 ps, hold
+  +11.6 / +7.6 ps at SS / FF, skew 73.0 / 70.5 ps.
 - **Flat timing** over the top, the four slice placements and delivery on
-  their extracted parasitics (`scripts/flat_sta.tcl`): setup +3.3 ps at SS
-  and +145.3 ps at FF, hold +23.9 ps at SS and +7.0 ps at FF (e), in func
-  and shift; flat skew 79.3 ps at SS and 86.3 ps at FF (limit 100). The
-  worst setup path is `desc_ready` into delivery's `desc_increment`
-  register, the worst hold path delivery's `cfg_rdata[29]` into the
-  register bus relay. Run 28's one miss, hold -0.1 ps at FF from
-  delivery's `match_credit` of queue 0 into the top relay's `far_credit`,
-  is not among the 20 worst hold paths. Timed from the neighbours' edge
-  the ports pass: input setup +13.9 ps and output setup +43.2 ps at SS,
-  input hold +0.2 ps and output hold +6.5 ps at FF. With the four ECO
-  slices: setup +3.8 / +146.0 ps, hold +23.9 / +7.0 ps at SS / FF.
-- **Hand-off views** were written from run 29 by `make views eco-views`
-  and each passed its check as it was written; `make views-cases` caught
-  every damaged copy. Their timing models are written with the clock ports
-  undriven (`doc/integration.rst`, section 6.2).
+  their extracted parasitics (`scripts/flat_sta.tcl`): setup +6.6 ps at SS
+  and +181.9 ps at FF, hold +11.5 ps at SS and +8.0 ps at FF (e), in func
+  and shift; flat skew 73.1 ps at SS and 70.5 ps at FF (limit 100). Timed
+  from the neighbours' edge the ports pass: input setup +25.9 ps and output
+  setup +48.3 ps at SS, input hold +4.7 ps and output hold +18.1 ps at FF.
+- **Hand-off views** were not written from run 31 (`make views
+  eco-views` was not run); `doc/integration.rst`, section 6, describes how
+  they are made.
 
 Figures marked (e) are estimates. Every SRAM and register file has a
 typical Liberty view only, which sign-off derates by 10% at SS and FF, so
 every SS and FF timing figure that counts an SRAM arc rests on it. Power and
 IR drop take an assumed power for each SRAM (2 mW) and register file
 (1.5 mW). The targets of the specification against what was measured are
-listed below, each with the check behind it: the top and flat timing from
-run 29, the partitions from run 28, whose layouts run 29 keeps.
+listed below, each with the check behind it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -99,27 +88,27 @@ run 29, the partitions from run 28, whose layouts run 29 keeps.
 | Event rate, one bank taking all 128 hits of a slice (32 matches) | at most 64.0 cycles per event | **128.00, not met** (`bench_one_bank_event_cycles`): the counter bank takes one hit a cycle | top bench `test=limits` |
 | Event rate, 32 matches of 64 hits in one bank completed in consecutive cycles, in every slice | at most 64.0 cycles per event | 64.00 (`bench_burst_event_cycles`, the worst of three placements; 79.00 before the 16-entry match queues) | top bench `test=bursts` |
 | Slice latency, idle slice | at most 73 cycles | 73 | slice bench `test=latency`, CI |
-| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +14.6 ps, +1.6 ps; ECO slice +7.4 ps, +7.3 ps; top +40.8 ps, +16.0 ps (e) | sign-off `slack` |
+| Core clock, every mode and corner, extracted | no negative setup or hold slack | slice +10.7 ps setup (SS), +8.0 ps hold; delivery +11.1 ps, +0.4 ps; ECO slice +7.4 ps, +7.3 ps; top +45.9 ps, +16.0 ps (e) | sign-off `slack` |
 | Fabric clock | 2.5 ns | met | sign-off `slack` |
-| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 252.8 / 199.3 / 173.4 ps | `scripts/clock_report.tcl` |
-| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 35.5 / 32.4 / 31.0 ps | `scripts/clock_report.tcl` |
-| Top's registers, skew | at most 100 ps | 66.2 ps at SS, 62.8 ps at TT, 82.3 ps at FF; latest arrival 633.7 / 492.0 / 427.5 ps (reported) | `scripts/clock_report.tcl` |
-| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 606.4 ps at the top's registers and 595.4 ps flat at SS, flat arrivals 554.3 to 633.7 ps; skew with the neighbours 79.3 ps at SS and 86.3 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
-| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | setup at SS +13.9 ps (inputs) and +43.2 ps (outputs), hold at FF +0.2 ps (inputs) and +6.5 ps (outputs) (e) | `scripts/flat_sta.tcl` |
-| Flat skew | at most 100 ps | 79.3 ps at SS, 86.3 ps at FF; with the ECO slices 79.3 ps and 85.4 ps | `scripts/flat_sta.tcl` |
-| Flat timing, four slice placements | no negative slack | met: setup +3.3 / +145.3 ps, hold +23.9 / +7.0 ps at SS / FF (e); with the ECO slices +3.8 / +146.0 ps and +23.9 / +7.0 ps | `scripts/flat_sta.tcl` |
-| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 47.9 ps, top 25.6 ps; the top's registers and SRAMs 31.6 ps at TT and 42.5 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes; the top's worst slew 254.3 ps at SS | sign-off `electrical` |
-| Starting utilization | 54% slice, 52% delivery, each held within a point | slice 53.7%; **delivery 50.99%, not met by 0.01 point**: its width from 52% rounded up to the 0.432 um grid (31.104 um); the next step down (30.672 um) gives 52.2% and needs delivery and the top laid out again | `scripts/layout_report.tcl STAGE=start` |
-| Final utilization (reported only) | | slice 77.1%, delivery 66.8% of the core less macros and halos | `scripts/layout_report.tcl` |
+| Insertion delay in a partition | at most 350 ps | slice 257.7 / 195.0 / 162.9 ps at SS / TT / FF; delivery 244.2 / 192.3 / 167.9 ps | `scripts/clock_report.tcl` |
+| Skew in a partition | at most 80 ps | slice 52.1 / 38.7 / 31.5 ps; delivery 27.5 / 23.3 / 21.9 ps | `scripts/clock_report.tcl` |
+| Top's registers, skew | at most 100 ps | 59.8 ps at SS, 52.3 ps at TT, 70.5 ps at FF; latest arrival 631.7 / 480.6 / 407.3 ps (reported) | `scripts/clock_report.tcl` |
+| Clock at the neighbours' arrival | tree balanced to 595 ps at SS, the neighbours within the 100 ps flat skew | mean arrival 606.6 ps at the top's registers and 605.1 ps flat at SS, flat arrivals 563.7 to 636.8 ps; skew with the neighbours 73.1 ps at SS and 70.5 ps at FF | `scripts/flat_sta.tcl`, `scripts/clock_report.tcl` |
+| Event and descriptor port budgets from the neighbours' edge | no negative slack at SS and FF | setup at SS +25.9 ps (inputs) and +48.3 ps (outputs), hold at FF +4.7 ps (inputs) and +18.1 ps (outputs) (e) | `scripts/flat_sta.tcl` |
+| Flat skew | at most 100 ps | 73.1 ps at SS, 70.5 ps at FF | `scripts/flat_sta.tcl` |
+| Flat timing, four slice placements | no negative slack | met: setup +6.6 / +181.9 ps, hold +11.5 / +8.0 ps at SS / FF (e) | `scripts/flat_sta.tcl` |
+| Clock-pin slew at typical | at most 60 ps (sign-off) | slice 15.8 ps, delivery 43.2 ps; the top's registers and SRAMs 31.7 ps at TT and 42.6 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | the kit's limits, 320 ps slew | every level passes | sign-off `electrical` |
+| Starting utilization | 54% slice, 52% delivery, each held within a point | slice 53.7%, delivery 52.2% (its width the grid step below 52% rounded up, which would start at 50.99%) | `scripts/layout_report.tcl STAGE=start` |
+| Final utilization (reported only) | | slice 77.1%, delivery 68.6% of the core less macros and halos | `scripts/layout_report.tcl` |
 | Top outline | 2:1 | 444.96 x 222.48 um | `runs/rtl_freeze.rst` |
-| Channels between partitions | at most 12 um | 10.4 um between the slice columns, 11.7 um before delivery, 10.8 um between the rows | `scripts/layout_report.tcl` |
-| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.6%, top 6.6% | `scripts/layout_report.tcl` |
-| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.40% / 0.40%, top 1.36% / 1.37% (VDD / VSS) (e) | sign-off `ir` |
-| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 15.3 mW, the whole engine 201.8 mW (e) | sign-off `ir` |
-| DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
+| Channels between partitions | at most 12 um | 9.5 um between the slice columns, 10.8 um before delivery, 10.8 um between the rows | `scripts/layout_report.tcl` |
+| SLVT share | at most 35% of cells | slice 8.9%, delivery 4.8%, top 7.0% | `scripts/layout_report.tcl` |
+| Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.35% / 0.36% (VDD / VSS); the top passes its 2% (e) | sign-off `ir` |
+| Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 15.3 mW, the whole engine 201.9 mW (e) | sign-off `power` |
+| DRC and LVS of the GDS | clean | slice, delivery, ECO slice and top clean; the top with the ECO slice in `runs/eighteenth_pass.rst` | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
-| Placed instances of the engine | about 115,000 | 137,525 standard cells besides fill and tap cells: the top's 13,101 (run 29), four slices of 27,590 and delivery's 14,064. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
+| Placed instances of the engine | about 115,000 | 137,588 standard cells besides fill and tap cells: the top's 13,193, four slices of 27,590 and delivery's 14,035. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
 | Scan chains | 24, shifted by an own simulation | 24 stitched; every chain shifts through its level's final netlist | `scripts/scan_shift.py` |
 | Four-state simulation | no control output unknown after reset | passes; three planted faults fail it | `scripts/four_state.sh`, CI |
@@ -144,16 +133,11 @@ one predicate SRAM, so four slices hold 12 rather than 16.
 
 ## Open items
 
-- Delivery starts at 50.99% utilization, 0.01 point under the floorplan
-  check's bound of 52% held within a point (`signoff/pending`). Its width
-  is 52% rounded up to the 0.432 um grid (31.104 um), as the flow sizes
-  every level; the next grid step down (30.672 um) would start at 52.2%,
-  and needs delivery and the top laid out again.
-- The top's registers spread over 82.3 ps at FF against 66.2 ps at SS
-  (limit 100, run 28). On run 25's layout the north rail's taps are the
-  latest at FF and a south group the earliest: regions balanced with RVT
-  delay steps speed up more at FF than those reached through long repeated
-  wires (`runs/fourteenth_pass.rst`, section 5).
+- The top's registers spread over 70.5 ps at FF against 59.8 ps at SS
+  (limit 100): regions balanced with RVT delay steps speed up more at FF
+  than those reached through repeated wires. The register region branches
+  are repeated every 55 um (`flow/scripts/clock_top.tcl`), since at 110 um
+  a rail net shared by a dozen region roots was mostly wire delay.
 - The ECO keeps `desc_ready`'s input net and its cone up to the registers
   from the hold repair (`eco_split_ports` in delivery's settings), since
   the repair weighs a new buffer's FF delay against SS setup and, with the
@@ -161,7 +145,6 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   of setup in a first ECO of run 26).
 - The top's ECO stage moves a pin out from under a power via stack where
   a route violation with it persists (`flow/scripts/route_fix_top.tcl`).
-  In run 29 it ran in the stage and found no violation to mend.
 - The timing views that the top is laid out, balanced and repaired on
   count the SDC's BUFx4 driving cell on each partition's `core_clk` into
   every arc (`set_drive 0` does not take it off): on run 28's delivery it
@@ -172,7 +155,7 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   The top's ECO stage holds every register pin whose worst hold path
   starts at a partition to 28 ps in its own timing, with a delay cell on
   the hold path's load pin nearest the register whose setup has room
-  (`flow/scripts/hold_fix_top.tcl`, 24 delay cells in run 29). The views
+  (`flow/scripts/hold_fix_top.tcl`, 8 delay cells in run 31). The views
   were kept so, since the top's clock balance was set on them; written
   without the cell, a slice's mean insertion reads 34 ps and delivery's
   40.5 ps shorter at SS, and a balance on them would move every partition
@@ -281,11 +264,11 @@ every level, on the ECO slice and on the top with the ECO slice, the
 four-state simulation of the top, synthesis and placement of `match_slice`
 with the project's constraint, floorplan and planted-fault checks, the hop
 report's bad inputs, and `signoff run --early` on every level. `bash .ci/run`
-in a fresh clone of commit aa9e4f8, with an empty environment, `HOME` an
-empty folder and `build/` a link to an empty folder, passed in 1,028 s
-(17.1 minutes) on four cores that it shared with run 29's sign-offs; on
-commit 1262537 it took 1,478 s. The commits after aa9e4f8 change only
-documents, records, the pending list and the layout picture.
+in a fresh clone of commit 88de20f, with an empty environment, `HOME` an
+empty folder and `build/` a link to an empty folder, passed in 908 s (15.1
+minutes) on three cores. The commits after it change the top's clock tree
+script, one planted case of the layout report (neither read by `make ci`),
+documents, records and the pending list.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on each, and runs the project's own checks: scan shift through
@@ -295,12 +278,11 @@ slow and fast corners, the four-state simulation, and the planted bad inputs of
 the own checks. It also builds the masked-equality ECO from its patches
 (`flow/eco.mk`), runs its sign-off and instance count, and signs off the top
 again with the ECO slice, with flat timing over the four ECO slice
-placements. Run 23 ran it from a clean clone of commit d9f0765 in 4 hours 33 minutes
-on eleven cores (`make -k -j3 CPUS=4-14 signoff`, four threads a tool),
-with release runs and a CI make on four more; the stage times are in
-`runs/eleventh_pass.rst`. Run 25 ran its targets in several makes in one
-fresh clone, from an empty build folder, in 4 hours 6 minutes, with the
-tops' sign-offs by hand (`runs/thirteenth_pass.rst`, section 6).
+placements. Run 30 ran `make -k -j3 CPUS=3-14 signoff` in a fresh clone of
+commit 88de20f from an empty build folder; run 31 ran the changed stages
+again at commit 2c0de6d in a copy of that folder, and `make -k -j4
+CPUS=0-14 signoff` there ended with exit 2, every failure the `record`
+check of the two tops' sign-offs (`runs/eighteenth_pass.rst`).
 
 `make formal` runs the equivalence proofs of the surviving mutants and the
 sweep contract proof (about 20 minutes on two cores); it is not part of
