@@ -62,9 +62,10 @@ moat_egret with ``--record``               SIGNOFF PASS, 29 checks: setup +45.9 
 =========================================  ==========================================
 
 ``make -k -j4 CPUS=0-14 signoff`` in run 31 ended with exit 2, its only
-failures the two ``record`` checks. The top with the ECO slice was run
-again with ``--record`` after this record was written; its result is not
-in this record.
+failures the two ``record`` checks. ``signoff run
+signoff/moat_egret_eco.toml --record``, the top with the ECO slice, then
+gave SIGNOFF PASS, 29 checks, and both tops' rows in ``runs/signoff.csv``
+are from these runs.
 
 3 Not done
 ==========

@@ -77,16 +77,16 @@ moat_egret_eco,bench_skewed_event_cycles,64
 moat_egret_eco,bench_uneven_bank_event_cycles,80
 moat_egret_eco,bench_workload_end_ns,8304.6
 moat_egret_eco,bench_workload_start_ns,7642.2
-moat_egret_eco,cell_area_um2,2153.5
+moat_egret_eco,cell_area_um2,2197.34
 moat_egret_eco,core_area_um2,96507
 moat_egret_eco,die_area_um2,98994.7
 moat_egret_eco,excepted_endpoints,1361
 moat_egret_eco,exceptions,7
-moat_egret_eco,hold_slack_ns,0.016018
+moat_egret_eco,hold_slack_ns,0.016002
 moat_egret_eco,max_delays_ns,0.941
 moat_egret_eco,period_ns,0.941
-moat_egret_eco,power_mw,201.913
-moat_egret_eco,setup_slack_ns,0.040789
+moat_egret_eco,power_mw,201.986
+moat_egret_eco,setup_slack_ns,0.045868
 moat_egret_eco,synth_cells,6582
 moat_egret_eco,timed_endpoints,16878
-moat_egret_eco,wire_length_um,333740
+moat_egret_eco,wire_length_um,331348

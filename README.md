@@ -59,9 +59,9 @@ from run 31 unless it names another run.
   routing, DRC and LVS clean, equivalence against the patched RTL, its
   bench with mutants and coverage. Its ECO script is not repeatable (open
   items).
-- **The top with the ECO slice**: in `make signoff`, every check of
-  `signoff/moat_egret_eco.toml` passed but `record`, for the same area
-  figure; its run with `--record` is in `runs/eighteenth_pass.rst`. Flat
+- **The top with the ECO slice is signed off**: SIGNOFF PASS
+  (`signoff/moat_egret_eco.toml`, 29 checks, with `--record`); in `make
+  signoff` it had failed only `record`, for the same area figure. Flat
   timing over the four ECO slice placements: setup +4.3 / +181.3 ps, hold
   +11.6 / +7.6 ps at SS / FF, skew 73.0 / 70.5 ps.
 - **Flat timing** over the top, the four slice placements and delivery on
@@ -106,7 +106,7 @@ listed below, each with the check behind it.
 | SLVT share | at most 35% of cells | slice 8.9%, delivery 4.8%, top 7.0% | `scripts/layout_report.tcl` |
 | Static IR drop | 1% per partition, 2% top | slice 0.57% / 0.56%, delivery 0.35% / 0.36% (VDD / VSS); the top passes its 2% (e) | sign-off `ir` |
 | Power, typical corner, workload activity (reported only) | | slice 38.0 mW, delivery 15.3 mW, the whole engine 201.9 mW (e) | sign-off `power` |
-| DRC and LVS of the GDS | clean | slice, delivery, ECO slice and top clean; the top with the ECO slice in `runs/eighteenth_pass.rst` | sign-off `drc`, `lvs` |
+| DRC and LVS of the GDS | clean | slice, delivery, ECO slice, top and top with the ECO slice clean | sign-off `drc`, `lvs` |
 | Slice cells | about 21,000 | 21,331 synthesized (LANES = 3); 27,590 placed with the tree, port and hold buffers and spares | sign-off `synth_cells`, `scripts/layout_report.tcl` |
 | Placed instances of the engine | about 115,000 | 137,588 standard cells besides fill and tap cells: the top's 13,193, four slices of 27,590 and delivery's 14,035. The slice is 31% over its estimate, with its tree, hold delay cells at the SRAM inputs, 292 port buffers and 400 spare gates | `scripts/layout_report.tcl` |
 | SRAMs | 30 at the planned 4 lanes | 26 at LANES = 3: three predicate SRAMs and two counter register files a slice, four FIFO register files and two bitmap SRAMs | `runs/first_synthesis.rst` |
@@ -170,12 +170,11 @@ one predicate SRAM, so four slices hold 12 rather than 16.
   outstanding; the 15-credit window that delivery's queues now give is
   exercised only by the top's bench (`test=bursts`) and delivery's
   (`test=credits`).
-- The ECO's fourth round stopped delivery's first trial of run 24 in the
-  incremental global route (RSZ-0074, cause not traced), so the script
-  stops after three rounds. Delivery's third round of run 28 stopped on the
-  same error; `eco.tcl` then keeps the second round's routed output, whose
-  worst hold in the ECO's view is 1.1 ps (+1.6 ps at sign-off), on an
-  endpoint that the repair cannot mend within its setup margin.
+- The ECO stops after three rounds, since a fourth has stopped in the
+  incremental global route (RSZ-0074, cause not traced); where the third
+  stops on that error, `eco.tcl` keeps the second round's routed output.
+  Delivery's third round of run 31 routed without violations, and its
+  sign-off hold is +0.4 ps at FF.
 - `plan_hops` plans only the hops that one partition blocks. The
   placement's hop report lists the others (on run 23's placement one, from
   `wire6098` to `u_slice1/test_mode`, 116.4 um round, under the 120 um
